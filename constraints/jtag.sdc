@@ -1,0 +1,17 @@
+set jtag_inputs [get_ports {tms tdi}]
+set jtag_clock [at_mean_arrival tck]
+set_input_delay {*}$jtag_clock -max 10.0 $jtag_inputs
+set_input_delay {*}$jtag_clock -min 0.0 $jtag_inputs
+set_output_delay {*}$jtag_clock -max 10.0 [get_ports tdo]
+set_output_delay {*}$jtag_clock -min 0.0 [get_ports tdo]
+
+# trst_n is asynchronous to every clock, so it gets a bound on its way to the TAP clears and the MBIST synchroniser
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports trst_n]
+set_false_path -hold -from [get_ports trst_n]
+
+# the MBIST start and abort levels cross to clk through synchronisers
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+# the MBIST status is captured by the TAP while it stands still
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
