@@ -1,0 +1,20 @@
+SYNTH_DIR = build/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/mazzano.v
+SYNTH_HINTS = $(SYNTH_DIR)/hints
+FLOW_THREADS ?= 4
+
+# flow/flow.mk runs each layout stage as "$(PNR) SCRIPT"
+PNR = laypnr -no_init -no_splash -exit -threads $(FLOW_THREADS)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_PARTS) tools/synth.tcl design.json
+	@mkdir -p $(SYNTH_DIR)
+	@echo "synthesis: gatesyn, 4 threads"
+	@gatesyn tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E "FLOW-04[012]|PROOF-001" $(SYNTH_DIR)/synth.log
+
+.PHONY: equiv-synth equiv-flow
+equiv-synth: $(SYNTH_NETLIST)
+	tools/equiv.sh $(SYNTH_NETLIST) $(SYNTH_DIR)/equiv $(SYNTH_HINTS) noscan $(RTL_FILES)
+
+equiv-flow: $(FLOW_NETLIST)
+	tools/equiv.sh $(FLOW_NETLIST) $(SYNTH_DIR)/equiv_flow $(SYNTH_HINTS) scan $(RTL_FILES)
