@@ -1,0 +1,739 @@
+Mazzano-CPD interface
+=====================
+
+Mazzano-CPD takes interleaved 8-bit I/Q samples of its receive channels on the sample port, west,
+and reports preambles as events of four 16-bit words. A host reads the events and the registers
+through an SPI slave, north, and the same events leave on the 16-bit result port, east. JTAG and
+the test pins are north, the core clock and reset south. CHANNELS is 4 in this design. Where a
+rule depends on it, it is written for any value from 3 to 5.
+
+Ports
+-----
+
+Every signal has its own pad. Inputs use ``sg13g2_IOPadIn``. Every output drives a 10 pF board
+load. Timing is given as the external delay against the reference clock, minimum and maximum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 5 6 22 6 14 29
+
+   * - Port
+     - Dir
+     - Width
+     - Pad cell
+     - Side
+     - Clock
+     - Timing
+   * - ``clk``
+     - in
+     - 1
+     - ``sg13g2_IOPadIn``
+     - south
+     - clock
+     - 100 MHz, 10 ns (40 ns in scan mode)
+   * - ``rst_n``
+     - in
+     - 1
+     - ``sg13g2_IOPadIn``
+     - south
+     - none
+     - asserted asynchronously, active low
+   * - ``smp_clk``
+     - in
+     - 1
+     - ``sg13g2_IOPadIn``
+     - west
+     - clock
+     - 32 MHz, 31.25 ns
+   * - ``smp_valid``, ``smp_first``
+     - in
+     - 1
+     - ``sg13g2_IOPadIn``
+     - west
+     - ``smp_clk`` rise
+     - input 2 ns min, 14 ns max
+   * - ``smp_i``, ``smp_q``
+     - in
+     - 8 each
+     - ``sg13g2_IOPadIn``
+     - west
+     - ``smp_clk`` rise
+     - input 2 ns min, 14 ns max
+   * - ``res_clk``
+     - out
+     - 1
+     - ``sg13g2_IOPadOut30mA``
+     - east
+     - ``clk_res``
+     - 50 MHz, forwarded
+   * - ``res_valid``
+     - out
+     - 1
+     - ``sg13g2_IOPadOut16mA``
+     - east
+     - ``res_clk`` rise
+     - output 0 ns min, 9 ns max
+   * - ``res_data``
+     - out
+     - 16
+     - ``sg13g2_IOPadOut16mA``
+     - east
+     - ``res_clk`` rise
+     - output 0 ns min, 9 ns max
+   * - ``spi_sclk``
+     - in
+     - 1
+     - ``sg13g2_IOPadIn``
+     - north
+     - clock
+     - 10 MHz max, 100 ns
+   * - ``spi_cs_n``, ``spi_mosi``
+     - in
+     - 1
+     - ``sg13g2_IOPadIn``
+     - north
+     - ``spi_sclk`` rise
+     - input 0 ns min, 40 ns max
+   * - ``spi_miso``
+     - out
+     - 1
+     - ``sg13g2_IOPadOut16mA``
+     - north
+     - ``spi_sclk`` fall
+     - output 0 ns min, 40 ns max
+   * - ``irq``
+     - out
+     - 1
+     - ``sg13g2_IOPadOut16mA``
+     - north
+     - ``clk``
+     - registered, valid within one ``clk`` period
+   * - ``tck``
+     - in
+     - 1
+     - ``sg13g2_IOPadIn``
+     - north
+     - clock
+     - 20 MHz, 50 ns
+   * - ``tms``, ``tdi``
+     - in
+     - 1
+     - ``sg13g2_IOPadIn``
+     - north
+     - ``tck`` rise
+     - input 0 ns min, 10 ns max
+   * - ``tdo``
+     - out
+     - 1
+     - ``sg13g2_IOPadOut16mA``
+     - north
+     - ``tck`` fall
+     - output 0 ns min, 10 ns max
+   * - ``trst_n``
+     - in
+     - 1
+     - ``sg13g2_IOPadIn``
+     - north
+     - none
+     - asserted asynchronously, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - ``sg13g2_IOPadIn``
+     - north
+     - static
+     - 0 in functional and MBIST mode
+   * - ``scan_en``
+     - in
+     - 1
+     - ``sg13g2_IOPadIn``
+     - north
+     - ``clk`` in scan
+     - 0 ns min, 10 ns max in scan mode
+
+The 51 signal pads, six ``sg13g2_IOPadVdd`` and six ``sg13g2_IOPadVss`` pads (two of each north
+and south, one of each east and west) and four pairs of ``sg13g2_IOPadIOVdd`` and
+``sg13g2_IOPadIOVss`` (one pair a side) make 71 pads: 18 north, 8 south, 22 east and 23 west.
+Pad instances are named ``u_pad_<port>``, with the bit appended for a bus (``u_pad_smp_i_3``).
+
+In scan mode (``test_mode`` high) eight chains shift in on ``smp_i[k]`` and out on
+``res_data[k]`` for k = 0 to 7, with ``scan_en`` selecting shift. Every port is then timed at
+0 ns min and 10 ns max against ``clk`` at 40 ns. The TAP is not scanned and keeps its own timing.
+
+Sample port
+-----------
+
+The port samples ``smp_valid``, ``smp_first``, ``smp_i`` and ``smp_q`` on every rising edge of
+``smp_clk``. A cycle with ``smp_valid`` high carries one sample word, I on ``smp_i`` and Q on
+``smp_q``, both 8-bit two's complement. ``smp_first`` is looked at only when ``smp_valid`` is high.
+
+Words are numbered by channel within a frame. The word with ``smp_first`` high belongs to
+channel 0, and the valid words that follow belong to channels 1, 2 and so on. The frame is
+complete with the word of channel CHANNELS-1, and the frame counter (register FRAME, 16 bits,
+wrapping) then advances by one. The following rules cover the other cases:
+
+* Valid words after the word of channel CHANNELS-1 and before the next ``smp_first`` are dropped.
+* After any reset of the sample path, words are dropped until the first ``smp_first``.
+* A ``smp_first`` that arrives before a frame is complete cuts that frame. The cut frame is not
+  counted, and the frame that starts with this ``smp_first`` takes its frame count and replaces
+  the words already received.
+
+Idle cycles (``smp_valid`` low) may stand anywhere, and the port accepts a word in every
+``smp_clk`` cycle. The nominal rate is 125 kS/s a channel, one frame every 8 us or 800 ``clk``
+cycles. Window deadlines are counted in frames, so a faster frame rate can make the engine miss
+windows, which register MISSED counts. Example with four channels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``smp_clk`` cycle
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - ``smp_valid``
+     - 1
+     - 0
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+   * - ``smp_first``
+     - 1
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1
+     - 0
+   * - word taken as
+     - ch 0
+     - none
+     - ch 1
+     - ch 2
+     - ch 3
+     - dropped
+     - ch 0
+     - ch 1
+
+In the example the frame counter advances after cycle 5. Channel c stores the sample of frame F
+in ring word (F >> 2) mod 1024, in bits [16k+15:16k] with k = F mod 4, I in the low byte.
+
+Result port
+-----------
+
+``res_clk`` is ``clk`` divided by two (``clk_res``) and leaves the chip beside its data. The chip
+launches ``res_valid`` and ``res_data`` on a rising edge of ``clk_res``, and the receiver
+captures them on the next rising edge of ``res_clk``, 20 ns later. ``res_clk`` is held low while
+``rst_n`` is asserted and runs continuously otherwise.
+
+An event is sent as its four words, word 0 first, on four consecutive cycles with ``res_valid``
+high. Between two events ``res_valid`` is low for at least one cycle, so events sent back to back
+start every five cycles. ``res_data`` is 0 in every cycle with ``res_valid`` low.
+
+The port sends only while CTRL.res_en is 1 and CTRL.res_srst is 0. Clearing res_en or setting
+res_srst drives ``res_valid`` and ``res_data`` low from the next ``clk_res`` edge, also in the
+middle of an event. The cut event is not sent again, and events that arrive while the port is
+disabled or in reset are never sent on it. After res_en is set (with res_srst clear), the port
+sends every event that arrives from then on.
+
+Events
+------
+
+An event is four 16-bit words. Bits not listed are 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 20 18 20
+
+   * - Type
+     - Word 0
+     - Word 1
+     - Word 2
+     - Word 3
+   * - CANDIDATE
+     - [15:14] 1, [13:11] channel, [10:8] SF-7, [7:0] level P
+     - [11:0] up bin u
+     - w_u
+     - [8] odd_u, [7:0] mean M
+   * - RESULT
+     - [15:14] 2, [13:11] channel, [10:8] SF-7, [7:0] down level
+     - two_f, signed
+     - two_t
+     - [12] odd_d, [11:0] down bin d
+   * - LOST
+     - [15:14] 3, [13:11] channel, [10:8] SF-7, [7:0] reason
+     - [11:0] up bin u
+     - w_u
+     - [15:0] windows counted
+
+The fields mean the following:
+
+* SF-7 is 0 for SF7 up to 5 for SF12. The channel is 0 to CHANNELS-1.
+* Level P, mean M and the bins come from the window that raised the event. P of a CANDIDATE is the
+  accumulated level (0 to 255) of its peak bin, and the down level of a RESULT is the log magnitude
+  (0 to 31) of the down peak.
+* u and d are bin numbers 0 to N-1 in the window's own spectrum, and odd_u and odd_d say that the
+  window started an odd number of half symbols into its channel's grid.
+* w_u is the frame count of the first sample of the window that held u, modulo 2^16. RESULT takes
+  d, odd_d and its window start from the second of the two down windows that formed it.
+* two_f is twice the carrier offset in bins, from -N/2 to N/2-1, and two_t is the timing in half
+  samples, modulo 2^16. Their formulas are in the specification, section Detection.
+* Reason 0 is a timeout, and other values are not used. Windows counted is the number of down
+  windows that the detector processed before it gave up.
+
+Both consumers see every event once and in the order in which the events were raised. The queue
+holds 16 events and is full when an enabled consumer has 16 events that it has not finished. An
+event that arrives while the queue is full is dropped for both consumers and counted in DROPPED.
+
+SPI
+---
+
+The slave uses SPI mode 0 (clock idle low, data sampled on the rising edge, changed on the
+falling edge), most significant bit first, at up to 10 MHz. A frame starts when ``spi_cs_n``
+falls and carries exactly 32 bits. Rising edges are numbered 1 to 32 from the start of the frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Rising edges
+     - Content
+   * - 31
+     - 1
+     - 1 for a read, 0 for a write
+   * - 30:24
+     - 2 to 8
+     - register address
+   * - 23:16
+     - 9 to 16
+     - ignored, turnaround
+   * - 15:0
+     - 17 to 32
+     - write data on ``spi_mosi``, or read data on ``spi_miso``
+
+A write is applied when ``spi_cs_n`` returns high after exactly 32 rising edges, within 5 ``clk``
+cycles of that. A frame with fewer or more rising edges writes nothing.
+
+A read is carried out in the core clock domain as soon as the address is complete at rising edge
+8. The chip drives bit 15 of the data on ``spi_miso`` after the falling edge that follows rising
+edge 16 and changes it on each later falling edge, so bits 15 to 0 are valid at rising edges 17
+to 32. The read and its side effects (a pop of EV_DATA, the capture of BUSY_HI or TIME_HI) take
+place even if the frame is later cut short. ``spi_miso`` is 0 at every other time.
+
+``spi_cs_n`` must stay high for at least 100 ns between frames. A read in a frame that follows a
+write returns the written value, because the write is applied before the next address is
+complete.
+
+Registers
+---------
+
+Registers are 16 bits wide at 7-bit addresses. Reads of unused addresses and of unused bits
+return 0, and writes to them are ignored. Access types: RW read and write, RO read only (writes
+ignored), RC read only and cleared by a write of any value, RP read only and popped by each read,
+WO write only (reads return 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 6 9 63
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - RO
+     - 0x4D43
+     - [15:0] chip identifier
+   * - 0x01
+     - CTRL
+     - RW
+     - 0x0000
+     - see the table below
+   * - 0x02
+     - SF_EN
+     - RW
+     - 0x003F
+     - [5:0] one bit for each SF, bit 0 for SF7 up to bit 5 for SF12
+   * - 0x03
+     - DET_L
+     - RW
+     - 0x0003
+     - [2:0] accumulator decay shift L
+   * - 0x04
+     - DET_R
+     - RW
+     - 0x0004
+     - [3:0] repeats R for a candidate (0 acts as 1)
+   * - 0x05
+     - DET_T
+     - RW
+     - 0x0018
+     - [7:0] up threshold T over the mean
+   * - 0x06
+     - DET_TD
+     - RW
+     - 0x0006
+     - [4:0] down threshold TD over the mean
+   * - 0x07
+     - DET_TIMEOUT
+     - RW
+     - 0x0028
+     - [7:0] down windows before LOST (0 acts as 1)
+   * - 0x08
+     - STATUS
+     - RO
+     - 0x0000
+     - see the table below
+   * - 0x09
+     - EV_COUNT
+     - RO
+     - 0x0000
+     - [4:0] events waiting for SPI, 0 to 16
+   * - 0x0A
+     - EV_DATA
+     - RP
+     - 0x0000
+     - [15:0] next event word for SPI
+   * - 0x0B
+     - DROPPED
+     - RC
+     - 0x0000
+     - [15:0] events dropped, saturating
+   * - 0x0C
+     - FRAME
+     - RO
+     - 0x0000
+     - [15:0] frame counter
+   * - 0x0D
+     - MISSED
+     - RC
+     - 0x0000
+     - [15:0] windows missed, saturating
+   * - 0x0E
+     - DONE
+     - RC
+     - 0x0000
+     - [15:0] windows processed, saturating
+   * - 0x0F
+     - SF12_CYC
+     - RO
+     - 0x0000
+     - [15:0] cycles of the last SF12 window
+   * - 0x10
+     - BUSY_LO
+     - RO
+     - 0x0000
+     - [15:0] engine busy cycles, bits 15:0
+   * - 0x11
+     - BUSY_HI
+     - RO
+     - 0x0000
+     - [15:0] bits 31:16, as captured by the last BUSY_LO read
+   * - 0x12
+     - TIME_LO
+     - RO
+     - 0x0000
+     - [15:0] elapsed cycles, bits 15:0
+   * - 0x13
+     - TIME_HI
+     - RO
+     - 0x0000
+     - [15:0] bits 31:16, as captured by the last TIME_LO read
+   * - 0x14
+     - CNT_CLR
+     - WO
+     - none
+     - a write of any value clears BUSY and TIME
+
+.. list-table:: CTRL fields
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Bits
+     - Name
+     - Function
+   * - [3:0]
+     - chan_en
+     - bit c enables channel c (bits of absent channels read 0)
+   * - [8]
+     - core_srst
+     - core soft reset while 1
+   * - [9]
+     - smp_srst
+     - sample soft reset while 1
+   * - [10]
+     - res_srst
+     - result soft reset while 1
+   * - [12]
+     - res_en
+     - result port consumer enabled
+   * - [13]
+     - spi_ev_en
+     - SPI consumer enabled
+   * - [14]
+     - irq_en
+     - ``irq`` enabled
+
+.. list-table:: STATUS fields
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Bits
+     - Function
+   * - [3:0]
+     - bit c is 1 while channel c runs: chan_en[c] set, core_srst clear and no MBIST test
+   * - [4]
+     - a MBIST test holds the core
+   * - [5]
+     - EV_COUNT is not 0
+   * - [6]
+     - the event queue is full
+
+The counters behave as follows:
+
+* EV_COUNT counts the events of which the SPI consumer has not yet read word 3, so a partly read
+  event is included. Each read of EV_DATA returns the next word, word 0 of the oldest event first,
+  and pops it. With EV_COUNT at 0 a read returns 0 and pops nothing. While spi_ev_en is 0,
+  EV_COUNT reads 0 and the SPI consumer holds no events.
+* DONE counts windows that the engine finished, and MISSED the windows that reached their deadline
+  without starting or were replaced by a newer window of the same channel and SF. Windows
+  discarded by a reset, a channel disable or a restart count in neither.
+* BUSY counts the cycles in which the engine has a window in progress, and TIME every cycle. Both
+  are 32 bits, saturate at 2^32 - 1, and are cleared by ``rst_n``, by a write to CNT_CLR and by
+  any write to CTRL. The engine load is BUSY / TIME.
+* SF12_CYC holds, for the last SF12 window, the cycle count from its start to its last accumulator
+  write, or to its last output for a down window.
+
+Interrupt
+---------
+
+``irq`` is a registered level, high while CTRL.irq_en is 1 and EV_COUNT is not 0, and low while
+``rst_n`` is asserted. It follows a change of either within one ``clk`` cycle.
+
+TAP and MBIST
+-------------
+
+The TAP follows the IEEE 1149.1 state machine with a 4-bit instruction register and no
+boundary-scan register. ``tms`` and ``tdi`` are sampled on the rising edge of ``tck``, and
+``tdo`` changes on the falling edge. Registers shift least significant bit first, so bit 0
+appears on ``tdo`` first. ``tdo`` is 0 outside Shift-IR and Shift-DR. Instruction and MBIST
+updates take effect on the falling edge of ``tck`` in Update-IR and Update-DR. The instruction
+register captures 0b0001 and is set to IDCODE in Test-Logic-Reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Data register
+     - Capture
+     - Update
+   * - 0b0001
+     - IDCODE (after reset)
+     - 32 bits
+     - 0x14D43001
+     - none
+   * - 0b1000
+     - MBIST
+     - 16 bits
+     - MBIST status
+     - MBIST control
+   * - 0b1111 and all other codes
+     - BYPASS
+     - 1 bit
+     - 0
+     - none
+
+IDCODE 0x14D43001 holds version 1 in bits [31:28], part number 0x4D43 in bits [27:12],
+manufacturer field 0 in bits [11:1] and 1 in bit 0.
+
+.. list-table:: MBIST data register
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Bits
+     - Capture (status)
+     - Update (control)
+   * - [0]
+     - busy
+     - start
+   * - [1]
+     - done
+     - abort
+   * - [2]
+     - fail, the OR of the fail map
+     - ignored
+   * - [3]
+     - 0
+     - ignored
+   * - [15:4]
+     - fail map: rings 0 to 3 in bits 4 to 7, accumulators 0 to 3 in bits 8 to 11, banks 0 to 3
+       in bits 12 to 15
+     - ignored
+
+A test starts when an update changes the start bit from 0 to 1 while abort is 0. After ``rst_n``
+the start bit must be seen at 0 once before a change counts, so a start bit left at 1 starts
+nothing. To run a test again, write start 0 and then start 1.
+
+A test first holds the core in soft reset (STATUS[4] set), waits two idle cycles, raises BIST_EN
+of every SRAM, and after two more idle cycles runs March C- on all twelve SRAMs in parallel at the
+core clock, with all-zero and all-one words. The banks are written on port B and read on port A.
+It then leaves in the reverse order: two idle cycles, BIST_EN low, two idle cycles, release of the
+core. A complete test takes at most 10,500 ``clk`` cycles from the start as seen in the core clock
+domain to done.
+
+An update with abort 1, ``trst_n`` low, or the TAP entering Test-Logic-Reset through ``tms`` ends
+a running test through the same exit sequence. Status is cleared at each start and by ``rst_n``.
+Busy is 1 from the start to the end of the exit sequence. Done is set only when March C-
+completes, and the fail bits do not change after it, so a capture that shows done also shows the
+final fail bits. An aborted test leaves busy, done and fail at 0.
+
+The test destroys the contents of every ring and accumulator. When it ends, every channel restarts
+as after a reset (see Resets). Registers, the event queue, the SPI and result ports and the frame
+counter are not affected by a test.
+
+Resets
+------
+
+``rst_n`` resets the whole chip except the TAP. Every other reset acts on one domain or unit and
+leaves the rest running. A channel restart, which several of them cause, does the following for
+each channel it reaches:
+
+* The write buffer is emptied, and every detector returns to search with its accumulator valid
+  bit clear, so the first window of each SF after the restart treats the old bins as 0.
+* The channel writes again from the first frame whose count is a multiple of 4 (F0), and opens no
+  window that ends before frame F0 + 4,096.
+* An engine result for a window that started before the restart is ignored, and no event is
+  raised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 17 36 32
+
+   * - Reset
+     - Asserted by
+     - Effect while asserted
+     - After release
+   * - Chip reset
+     - ``rst_n`` low
+     - Every register of the core clock, ``clk_res``, ``smp_clk`` and ``spi_sclk`` domains at its
+       reset value, queue empty, counters 0, running test stopped at once, ``res_clk`` low,
+       ``irq`` low. TAP not affected.
+     - Released through a synchronizer in each domain. Every channel is disabled (CTRL 0x0000).
+       The first SPI frame whose ``spi_cs_n`` falls after ``rst_n`` rises is received.
+   * - Core soft reset
+     - CTRL.core_srst 1, or a MBIST test
+     - Scheduler, engine, every channel's writer and detectors idle. Pending and running windows
+       discarded. Registers, queue, frame counter, sample FIFO, SPI and result port keep
+       working, and queued events are still delivered. Words for the channels are dropped.
+     - Every channel restarts.
+   * - Sample soft reset
+     - CTRL.smp_srst 1, or every chan_en bit 0
+     - Both sides of the sample FIFO reset through a handshake, every word dropped. Frame counter
+       kept, and no frame is counted.
+     - Every channel restarts. Words are taken again from the first ``smp_first`` after the
+       handshake, which ends within 8 ``smp_clk`` cycles and 8 ``clk`` cycles of the release.
+   * - One FIFO side
+     - the ``smp_clk`` or the ``clk`` synchronizer of ``rst_n``
+     - The other side is reset too through the handshake, and every word is dropped, as in the
+       sample soft reset.
+     - As the sample soft reset.
+   * - Result soft reset
+     - CTRL.res_srst 1, or CTRL.res_en 0
+     - Result port sends nothing, ``res_valid`` and ``res_data`` 0, an event in progress is cut.
+       The port's queue pointer follows the write pointer, so it holds no events.
+     - The port sends the events that arrive after the release.
+   * - Channel disable
+     - CTRL.chan_en[c] 0
+     - Channel c drops its words and opens no window. Its pending windows are discarded, a window
+       of it already in the engine runs to its end and its result is ignored.
+     - Setting chan_en[c] restarts channel c alone.
+   * - SPI frame reset
+     - ``spi_cs_n`` high
+     - Shift logic of the slave in reset, ``spi_miso`` 0. A frame cut short writes nothing.
+     - A frame starts when ``spi_cs_n`` falls.
+   * - TAP reset
+     - ``trst_n`` low, or five ``tck`` rising edges with ``tms`` high
+     - TAP in Test-Logic-Reset, instruction IDCODE, MBIST control bits 0. A running test is
+       aborted.
+     - The TAP leaves Test-Logic-Reset on the first ``tck`` rising edge with ``tms`` low.
+   * - End of MBIST
+     - completion or abort of a test
+     - Not a held reset.
+     - Every channel restarts. STATUS[4] clears.
+
+The frame counter is changed only by ``rst_n`` and by complete frames. No port accepts a transfer
+while the logic behind it is in reset:
+
+* The sample port drops every word while either side of the FIFO is in reset, and a channel drops
+  its words while it is disabled, held by the core soft reset or restarting before F0.
+* The result port sends nothing while ``res_tx`` is in reset or disabled.
+* An SPI frame that overlaps ``rst_n`` writes nothing. Register writes and reads are accepted
+  during every soft reset, because the register file is reset only by ``rst_n``.
+* The TAP ignores ``tms`` and ``tdi`` while ``trst_n`` is low.
+
+An access in the first cycle after a reset ends behaves as follows. After ``rst_n`` the first
+complete SPI frame is received, and the TAP runs from its first ``tck`` edge after ``trst_n``
+rises. A ``smp_first`` that arrives after the sample handshake has ended starts frame numbering.
+An event that arrives in the first cycle after the result soft reset ends is sent.
+
+Requests on one resource
+------------------------
+
+Where two requests can meet on one address or resource, the outcome is fixed as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - Ring of a channel
+     - engine load read and ring write in one cycle
+     - The read goes first and the write waits one cycle. They never address one word, because a
+       window starts before the write that would overwrite its first word (specification,
+       section Windows and deadlines).
+   * - Accumulator of a channel
+     - engine read and engine write
+     - The engine is the only functional user. It reads a word and writes it back within eight
+       cycles, never two accesses in one cycle, at most two in any eight cycles.
+   * - Bank port A and port B
+     - read of one row and write of another in one cycle
+     - Allowed. A read and a write of one row in one cycle never happen, because a pass starts
+       only after the previous pass's last write and a butterfly's rows are read once before
+       they are written.
+   * - Engine
+     - windows of several channels or SFs ready together
+     - One window at a time, earliest deadline first. Equal deadlines go in the order SF12, SF7,
+       SF8, SF9, SF10, SF11, then the lower channel.
+   * - Scheduler slot
+     - a new window of a channel and SF while the last one waits
+     - The waiting window is counted in MISSED and replaced.
+   * - Event queue
+     - a new event, an EV_DATA pop and a result port take in one cycle
+     - All three act. Each consumer has its own read pointer, and the order in which the two
+       consumers read an event is free. A new event becomes readable in the next cycle. If the
+       queue was full at the start of the cycle, the new event is dropped even when a consumer
+       frees a slot in that cycle.
+   * - Register
+     - SPI write and hardware update in one cycle
+     - The SPI write wins. A write that clears DROPPED, MISSED, DONE, BUSY or TIME in the cycle of
+       an increment leaves 0.
+   * - Register
+     - SPI read and hardware update in one cycle
+     - The read returns the value from before the update.
+   * - SRAM test port
+     - MBIST and functional access
+     - Never together. MBIST first holds the core in soft reset and switches BIST_EN with two idle
+       cycles on each side, and the core is released only after BIST_EN is low again.
