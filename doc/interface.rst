@@ -638,11 +638,12 @@ each channel it reaches:
        working, and queued events are still delivered. Words for the channels are dropped.
      - Every channel restarts.
    * - Sample soft reset
-     - CTRL.smp_srst 1, or every chan_en bit 0
+     - CTRL.smp_srst 1, or for one cycle when a channel is enabled while every channel was
+       disabled
      - Both sides of the sample FIFO reset through a handshake, every word dropped. Frame counter
        kept, and no frame is counted.
      - Every channel restarts. Words are taken again from the first ``smp_first`` after the
-       handshake, which ends within 8 ``smp_clk`` cycles and 8 ``clk`` cycles of the release.
+       handshake, which ends within 12 ``smp_clk`` cycles and 12 ``clk`` cycles of the release.
    * - One FIFO side
      - the ``smp_clk`` or the ``clk`` synchronizer of ``rst_n``
      - The other side is reset too through the handshake, and every word is dropped, as in the
