@@ -7,6 +7,7 @@ arithmetic (floor) shift, as in the RTL. Complex data are (N, 2) arrays of
 
 import math
 from dataclasses import dataclass, field
+from functools import lru_cache
 
 import numpy as np
 
@@ -67,7 +68,7 @@ FULL_SIN = np.array([cos_sin(p)[1] for p in range(PHASE_MOD)], dtype=np.int64)
 
 def sat(values, bits):
     high = (1 << (bits - 1)) - 1
-    return np.clip(values, -high - 1, high)
+    return np.minimum(np.maximum(values, -high - 1), high)
 
 
 def rotate(re, im, phase):
@@ -78,6 +79,13 @@ def rotate(re, im, phase):
     out_re = (re * c - im * s + 1024) >> 11
     out_im = (re * s + im * c + 1024) >> 11
     return sat(out_re, 16), sat(out_im, 16)
+
+
+@lru_cache(maxsize=None)
+def _reference(sf, conj, odd):
+    phase = chirp_phase(sf, conj, odd)
+    phase.flags.writeable = False
+    return phase
 
 
 def chirp_phase(sf, conj=False, odd=False):
@@ -154,7 +162,7 @@ def load_pass(samples, sf, conj, odd):
         raise ValueError(f"SF{sf} window needs {1 << sf} samples, got {data.shape[0]}")
     if data.min() < -128 or data.max() > 127:
         raise ValueError("samples must be 8-bit signed")
-    re, im = rotate(data[:, 0], data[:, 1], chirp_phase(sf, conj, odd))
+    re, im = rotate(data[:, 0], data[:, 1], _reference(sf, conj, odd))
     return np.stack([re, im], axis=1)
 
 
@@ -170,32 +178,41 @@ def radix2_pass(points, sf):
     return np.concatenate([upper, lower])
 
 
-def _butterfly4(x0, x1, x2, x3):
+def _butterfly4(blocks):
+    """Scaled radix-4 butterflies on blocks (..., 4, m, 2); returns y0..y3 on the same axis."""
     # -j(a + jb) = b - ja and +j(a + jb) = -b + ja
-    r0, i0 = x0[..., 0], x0[..., 1]
-    r1, i1 = x1[..., 0], x1[..., 1]
-    r2, i2 = x2[..., 0], x2[..., 1]
-    r3, i3 = x3[..., 0], x3[..., 1]
-    y0 = (r0 + r1 + r2 + r3, i0 + i1 + i2 + i3)
-    y1 = (r0 + i1 - r2 - i3, i0 - r1 - i2 + r3)
-    y2 = (r0 - r1 + r2 - r3, i0 - i1 + i2 - i3)
-    y3 = (r0 - i1 - r2 + i3, i0 + r1 - i2 - r3)
-    return [(sat(re >> 1, 16), sat(im >> 1, 16)) for re, im in (y0, y1, y2, y3)]
+    r0, r1, r2, r3 = (blocks[:, k, :, 0] for k in range(4))
+    i0, i1, i2, i3 = (blocks[:, k, :, 1] for k in range(4))
+    out = np.empty_like(blocks)
+    out[:, 0, :, 0] = r0 + r1 + r2 + r3
+    out[:, 0, :, 1] = i0 + i1 + i2 + i3
+    out[:, 1, :, 0] = r0 + i1 - r2 - i3
+    out[:, 1, :, 1] = i0 - r1 - i2 + r3
+    out[:, 2, :, 0] = r0 - r1 + r2 - r3
+    out[:, 2, :, 1] = i0 - i1 + i2 - i3
+    out[:, 3, :, 0] = r0 - i1 - r2 + i3
+    out[:, 3, :, 1] = i0 + r1 - i2 - r3
+    return sat(out >> 1, 16)
+
+
+@lru_cache(maxsize=None)
+def _twiddles(size):
+    quarter = size // 4
+    k = np.arange(4, dtype=np.int64)[:, None]
+    m = np.arange(quarter, dtype=np.int64)[None, :]
+    phase = (-(k * m * (PHASE_MOD // size))) % PHASE_MOD
+    phase.flags.writeable = False
+    return phase
 
 
 def radix4_pass(points, size, last=False):
     """One radix-4 DIF pass over sub-transforms of `size` points, in place."""
-    quarter = size // 4
-    blocks = points.reshape(-1, 4, quarter, 2)
-    outputs = _butterfly4(blocks[:, 0], blocks[:, 1], blocks[:, 2], blocks[:, 3])
-    result = np.empty_like(blocks)
-    m = np.arange(quarter, dtype=np.int64)
-    for k, (re, im) in enumerate(outputs):
-        if not last:
-            re, im = rotate(re, im, -(k * m * (PHASE_MOD // size)))
-        result[:, k, :, 0] = re
-        result[:, k, :, 1] = im
-    return result.reshape(-1, 2)
+    blocks = points.reshape(-1, 4, size // 4, 2)
+    out = _butterfly4(blocks)
+    if not last:
+        re, im = rotate(out[..., 0], out[..., 1], _twiddles(size))
+        out = np.stack([re, im], axis=-1)
+    return out.reshape(-1, 2)
 
 
 def transform(points, sf):
