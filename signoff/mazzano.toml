@@ -52,6 +52,71 @@ from = ["rst_n"]
 modes = ["scan"]
 reason = "test mode bypasses the reset synchronisers, so the pad reset reaches every register and is timed to clk"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["trst_n"]
+to = ["u_core.u_mbist.u_trst_sync*"]
+reason = "outside pin; a test reset aborts MBIST through a clk synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 test reset of the TAP, asserted and released with tck stopped"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_smp_rx.wr_gray*", "u_core.u_smp_rx.rd_gray*", "u_core.u_smp_rx.wr_req", "u_core.u_smp_rx.wr_ack", "u_core.u_smp_rx.clear_req"]
+reason = "sample FIFO Gray pointers and the two-sided reset handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_smp_rx.g_entry*"]
+reason = "sample FIFO words, read only behind the synchronised write pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_regs.chan_en*", "u_core.u_smp_rx.clear_req", "u_core.u_smp_rx.releasing"]
+to = ["u_core.u_clk_rst.u_smp_en_sync*"]
+reason = "sample clock gate enable, taken into the ungated sample clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+to = ["u_core.u_spi.u_cs_sync*"]
+reason = "outside pin; the end of an SPI frame releases a pending register write"
+
+[[crossing]]
+scheme = "other"
+from = ["spi_cs_n"]
+reason = "clears the SPI frame logic, which mode 0 only clocks while spi_cs_n is low and settled"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi.write_toggle", "u_core.u_spi.read_toggle"]
+reason = "SPI handshake toggles for register writes and reads"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.hold_addr*", "u_core.u_spi.hold_data*", "u_core.u_spi.long_frame"]
+reason = "SPI address, data and frame length, held while the handshake toggle crosses"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_spi.read_data*"]
+to = ["u_core.u_spi.shift_out*"]
+reason = "read data settles in clk registers at least eight SPI clocks before the shift register loads it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_tap.mbist_start", "u_core.u_tap.mbist_abort"]
+reason = "MBIST start and abort levels from the TAP"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_mbist.*"]
+to = ["u_core.u_tap.dr_shift*"]
+reason = "the MBIST status moves only at the start and end of a test, and the TAP captures it when the host polls"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["smp_i[0]", "smp_i[1]", "smp_i[2]", "smp_i[3]", "smp_i[4]", "smp_i[5]", "smp_i[6]", "smp_i[7]", "res_data[0]", "res_data[1]", "res_data[2]", "res_data[3]", "res_data[4]", "res_data[5]", "res_data[6]", "res_data[7]"]
