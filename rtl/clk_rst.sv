@@ -1,0 +1,120 @@
+module clk_rst (
+  input  logic clk_pad,
+  input  logic rst_n_pad,
+  input  logic smp_clk_pad,
+  input  logic spi_sclk_pad,
+  input  logic test_mode,
+  input  logic smp_clk_en,
+  output logic clk,
+  output logic clk_res,
+  output logic smp_clk,
+  output logic spi_sclk,
+  output logic rst_n,
+  output logic rst_res_n,
+  output logic rst_smp_n,
+  output logic rst_spi_n
+);
+
+  logic res_div_q;
+  logic res_div_clk;
+  logic smp_clk_muxed;
+  logic smp_gate_enable;
+  logic rst_sync_n;
+  logic rst_res_sync_n;
+  logic rst_smp_sync_n;
+  logic rst_spi_sync_n;
+
+  assign clk = clk_pad;
+
+  // core reset
+  sync2 u_rst_sync (
+    .clk  (clk),
+    .rst_n(rst_n_pad),
+    .d    (1'b1),
+    .q    (rst_sync_n)
+  );
+
+  assign rst_n = test_mode ? rst_n_pad : rst_sync_n;
+
+  // result clock, clk divided by two
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_div_q <= 1'b0;
+    end else begin
+      res_div_q <= ~res_div_q;
+    end
+  end
+
+  // the divided clock is defined on this buffer's output
+  sg13g2_buf_4 u_res_buf (
+    .A(res_div_q),
+    .X(res_div_clk)
+  );
+
+  clk_mux u_res_mux (
+    .clk_func   (res_div_clk),
+    .clk_test   (clk),
+    .select_test(test_mode),
+    .clk_out    (clk_res)
+  );
+
+  sync2 u_rst_res_sync (
+    .clk  (clk_res),
+    .rst_n(rst_n_pad),
+    .d    (1'b1),
+    .q    (rst_res_sync_n)
+  );
+
+  assign rst_res_n = test_mode ? rst_n_pad : rst_res_sync_n;
+
+  // sample clock
+  clk_mux u_smp_mux (
+    .clk_func   (smp_clk_pad),
+    .clk_test   (clk),
+    .select_test(test_mode),
+    .clk_out    (smp_clk_muxed)
+  );
+
+  // reset and gate enable are taken from the ungated clock so that they
+  // still move while the gate is closed
+  sync2 u_rst_smp_sync (
+    .clk  (smp_clk_muxed),
+    .rst_n(rst_n_pad),
+    .d    (1'b1),
+    .q    (rst_smp_sync_n)
+  );
+
+  assign rst_smp_n = test_mode ? rst_n_pad : rst_smp_sync_n;
+
+  sync2 u_smp_en_sync (
+    .clk  (smp_clk_muxed),
+    .rst_n(rst_smp_n),
+    .d    (smp_clk_en),
+    .q    (smp_gate_enable)
+  );
+
+  clk_gate u_smp_gate (
+    .clk        (smp_clk_muxed),
+    .enable     (smp_gate_enable),
+    .test_enable(test_mode),
+    .gclk       (smp_clk)
+  );
+
+  // spi clock
+  clk_mux u_spi_mux (
+    .clk_func   (spi_sclk_pad),
+    .clk_test   (clk),
+    .select_test(test_mode),
+    .clk_out    (spi_sclk)
+  );
+
+  sync2 u_rst_spi_sync (
+    .clk  (spi_sclk),
+    .rst_n(rst_n_pad),
+    .d    (1'b1),
+    .q    (rst_spi_sync_n)
+  );
+
+  assign rst_spi_n = test_mode ? rst_n_pad : rst_spi_sync_n;
+
+endmodule
