@@ -3,7 +3,7 @@ import sys
 
 import numpy as np
 
-from . import engine, vectors
+from . import engine, scenario, signal, vectors
 
 
 def read_samples(path):
@@ -52,6 +52,31 @@ def command_vectors(arguments):
         print(path)
 
 
+def command_scenario(arguments):
+    description = scenario.load(arguments.file)
+    result = scenario.run(description)
+    lines = scenario.event_lines(result) + scenario.check_lines(description, result)
+    if arguments.windows:
+        lines += scenario.window_lines(result)
+    print("\n".join(lines))
+    return 1 if any(" FAIL " in line for line in lines) else 0
+
+
+def command_expected(arguments):
+    command = "python3 -m model expected --dir " + arguments.dir
+    for path in scenario.write_expected(arguments.dir, command):
+        print(path)
+
+
+def command_signal(arguments):
+    packets = []
+    if arguments.sf:
+        packets.append(signal.Packet(arguments.sf, arguments.t0, arguments.two_f, arguments.amplitude,
+                                     arguments.preamble))
+    samples = signal.stream(arguments.frames, packets, arguments.noise, arguments.seed)
+    print("\n".join(f"{frame} {i} {q}" for frame, (i, q) in enumerate(samples.tolist())))
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m model", description="Mazzano-CPD reference model")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -76,9 +101,28 @@ def main(argv=None):
     vector.add_argument("--out", default="tests/cases/engine")
     vector.set_defaults(run=command_vectors)
 
+    run = commands.add_parser("scenario", help="run a scenario file and print its events and checks")
+    run.add_argument("file")
+    run.add_argument("--windows", action="store_true", help="also print every window's descriptor and result")
+    run.set_defaults(run=command_scenario)
+
+    expected = commands.add_parser("expected", help="write the .events file of every scenario in a folder")
+    expected.add_argument("--dir", default="tests/cases/scenarios")
+    expected.set_defaults(run=command_expected)
+
+    stimulus = commands.add_parser("signal", help="print one channel's samples: frame, I, Q")
+    stimulus.add_argument("--frames", type=int, required=True)
+    stimulus.add_argument("--sf", type=int, default=0, help="packet SF, 0 for noise only")
+    stimulus.add_argument("--t0", type=int, default=0)
+    stimulus.add_argument("--two-f", type=int, default=0)
+    stimulus.add_argument("--amplitude", type=int, default=100)
+    stimulus.add_argument("--preamble", type=int, default=8)
+    stimulus.add_argument("--noise", type=int, default=0)
+    stimulus.add_argument("--seed", type=int, default=1)
+    stimulus.set_defaults(run=command_signal)
+
     arguments = parser.parse_args(argv)
-    arguments.run(arguments)
-    return 0
+    return arguments.run(arguments) or 0
 
 
 if __name__ == "__main__":
