@@ -9,8 +9,16 @@
     "rtl/sram_bank.sv",
     "rtl/clk_rst.sv",
     "rtl/smp_rx.sv",
+    "rtl/chan_det.sv",
     "rtl/chan.sv",
     "rtl/sched.sv",
+    "rtl/eng_table.sv",
+    "rtl/eng_chirp.sv",
+    "rtl/eng_cmul.sv",
+    "rtl/eng_addr.sv",
+    "rtl/eng_bfly.sv",
+    "rtl/eng_logmag.sv",
+    "rtl/eng_acc.sv",
     "rtl/eng_top.sv",
     "rtl/evq.sv",
     "rtl/res_tx.sv",
@@ -38,7 +46,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=smoke"]
+    "plusargs": ["+test=regs"]
   },
   "spec": "doc/specification.rst",
   "model": "model/engine.py",
