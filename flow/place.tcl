@@ -1,0 +1,52 @@
+set_thread_count $::env(FLOW_THREADS)
+read_db $::env(RESULTS_DIR)/4_scan.odb
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
+
+# constraints
+# Placement is timed at sign-off's margins, whatever the SDC sets.
+set reports $::env(RESULTS_DIR)/reports
+file mkdir $reports
+read_sdc $::env(SDC_FILE)
+set_timing_derate -early [expr {1.0 - $::env(TIMING_DERATE)}]
+set_timing_derate -late [expr {1.0 + $::env(TIMING_DERATE)}]
+set_clock_uncertainty -setup $::env(SETUP_UNCERTAINTY) [all_clocks]
+source $::env(SET_RC_TCL)
+
+# global placement with the chains stitched
+set options [list -density $::env(PLACE_DENSITY) -random_seed $::env(GPL_SEED) -incremental]
+if {$::env(GPL_TIMING_DRIVEN)} {
+  lappend options -timing_driven
+}
+global_placement {*}$options
+detailed_placement
+check_placement -verbose -report_file_name $reports/place_check_placement.txt
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+write_db $::env(RESULTS_DIR)/5_place.odb
+write_def $::env(RESULTS_DIR)/5_place.def
+write_verilog $::env(RESULTS_DIR)/5_place.v
+
+# placed timing
+# Timing is read after repair_design has buffered the long and wide nets as
+# the next stage will, so the paths reported are the logic's own. Only the
+# placement above is saved.
+estimate_parasitics -placement
+repair_design
+estimate_parasitics -placement
+report_worst_slack -max -digits 3 > $reports/place_wns.txt
+report_tns -digits 3 > $reports/place_tns.txt
+report_checks -path_delay max -group_path_count $::env(REPORT_PATHS) -endpoint_path_count 1 -sort_by_slack \
+  -format full_clock_expanded -fields {fanout cap slew} -digits 3 > $reports/place_paths.txt
+report_checks -path_delay max -unconstrained -group_path_count 20 -digits 3 > $reports/place_unconstrained.txt
+check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $reports/place_check_setup.txt
+
+# An endpoint without a clock or a constraint fails the stage once its
+# databases are written, so the reports and the picture can show why.
+set findings [string trim [read [open $reports/place_check_setup.txt]]]
+if {$findings ne ""} {
+  error "place: check_setup found unconstrained parts, see $reports/place_check_setup.txt"
+}

@@ -1,0 +1,198 @@
+set_thread_count $::env(FLOW_THREADS)
+read_db $::env(RESULTS_DIR)/3_grid.odb
+source $::env(FLOW_DIR)/scan_map.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    return "NULL"
+  }
+  return [$iterm getNet]
+}
+
+proc pad_net {pad pin} {
+  set inst [[ord::get_db_block] findInst $pad]
+  if {$inst eq "NULL"} {
+    error "scan: pad $pad is not in the design"
+  }
+  set net [pin_net $inst $pin]
+  if {$net eq "NULL"} {
+    error "scan: $pad/$pin is not connected"
+  }
+  return $net
+}
+
+# swap flops for scan flops
+# The swap makes a new instance rather than a new master, since the scan
+# flops have two pins more than the plain ones.
+set scan_flops {}
+foreach inst [$block getInsts] {
+  set twin [scan_twin $inst]
+  if {$twin eq ""} {
+    continue
+  }
+  set name [$inst getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      lappend nets [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  set status [$inst getPlacementStatus]
+  set location [$inst getLocation]
+  odb::dbInst_destroy $inst
+  set scan [odb::dbInst_create $block [$db findMaster $twin] $name]
+  foreach {pin net} $nets {
+    [$scan findITerm $pin] connect $net
+  }
+  if {$status ne "NONE"} {
+    $scan setLocation {*}$location
+    $scan setPlacementStatus $status
+  }
+  lappend scan_flops $scan
+}
+puts "scan: [llength $scan_flops] flops swapped"
+global_connect
+
+# first placement, for stitching by location
+global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(GPL_SEED) -skip_io
+
+# chain units
+# A synchroniser's first stage stays next to its second stage, so it never
+# ends a chain and drives no other flop. Flops behind an inverted clock go to
+# the front of their chain, where a shift into them cannot race.
+set in_chain [dict create]
+foreach flop $scan_flops {
+  dict set in_chain [$flop getName] $flop
+}
+set partner [dict create]
+foreach flop $scan_flops {
+  if {![string match $::env(SYNC_FIRST_STAGE) [$flop getName]]} {
+    continue
+  }
+  set second ""
+  foreach iterm [[pin_net $flop Q] getITerms] {
+    set load [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "D" && [dict exists $in_chain [$load getName]]} {
+      set second $load
+    }
+  }
+  if {$second eq ""} {
+    error "scan: first stage [$flop getName] drives no scanned second stage"
+  }
+  dict set partner [$flop getName] $second
+}
+proc falling {flop} {
+  set net [pin_net $flop CLK]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set seconds [dict values $partner]
+set units {}
+foreach flop $scan_flops {
+  if {$flop in $seconds} {
+    continue
+  }
+  set members [list $flop]
+  if {[dict exists $partner [$flop getName]]} {
+    lappend members [dict get $partner [$flop getName]]
+  }
+  lassign [$flop getLocation] x y
+  lappend units [list $x $y [falling $flop] $members]
+}
+
+# chains by location
+# Flops are cut into horizontal bands of equal count, chain 0 at the south,
+# and each band is walked west to east in columns that snake up and down.
+set chains $::env(SCAN_CHAINS)
+set total [llength $scan_flops]
+set units [lsort -integer -index 1 $units]
+set column [expr {round($::env(SCAN_COLUMN) * [$block getDbUnitsPerMicron])}]
+set position 0
+set deferred {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set size [expr {$total / $chains + ($chain < $total % $chains ? 1 : 0)}]
+  set band $deferred
+  set deferred {}
+  set count 0
+  foreach unit $band {
+    incr count [llength [lindex $unit 3]]
+  }
+  while {$count < $size && $position < [llength $units]} {
+    set unit [lindex $units $position]
+    incr position
+    set length [llength [lindex $unit 3]]
+    if {$count + $length > $size} {
+      lappend deferred $unit
+      continue
+    }
+    lappend band $unit
+    incr count $length
+  }
+  set keyed {}
+  foreach unit $band {
+    lassign $unit x y
+    set slot [expr {$x / $column}]
+    set height [expr {$slot % 2 ? -$y : $y}]
+    lappend keyed [list [expr {1 - [lindex $unit 2]}] $slot $height $unit]
+  }
+  set order {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
+    lappend order {*}[lindex $item 3 3]
+  }
+  set chain_flops($chain) $order
+}
+if {$position < [llength $units] || [llength $deferred] > 0} {
+  error "scan: [expr {[llength $units] - $position + [llength $deferred]}] flops were left out of the chains"
+}
+
+# stitch
+set enable [pad_net u_pad_scan_en p2c]
+set select [pad_net $::env(SCAN_OUT_SELECT) p2c]
+set mux_master [$db findMaster $::env(SCAN_OUT_MUX)]
+file mkdir $::env(RESULTS_DIR)/reports
+set record [open $::env(RESULTS_DIR)/reports/scan_chains.txt w]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set previous [pad_net [format $::env(SCAN_IN_PADS) $chain] p2c]
+  foreach flop $chain_flops($chain) {
+    [$flop findITerm SCD] connect $previous
+    [$flop findITerm SCE] connect $enable
+    set previous [pin_net $flop Q]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$flop getName]_scan_q"]
+      [$flop findITerm Q] connect $previous
+    }
+  }
+
+  # scan-out mux in front of the result pad
+  set pad_name [format $::env(SCAN_OUT_PADS) $chain]
+  set function [pad_net $pad_name c2p]
+  set pad_input [odb::dbNet_create $block "scan_out_$chain"]
+  set mux [odb::dbInst_create $block $mux_master "u_scan_out_mux_$chain"]
+  [[$block findInst $pad_name] findITerm c2p] connect $pad_input
+  [$mux findITerm X] connect $pad_input
+  [$mux findITerm A0] connect $function
+  [$mux findITerm A1] connect $previous
+  [$mux findITerm S] connect $select
+
+  set last [lindex $chain_flops($chain) end]
+  if {[string match $::env(SYNC_FIRST_STAGE) [$last getName]]} {
+    error "scan: chain $chain ends on the first stage [$last getName]"
+  }
+  set line [format "chain %d length %d in %s out %s first %s last %s" $chain [llength $chain_flops($chain)] \
+    [format $::env(SCAN_IN_PADS) $chain] $pad_name [[lindex $chain_flops($chain) 0] getName] [$last getName]]
+  puts "scan: $line"
+  puts $record $line
+}
+close $record
+global_connect
+
+write_db $::env(RESULTS_DIR)/4_scan.odb
+write_def $::env(RESULTS_DIR)/4_scan.def

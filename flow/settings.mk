@@ -1,0 +1,79 @@
+# kit views
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+export KIT_REF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export IO_LEF = $(PLATFORM_DIR)/lef/sg13g2_io.lef
+export BONDPAD_LEF = $(PLATFORM_DIR)/lef/bondpad_70x70.lef
+export MACRO_LEFS = $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
+export SLOW_LIB_FILES = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(KIT_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
+export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+
+# design
+export DESIGN_NAME = mazzano
+export NETLIST ?= build/synth/mazzano.v
+export SDC_FILE ?= constraints/func.sdc
+export FLOW_DIR = flow
+export RESULTS_DIR ?= build/flow
+export FLOW_THREADS = 6
+
+# floorplan
+export CORE_UTILIZATION = 53
+export CORE_UTILIZATION_TOLERANCE = 2
+export CORE_SIDE = auto
+# three 1024x64 SRAMs in a row, their gaps and an east corridor
+export CORE_SIDE_MIN = 2600
+export SITE_GRID = 30.24
+export CORE_TO_PAD = 60
+export IO_LENGTH = 180
+export IO_BONDPAD_NAME = bondpad_70x70
+export IO_BONDPAD_SIZE = 70
+export IO_SEALRING_OFFSET = 70
+export IO_CORNER = sg13g2_Corner
+export IO_FILLER_CELLS = sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+export IO_PAD_SPACING = 10
+export PLACE_SITE = CoreSite
+export TRACK_PITCH_X = 0.48
+export TRACK_PITCH_Y = 0.42
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# macros
+export RING_MASTER = RM_IHPSG13_1P_1024x64_c2_bm_bist
+export BANK_MASTER = RM_IHPSG13_2P_1024x32_c2_bm_bist
+export MACRO_COUNT = 12
+export MACRO_HALO = 20
+export MACRO_GAP = 40
+export MACRO_WEST_MARGIN = 40
+export ROW_PAIR_GAP = 40
+export CHANNEL_MARGIN = 80
+export CHANNEL_DENSITY = 0.6
+export NORTH_CHANNEL_CELLS = u_core.u_eng*
+export SOUTH_CHANNEL_CELLS = u_core.u_chan* u_core.u_evq* u_core.u_res_tx*
+
+# power grid
+export CORE_RING_WIDTH = 10
+export CORE_RING_SPACING = 3
+export CORE_RING_OFFSET = 6
+export STRAP_WIDTH = 8
+export STRAP_PITCH = 50
+export MACRO_STRIPE_WIDTH = 2
+export MACRO_STRIPE_PITCH = 80
+
+# scan
+export SCAN_CHAINS = 8
+export SCAN_EXCLUDE = u_core.u_tap*
+export SCAN_IN_PADS = u_pad_smp_i_%d
+export SCAN_OUT_PADS = u_pad_res_data_%d
+export SCAN_OUT_SELECT = u_pad_scan_en
+export SCAN_OUT_MUX = sg13g2_mux2_2
+export SYNC_FIRST_STAGE = *.meta*
+export SCAN_COLUMN = 120
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 0
+export GPL_SEED = 1
+export TIMING_DERATE = 0.05
+export SETUP_UNCERTAINTY = 0.3
+export REPORT_PATHS = 20
