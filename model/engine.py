@@ -145,10 +145,6 @@ def bin_of_position(position, sf):
     return reversed_low
 
 
-def position_of_bin(bin_index, sf):
-    return int(POSITION_TABLES[sf][bin_index])
-
-
 BIN_TABLES = {s: np.array([bin_of_position(p, s) for p in range(1 << s)], dtype=np.int64)
               for s in range(SF_MIN, SF_MAX + 1)}
 POSITION_TABLES = {s: np.argsort(BIN_TABLES[s]) for s in range(SF_MIN, SF_MAX + 1)}
