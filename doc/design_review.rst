@@ -1,0 +1,166 @@
+Mazzano-CPD design review
+=========================
+
+The plan (Mazzano-CPD architecture) was reviewed against the Mazzano-CPD requirements before
+design work began. Each finding was shown with a concrete case worked through the plan, and the
+plan now carries every fix listed. Findings 1 to 13 come from the first review. Findings 14 to 16
+come from a second review of the corrected plan, and each was upheld and fixed in the plan. A
+later change of the architecture is reviewed in the same way and added here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Windows start every half symbol, so a repeating chirp peaks N/2 bins apart in consecutive
+       windows. At SF7 with the symbol boundary at sample 10 and an offset of +3 bins, windows at
+       0, 64, 128 and 192 peak at 121, 57, 121 and 57, and no bin repeats.
+     - high
+     - A window that starts an odd number of half symbols into the grid is dechirped with the
+       reference times (-1)^n (phase + 2,048 at odd n).
+     - Odd-offset detection runs at every SF, candidate events checked against the model.
+   * - 2
+     - Offset and timing as (u + d)/2 and (u - d)/2 modulo N are ambiguous by N/2 and ignore the
+       distance between the windows. At SF12 with an offset of -5 bins and the boundary 100
+       samples in, u = 3991 and d = 95 give 2043 and 1948 where 4091 and 3996 are true.
+     - high
+     - 2f = u + d + (w_d - w_u) mod N as a signed value in [-N/2, N/2), halved with one fraction
+       bit and valid for abs(f) < N/4, and timing = w_u + f - u.
+     - Detection runs with offsets of both signs at both window parities, every event field
+       against the model.
+   * - 3
+     - With the radix-2 pass last, the bank map puts points 4r+1 and 4r+2 in one bank row (SF7
+       points 1 and 2 both in bank 1, row 0), and a quarter of every odd-SF window is overwritten.
+     - high
+     - The radix-2 pass comes first, on the top address bit, and the last pass is radix-4 for
+       every SF. The map was enumerated one to one and conflict free for SF7 to SF12.
+     - Engine window vectors for every odd SF against the model, and the assertion that no bank
+       row is written twice in a load pass.
+   * - 4
+     - With bins 8w to 8w+7 in accumulator word w, the SF8 last pass emits bins 0, 64, 128, 192,
+       16, 80, 144 and 208, that is words 0, 8, 16, 24, 2, 10, 18 and 26, eight reads and eight
+       writes in eight cycles on a single-port macro.
+     - medium
+     - The accumulator is packed in last-pass output order, and the peak search turns a position
+       into its bin by digit reversal.
+     - ``sf12_window_cycles``, and the assertion of at most two accumulator accesses in any
+       eight cycles.
+   * - 5
+     - Five channels load the engine by 45.0% before overhead and about 45.7% with it, above the
+       45% goal, and the cell estimates for three and four channels tie at 1,000 from 32,000.
+     - medium
+     - CHANNELS is 3 or 4, and 5 only with a measured load within 45%. A tie goes to 4.
+     - ``engine_load_pct`` goal in every sign-off run, and the channel count from the first
+       synthesis in the runs table.
+   * - 6
+     - With the window grid taken from per-channel sample counters, channel 1 re-enabled after
+       1,792 frames ends its SF12 windows 2,048 frames, or 0 modulo 2,048, from channel 0's. Both
+       SF12 windows are ready together, and 36 samples of one are overwritten before it starts,
+       every 16.4 ms.
+     - high
+     - One frame counter in ``smp_rx``, untouched by enables and resets. Channel c ends windows
+       at frame counts 256c mod N/2, and a channel opens no window for 4,096 samples after it
+       starts.
+     - The re-enable run: channel 1 re-enabled after 1,792 frames, both channels' SF12 windows
+       processed and MISSED at 0.
+   * - 7
+     - When every window of channel 0 is ready at once, 75,264 cycles of work are queued. SF7,
+       with its ring deadline of 3.18 M cycles, runs last at 72,704, after its next window was
+       ready at 51,200, so one SF7 window per channel is lost every 2,048 samples.
+     - high
+     - The deadline is the earlier of the ring overwrite and the next window of the same channel
+       and SF. The order is SF12, SF7, SF8, SF9, SF10, SF11.
+     - The bench's workload run counts processed and missed windows per channel and SF (DONE and
+       MISSED), and MISSED must be 0.
+   * - 8
+     - BIST_EN may not change within a cycle of an access, but MBIST was entered while the engine
+       reads every bank every 4 cycles. Exit and ``trst_n`` leave the first functional access
+       undefined, and the rings still hold March data afterwards.
+     - medium
+     - A test first holds the core in soft reset and switches BIST_EN with two idle cycles on
+       each side, in reverse on exit and on ``trst_n``, and the chip restarts as after a reset.
+       The functional and BIST clocks of a port share one gated net.
+     - The MBIST-in-mid-window run (enter and leave a test in the middle of a window, then
+       detection resumes), and the MBIST run on the final netlist.
+   * - 9
+     - Resetting one side of the 8-word sample FIFO alone: a sample-side reset at read pointer 5
+       shows 11 words to the reader, and 11 stale entries reach the rings. A core reset alone lets
+       the write side accept words behind a reset.
+     - medium
+     - Either reset clears both pointer sets through a handshake, words are dropped while either
+       side is in reset, and numbering restarts at the next ``smp_first``.
+     - The reset runs: each domain reset alone mid-frame, with a sample in the first cycle after
+       the release.
+   * - 10
+     - Bands of macros west, centre and east with turned banks leave about 50 um for four routing
+       gaps after the macro columns (2,117 um), halos and the engine's rows, in a core fixed at
+       freeze.
+     - high
+     - Four rows of three unturned macros facing two horizontal channels, rings in a west
+       column, channels sized from their cell counts plus 80 um before freeze.
+     - The placement and global-route record: first placement and global route without
+       overflow, with the layout picture, and the floorplan check in CI.
+   * - 11
+     - About 1,800 registers stay clocked with every channel disabled (event queue 1,070,
+       scheduler, register file, FIFO, divided and other clocks), which gives idle power of 27 to
+       31% of full load against 15%.
+     - high
+     - Clock gates on every register group with a load enable, the ``smp_clk`` domain gated when
+       every channel is off, and fewer than about 800 registers left clocked, counted in the
+       specification.
+     - The idle-power script on the idle run against the workload, on every layout run, and the
+       clocked-register count from the synthesized netlist.
+   * - 12
+     - A rotation needs cos and sin, two lookups in a quarter-wave table, so one table gives a
+       rotation every other cycle. The SF12 window then takes at least 32,768 cycles and the load
+       rises to about 54%.
+     - high
+     - An eighth-wave table of 512 (cos, sin) pairs, one rotation a cycle.
+     - ``sf12_window_cycles`` goal, under 29,000.
+   * - 13
+     - Turned SRAMs would run their Metal4 supply pins east to west, parallel to Metal5, so no
+       stripe could cross them.
+     - medium
+     - No SRAM is turned. Metal5 stripes cross the upright Metal4 pins, and TopMetal1 drops onto
+       the stripes.
+     - The grid and IR checks of sign-off, and the current-density script.
+   * - 14
+     - The offset and timing formulas counted the half-symbol shift twice when the up and down
+       windows are an odd number of half symbols apart. At SF7, u = 0 held from the odd window at
+       w_u = 64 and d = 0 at w_d = 1,024 give f = -32 and timing 32 where both are 0.
+     - high
+     - N/2 is added back to each bin that comes from a (-1)^n window before the formula is
+       applied.
+     - The model's injected-offset check, and the bench's odd-offset detection runs.
+   * - 15
+     - The accumulators were never initialised, so power-up contents or an old packet's peak
+       raised false candidates. With L = 3, one bin at 255 stays above the falling mean for four
+       windows.
+     - medium
+     - A valid bit for each channel and SF, cleared by reset, channel enable, restart, MBIST and
+       return to search. The first window then treats the old bins as 0.
+     - The bench runs that start from random memory contents (the gate-level starts), and the
+       channel re-enable run.
+   * - 16
+     - A sample-side reset spliced the ring, so the detectors continued across the gap and formed
+       results with a wrong offset.
+     - high
+     - Every channel restarts after any sample FIFO reset (write buffer, detectors and the
+       4,096-new-sample rule), from a frame count that is a multiple of 4.
+     - The sample-domain reset run.
+
+The review also corrected three figures of the plan without a fault of its own:
+
+* SRAM hold at the slow corner reaches 1.38 ns on address and 1.22 ns on data inputs, so the
+  plan gives 1.4 ns for the repair at the pins.
+* 10 pF exceeds the maximum capacitance of every output pad (0.66 to 2.6 pF), so the outside
+  pins are listed as macro pins in the sign-off configuration, and the outputs use 16 mA or 30 mA
+  pads.
+* The cell ceiling of the sign-off limits stays at 64,000, twice the 32,000 estimate, because
+  synthesis settings alone move the count by half. The planned size is held to 32,000 by the
+  channel count rule and the runs table.
