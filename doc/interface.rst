@@ -319,7 +319,7 @@ falls and carries exactly 32 bits. Rising edges are numbered 1 to 32 from the st
      - 17 to 32
      - write data on ``spi_mosi``, or read data on ``spi_miso``
 
-A write is applied when ``spi_cs_n`` returns high after exactly 32 rising edges, within 5 ``clk``
+A write is applied when ``spi_cs_n`` returns high after exactly 32 rising edges, within 6 ``clk``
 cycles of that. A frame with fewer or more rising edges writes nothing.
 
 A read is carried out in the core clock domain as soon as the address is complete at rising edge
@@ -505,9 +505,11 @@ The counters behave as follows:
   event is included. Each read of EV_DATA returns the next word, word 0 of the oldest event first,
   and pops it. With EV_COUNT at 0 a read returns 0 and pops nothing. While spi_ev_en is 0,
   EV_COUNT reads 0 and the SPI consumer holds no events.
-* DONE counts windows that the engine finished, and MISSED the windows that reached their deadline
-  without starting or were replaced by a newer window of the same channel and SF. Windows
-  discarded by a reset, a channel disable or a restart count in neither.
+* DONE counts the windows that the engine completed, also one whose result a disabled or
+  restarted channel ignores. MISSED counts the windows that reached their deadline without
+  starting or were replaced by a newer window of the same channel and SF. Pending windows
+  discarded by a reset, a channel disable or a restart, and a window cut short by the core soft
+  reset, count in neither.
 * BUSY counts the cycles in which the engine has a window in progress, and TIME every cycle. Both
   are 32 bits, saturate at 2^32 - 1, and are cleared by ``rst_n``, by a write to CNT_CLR and by
   any write to CTRL. The engine load is BUSY / TIME.
