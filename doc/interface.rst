@@ -284,8 +284,9 @@ The fields mean the following:
   window started an odd number of half symbols into its channel's grid.
 * w_u is the frame count of the first sample of the window that held u, modulo 2^16. RESULT takes
   d, odd_d and its window start from the second of the two down windows that formed it.
-* two_f is twice the carrier offset in bins, from -N/2 to N/2-1, and two_t is the timing in half
-  samples, modulo 2^16. Their formulas are in the specification, section Detection.
+* two_f is twice the carrier offset in bins, from -N/2 to N/2-1. two_t is twice the frame count at
+  which an upchirp of the preamble starts, modulo 2^16, and is meaningful modulo 2N. Their
+  formulas are in the specification, section Detection.
 * Reason 0 is a timeout, and other values are not used. Windows counted is the number of down
   windows that the detector processed before it gave up.
 

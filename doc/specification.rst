@@ -361,9 +361,10 @@ for an odd SF:
      - 11,584
      - 11,584
 
-A full-scale tone dechirped into one bin of a 4,096-point window reaches exactly 4,096 x 181 /
-2^6 = 11,584, which leaves a factor of 2.8 (9 dB) to the 16-bit limit. The saturation in the
-passes therefore never acts on 8-bit input, and is kept only to define the arithmetic.
+A tone of amplitude A dechirped into one bin of a 4,096-point window reaches 4,096 A / 2^6 = 64 A,
+8,128 for A = 127. The bound of 11,584 is reached only by samples at the corners of the input
+range and still leaves a factor of 2.8 (9 dB) to the 16-bit limit. The saturation in the passes
+therefore never acts on 8-bit input, and is kept only to define the arithmetic.
 
 Log magnitude. For a last-pass output (re, im), A = max(abs(re), abs(im)) and
 B = min(abs(re), abs(im)), each saturating at 32767, and m = A + (B >> 1). The 5-bit log
@@ -578,7 +579,10 @@ distance between the windows:
 * two_t = (2 w_u + two_f - 2 u_raw) mod 2^16
 
 two_f is twice the carrier offset f in bins, so f carries one fraction bit. The formula holds for
-abs(f) < N/4. two_t is the timing of the preamble's symbol boundary in half samples. The window
+abs(f) < N/4. two_t is twice the frame count at which an upchirp of the preamble starts, in half
+samples. Only that start modulo N can be observed, so two_t is meaningful modulo 2N. For an
+integer offset both values are exact. For an offset of half a bin the tone lies between two bins,
+u and d each round by half a bin, and exactly one of two_f and two_t is off by one. The window
 distance w_d - w_u is taken modulo 2^16 before the reduction modulo N, which is exact because N
 divides 2^16. Without the correction for odd windows the shift of N/2 would enter twice: in the
 SF7 case of u = 0 from an odd window at w_u = 64 and d = 0 at w_d = 1,024, the formula would give
