@@ -243,7 +243,8 @@ eight cycles.
 The overhead of a window is the fill of the load pipeline at its start (about 6 cycles), about
 5 cycles at each of its pass boundaries, and about 9 cycles of log magnitude and accumulator
 write-back after the last output. A boundary costs 5 cycles because a pass waits for the previous
-pass's last write, which comes 8 cycles after that pass's last read. The overhead is thus about
+pass's last write, which comes 8 cycles after that pass's last read, and that read falls 4 cycles
+before the pass's N cycles end. The overhead is thus about
 35 cycles at SF7 and 45 at SF12. The budget is 320 cycles, which keeps a 4,096-point window at
 28,992 cycles or less, under the 29,000-cycle requirement. The scheduler uses the
 right-hand column as the cost of a window. The bench reports the measured figure as
