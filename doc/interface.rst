@@ -383,7 +383,7 @@ WO write only (reads return 0).
    * - 0x06
      - DET_TD
      - RW
-     - 0x0006
+     - 0x000A
      - [4:0] down threshold TD over the mean
    * - 0x07
      - DET_TIMEOUT
