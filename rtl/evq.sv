@@ -45,13 +45,14 @@ module evq (
   assign dropped_pulse  = ev_valid & full;
   assign write_ptr_next = write_ptr + {4'd0, write_event};
 
-  // event slots, one clock gate each
+  // event slots, one clock gate each, also open during reset so that
+  // two-state simulation applies the reset
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
     logic [63:0] data;
 
     clk_gate u_slot_gate (
       .clk        (clk),
-      .enable     (write_event && write_ptr[3:0] == slot),
+      .enable     ((write_event && write_ptr[3:0] == slot) || !rst_n),
       .test_enable(test_mode),
       .gclk       (slot_clk[slot])
     );
