@@ -15,7 +15,7 @@ class Config:
     L: int = 3
     R: int = 4
     T: int = 24
-    TD: int = 6
+    TD: int = 10
     timeout: int = 40
 
 

@@ -1,7 +1,8 @@
 """Bit-exact model of the window engine.
 
 Every value is an exact integer. The arrays are int64 and every shift is an
-arithmetic (floor) shift, as in the RTL. Complex data are (N, 2) arrays of
+arithmetic (floor) shift, as in the RTL, except the halving of each radix-4
+output, which rounds half to even. Complex data are (N, 2) arrays of
 (re, im) = (I, Q).
 """
 
@@ -64,6 +65,11 @@ def cos_sin(phase):
 
 FULL_COS = np.array([cos_sin(p)[0] for p in range(PHASE_MOD)], dtype=np.int64)
 FULL_SIN = np.array([cos_sin(p)[1] for p in range(PHASE_MOD)], dtype=np.int64)
+
+
+def halve(values):
+    # round half to even: a plain floor biases every pass and the bias adds up in bin 0
+    return (values + ((values >> 1) & 1)) >> 1
 
 
 def sat(values, bits):
@@ -188,7 +194,7 @@ def _butterfly4(blocks):
     out[:, 2, :, 1] = i0 - i1 + i2 - i3
     out[:, 3, :, 0] = r0 - i1 - r2 + i3
     out[:, 3, :, 1] = i0 + r1 - i2 - r3
-    return sat(out >> 1, 16)
+    return sat(halve(out), 16)
 
 
 @lru_cache(maxsize=None)
