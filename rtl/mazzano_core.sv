@@ -138,6 +138,8 @@ module mazzano_core
   logic [4*32-1:0] bank_q;
 
   logic core_srst;
+  logic chan_any_q;
+  logic smp_wake;
 
   clk_rst u_clk_rst (
     .clk_pad     (clk_pad),
@@ -173,6 +175,18 @@ module mazzano_core
 
   assign res_en = ctrl_res_en & ~res_srst;
 
+  // the sample clock stops when the last channel is disabled, possibly inside a frame,
+  // so enabling the first channel again resets the sample side and numbering restarts
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chan_any_q <= 1'b0;
+    end else begin
+      chan_any_q <= |chan_en;
+    end
+  end
+
+  assign smp_wake = (|chan_en) & ~chan_any_q;
+
   // sample port
   smp_rx #(.CHANNELS(CHANNELS)) u_smp_rx (
     .smp_clk    (smp_clk),
@@ -184,7 +198,7 @@ module mazzano_core
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
-    .smp_srst   (smp_srst),
+    .smp_srst   (smp_srst | smp_wake),
     .smp_busy   (smp_busy),
     .word_valid (word_valid),
     .word_chan  (word_chan),
