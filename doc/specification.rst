@@ -334,9 +334,12 @@ the index within the sub-transform:
 * y2 = x0 - x1 + x2 - x3
 * y3 = x0 + j x1 - x2 - j x3
 
-Each y (18 bits) becomes sat16(y >>> 1) and is then rotated by phase -(k m 4096 / N') mod 4096,
+Each y (18 bits) is halved with rounding half to even, h(y) = (y + ((y >>> 1) and 1)) >>> 1,
+then becomes sat16(h(y)) and is rotated by phase -(k m 4096 / N') mod 4096,
 W^(km) with W = exp(-j 2 pi / N'). Output y_k goes to position m + k N'/4. The last pass
-(N' = 4) halves and saturates but has no twiddle.
+(N' = 4) halves the same way and saturates but has no twiddle. A plain floor shift would bias
+every halved output by a quarter of an LSB on average, and the bias adds up in bin 0, where it
+raised false candidates on a quiet channel. Rounding half to even removes that bias.
 
 Pass scaling. Samples are 8 bits and bank words 16 bits. A sample has a magnitude of at most 181
 (128 times the square root of 2), and a rotation keeps it. The radix-2 pass at most doubles a
