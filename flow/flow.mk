@@ -6,7 +6,7 @@ include flow/settings.mk
 PNR ?= $(error PNR is not set)
 PYTHON ?= python3
 LAYOUT_VIEWER ?= openroad -no_init -exit
-PICTURE_WIDTH ?= 800
+PICTURE_RESOLUTION ?= 1.5
 
 FLOW_LOGS = $(RESULTS_DIR)/logs
 FLOW_REPORTS = $(RESULTS_DIR)/reports
@@ -35,7 +35,7 @@ $(RESULTS_DIR)/5_place.odb: $(RESULTS_DIR)/4_scan.odb flow/place.tcl $(FLOW_SCRI
 
 $(RESULTS_DIR)/5_place.png: $(RESULTS_DIR)/5_place.odb flow/picture.tcl
 	@echo "flow: picture"
-	@PICTURE_DEF=$(RESULTS_DIR)/5_place.def PICTURE_PNG=$@ PICTURE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	@PICTURE_DEF=$(RESULTS_DIR)/5_place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
 	  $(LAYOUT_VIEWER) flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1 || { tail -20 $(FLOW_LOGS)/picture.log; exit 1; }
 	@test -s $@ || { echo "flow: no picture written"; exit 1; }
 

@@ -8,7 +8,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
 # Placement is timed at sign-off's margins, whatever the SDC sets.
 set reports $::env(RESULTS_DIR)/reports
 file mkdir $reports
-read_sdc $::env(SDC_FILE)
+tee -file $reports/place_sdc.txt -variable sdc_messages [list read_sdc $::env(SDC_FILE)]
 set_timing_derate -early [expr {1.0 - $::env(TIMING_DERATE)}]
 set_timing_derate -late [expr {1.0 + $::env(TIMING_DERATE)}]
 set_clock_uncertainty -setup $::env(SETUP_UNCERTAINTY) [all_clocks]
@@ -44,8 +44,12 @@ report_checks -path_delay max -group_path_count $::env(REPORT_PATHS) -endpoint_p
 report_checks -path_delay max -unconstrained -group_path_count 20 -digits 3 > $reports/place_unconstrained.txt
 check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $reports/place_check_setup.txt
 
-# An endpoint without a clock or a constraint fails the stage once its
-# databases are written, so the reports and the picture can show why.
+# A constraint that matches nothing, or an endpoint without a clock or a
+# constraint, fails the stage once its databases are written, so the reports
+# and the picture can show why.
+if {[regexp {WARNING|ERROR} $sdc_messages]} {
+  error "place: the constraints did not read cleanly, see $reports/place_sdc.txt"
+}
 set findings [string trim [read [open $reports/place_check_setup.txt]]]
 if {$findings ne ""} {
   error "place: check_setup found unconstrained parts, see $reports/place_check_setup.txt"
