@@ -1,0 +1,56 @@
+module eng_logmag (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic signed [15:0] data_re,
+  input  logic signed [15:0] data_im,
+  output logic [4:0]         mag
+);
+
+  function automatic logic [14:0] magnitude(input logic signed [15:0] value);
+    if (value == -16'sd32768) begin
+      return 15'h7fff;
+    end
+    return value[15] ? 15'(-value) : value[14:0];
+  endfunction
+
+  logic [14:0] abs_re;
+  logic [14:0] abs_im;
+  logic [14:0] larger;
+  logic [14:0] smaller;
+  logic [15:0] level;
+
+  assign abs_re = magnitude(data_re);
+  assign abs_im = magnitude(data_im);
+  assign larger = (abs_re > abs_im) ? abs_re : abs_im;
+  assign smaller = (abs_re > abs_im) ? abs_im : abs_re;
+
+  // max plus half of min
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      level <= '0;
+    end else begin
+      level <= {1'b0, larger} + {2'b0, smaller[14:1]};
+    end
+  end
+
+  // twice the exponent plus the bit below the leading one
+  logic [4:0] grade;
+
+  always_comb begin
+    grade = '0;
+    for (int i = 1; i < 16; i++) begin
+      if (level[i]) begin
+        grade = 5'(2 * i) + {4'd0, level[i - 1]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mag <= '0;
+    end else begin
+      mag <= grade;
+    end
+  end
+
+endmodule
