@@ -1,0 +1,19 @@
+// behavioral stand-in for the kit's latch-based clock gate in unit simulation
+module sg13g2_slgcp_1 (
+  input  CLK,
+  input  GATE,
+  input  SCE,
+  output GCLK
+);
+
+  reg enable;
+
+  always @(CLK or GATE or SCE) begin
+    if (!CLK) begin
+      enable = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable;
+
+endmodule
