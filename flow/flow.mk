@@ -51,7 +51,8 @@ flow-utilization: $(RESULTS_DIR)/4_scan.odb
 	$(PYTHON) flow/scripts/utilization.py $(RESULTS_DIR)/4_scan.def
 
 flow-check: $(RESULTS_DIR)/5_place.odb
-	$(PYTHON) flow/scripts/check_floorplan.py --def $(RESULTS_DIR)/5_place.def --settings flow/settings.mk --pad-map doc/pad_map.rst
+	$(PYTHON) flow/scripts/check_floorplan.py --def $(RESULTS_DIR)/5_place.def --utilization-def $(RESULTS_DIR)/4_scan.def \
+	  --settings flow/settings.mk --pad-map doc/pad_map.rst
 
 flow-check-test: $(RESULTS_DIR)/5_place.odb
 	$(PYTHON) flow/scripts/check_floorplan_test.py --def $(RESULTS_DIR)/5_place.def --work $(RESULTS_DIR)/check_test

@@ -46,11 +46,44 @@ check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
 
 # A constraint that matches nothing, or an endpoint without a clock or a
 # constraint, fails the stage once its databases are written, so the reports
-# and the picture can show why.
+# and the picture can show why. check_setup also lists the synchroniser inputs
+# that only a set_max_delay bounds and the forwarded clock's port; those count
+# as constrained.
 if {[regexp {WARNING|ERROR} $sdc_messages]} {
   error "place: the constraints did not read cleanly, see $reports/place_sdc.txt"
 }
-set findings [string trim [read [open $reports/place_check_setup.txt]]]
-if {$findings ne ""} {
-  error "place: check_setup found unconstrained parts, see $reports/place_check_setup.txt"
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+set faults {}
+set section ""
+foreach line [split [read [open $reports/place_check_setup.txt]] "\n"] {
+  if {[regexp {^Warning: (.*)$} $line -> section]} {
+    continue
+  }
+  set name [string trim $line]
+  if {$name eq ""} {
+    continue
+  }
+  if {[string match "*unconstrained endpoints*" $section]} {
+    if {$name in $clock_sources} {
+      continue
+    }
+    set objects [get_pins -quiet $name]
+    if {$objects eq ""} {
+      set objects [get_ports -quiet $name]
+    }
+    tee -variable bound [list report_checks -to $objects -format end]
+    if {[regexp {\((MET|VIOLATED)\)} $bound]} {
+      continue
+    }
+  }
+  lappend faults "$section $name"
+}
+if {[llength $faults] > 0} {
+  puts [join $faults "\n"]
+  error "place: [llength $faults] unconstrained or unclocked parts, see $reports/place_check_setup.txt"
 }

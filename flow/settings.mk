@@ -72,7 +72,7 @@ export SCAN_COLUMN = 120
 
 # placement
 export PLACE_DENSITY = 0.62
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
 export GPL_SEED = 1
 export TIMING_DERATE = 0.05
 export SETUP_UNCERTAINTY = 0.3

@@ -66,12 +66,12 @@ class Checker:
         width, height = oriented_size(self.sizes[master], location[2])
         return (location[0], location[1], location[0] + width, location[1] + height)
 
-    def check_utilization(self):
-        cells, macros, core_area, _ = utilization(self.design, self.sizes, self.classes)
+    def check_utilization(self, design):
+        cells, macros, core_area, _ = utilization(design, self.sizes, self.classes)
         used = 100.0 * (cells + macros) / core_area
         target = float(self.settings["CORE_UTILIZATION"])
         tolerance = float(self.settings["CORE_UTILIZATION_TOLERANCE"])
-        print(f"utilization: {used:.2f}% (target {target:.0f} +- {tolerance:.0f})")
+        print(f"utilization: {used:.2f}% in {design.path} (target {target:.0f} +- {tolerance:.0f})")
         if abs(used - target) > tolerance:
             self.fail(f"utilization {used:.2f}% is outside {target:.0f} +- {tolerance:.0f}%")
 
@@ -168,6 +168,19 @@ class Checker:
         for net, pins in nets.items():
             for inst, pin in pins:
                 driver_of[(inst, pin)] = net
+        components = self.design.components
+
+        def loads(net, depth=0):
+            # repair buffers and inverter pairs on a scan path are followed to the pins behind them
+            found = []
+            for inst, pin in nets.get(net, []):
+                master = components.get(inst, ("",))[0]
+                if pin == "A" and re.match(r"sg13g2_(buf|inv|dlygate)", master) and depth < 20:
+                    found += loads(driver_of.get((inst, "X"), driver_of.get((inst, "Y"))), depth + 1)
+                else:
+                    found.append((inst, pin))
+            return found
+
         lengths = []
         seen = set()
         for chain in range(int(self.settings["SCAN_CHAINS"])):
@@ -176,13 +189,13 @@ class Checker:
             net = driver_of.get((scan_in, "p2c"))
             length = 0
             while net is not None:
-                loads = [inst for inst, pin in nets[net] if pin == "SCD"]
-                if len(loads) > 1:
+                heads = [inst for inst, pin in loads(net) if pin == "SCD"]
+                if len(heads) > 1:
                     self.fail(f"chain {chain} forks on net {net}")
                     break
-                if not loads:
+                if not heads:
                     break
-                flop = loads[0]
+                flop = heads[0]
                 if flop in seen:
                     self.fail(f"chain {chain} loops back at {flop}")
                     break
@@ -191,10 +204,9 @@ class Checker:
                 net = driver_of.get((flop, "Q"))
             ends = False
             if net is not None:
-                for inst, pin in nets[net]:
-                    if pin == "A1" and self.design.components[inst][0].startswith("sg13g2_mux2"):
-                        output = driver_of.get((inst, "X"))
-                        ends = output is not None and (scan_out, "c2p") in nets[output]
+                for inst, pin in loads(net):
+                    if pin == "A1" and components[inst][0].startswith("sg13g2_mux2"):
+                        ends = (scan_out, "c2p") in loads(driver_of.get((inst, "X")))
             if not ends:
                 self.fail(f"chain {chain} from {scan_in} does not reach {scan_out}")
             lengths.append(length)
@@ -217,6 +229,7 @@ class Checker:
 def main():
     parser = argparse.ArgumentParser(description="holds a placed DEF to the floorplan and scan targets")
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--utilization-def", help="the first placement after scan insertion; default --def")
     parser.add_argument("--settings", default="flow/settings.mk")
     parser.add_argument("--pad-map", default="doc/pad_map.rst")
     args = parser.parse_args()
@@ -226,7 +239,7 @@ def main():
         sizes, classes = read_lef_sizes(lefs + settings["MACRO_LEFS"].split())
         design = Def(args.def_file)
         checker = Checker(design, settings, sizes, classes)
-        checker.check_utilization()
+        checker.check_utilization(Def(args.utilization_def) if args.utilization_def else design)
         checker.check_macros()
         checker.check_pads(read_pad_map(args.pad_map))
         checker.check_chains()
