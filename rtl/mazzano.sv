@@ -76,7 +76,7 @@ module mazzano (
   sg13g2_IOPadIn u_pad_tdi (.pad(tdi), .p2c(core_tdi));
   sg13g2_IOPadIn u_pad_trst_n (.pad(trst_n), .p2c(core_trst_n));
   sg13g2_IOPadIn u_pad_test_mode (.pad(test_mode), .p2c(core_test_mode));
-  sg13g2_IOPadIn u_pad_scan_en (.pad(scan_en), .p2c(core_scan_en));
+  (* keep *) sg13g2_IOPadIn u_pad_scan_en (.pad(scan_en), .p2c(core_scan_en));
 
   // output pads
   sg13g2_IOPadOut30mA u_pad_res_clk (.pad(res_clk), .c2p(core_res_clk));
