@@ -2,7 +2,7 @@
 
 module smp_rx_tb;
 
-  localparam int CHANNELS = 4;
+  parameter int CHANNELS = 4;
 
   logic clk = 1'b0;
   logic smp_clk_raw = 1'b0;
