@@ -19,8 +19,16 @@ module eng_logmag (
   logic [14:0] smaller;
   logic [15:0] level;
 
-  assign abs_re = magnitude(data_re);
-  assign abs_im = magnitude(data_im);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      abs_re <= '0;
+      abs_im <= '0;
+    end else begin
+      abs_re <= magnitude(data_re);
+      abs_im <= magnitude(data_im);
+    end
+  end
+
   assign larger = (abs_re > abs_im) ? abs_re : abs_im;
   assign smaller = (abs_re > abs_im) ? abs_im : abs_re;
 

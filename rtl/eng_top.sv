@@ -49,7 +49,7 @@ module eng_top #(
   localparam logic [1:0] FINAL = 2'd3;
 
   // stage i of the slot pipeline holds the output position issued i cycles earlier
-  localparam int DEPTH = 10;
+  localparam int DEPTH = 11;
 
   // cycles from the last slot of a pass to the first slot of the next, so that the
   // first bank read follows the last bank write of the previous pass
@@ -220,16 +220,22 @@ module eng_top #(
     end
   end
 
-  // ring read, one word every four slots of the load pass
+  // ring read, one word every four slots of the load pass, issued with the word's first
+  // slot so that the sample is registered before the multiplier
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       ring_rd <= '0;
       ring_addr <= '0;
     end else begin
       ring_rd <= '0;
-      if (head.valid && (head.kind == LOAD) && (head.digit == 2'd0) && !core_srst) begin
+      if (core_srst) begin
+        ring_rd <= '0;
+      end else if (go && (kind == LOAD)) begin
         ring_rd <= CHANNELS'(1) << chan;
-        ring_addr <= ring_base + slot_point[11:2];
+        ring_addr <= ring_base;
+      end else if (slot_valid && (kind == LOAD) && (slot_digit == 2'd3) && !slot_last) begin
+        ring_rd <= CHANNELS'(1) << chan;
+        ring_addr <= ring_base + slot_point[11:2] + 10'd1;
       end
     end
   end
@@ -249,7 +255,7 @@ module eng_top #(
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       ring_word <= '0;
-    end else if (pipe[3].valid && (pipe[3].kind == LOAD) && (pipe[3].digit == 2'd0)) begin
+    end else if (pipe[2].valid && (pipe[2].kind == LOAD) && (pipe[2].digit == 2'd0)) begin
       ring_word <= ring_selected;
     end
   end
@@ -335,7 +341,7 @@ module eng_top #(
     assign bank_q[32 * j +: 32] = pins[j];
   end
 
-  // butterfly
+  // butterfly, which passes the ring sample through in the load pass
   logic signed [16:0] butterfly_re;
   logic signed [16:0] butterfly_im;
 
@@ -343,6 +349,8 @@ module eng_top #(
     .clk      (gclk),
     .rst_n    (rst_n),
     .bank_data({pins[3], pins[2], pins[1], pins[0]}),
+    .sample   (ring_word[16 * pipe[3].digit +: 16]),
+    .load     (pipe[2].kind == LOAD),
     .radix2   (pipe[2].kind == RADIX2),
     .digit    (pipe[2].digit),
     .sum      (pipe[2].sum),
@@ -350,20 +358,11 @@ module eng_top #(
     .out_im   (butterfly_im)
   );
 
-  // multiplier operand: a ring sample in the load pass, else the butterfly output
-  logic [15:0]        sample;
-  logic signed [16:0] operand_re;
-  logic signed [16:0] operand_im;
-
-  assign sample = ring_word[16 * pipe[4].digit +: 16];
-  assign operand_re = (pipe[4].kind == LOAD) ? 17'(signed'(sample[7:0])) : butterfly_re;
-  assign operand_im = (pipe[4].kind == LOAD) ? 17'(signed'(sample[15:8])) : butterfly_im;
-
   eng_cmul u_cmul (
     .clk    (gclk),
     .rst_n  (rst_n),
-    .data_re(operand_re),
-    .data_im(operand_im),
+    .data_re(butterfly_re),
+    .data_im(butterfly_im),
     .cos_in (cos_value),
     .sin_in (sin_value),
     .out_re (product_re),
@@ -406,10 +405,10 @@ module eng_top #(
     .accumulate (accumulate),
     .acc_valid  (acc_valid),
     .level_shift(level_shift),
-    .fetch      (pipe[4].valid && (pipe[4].kind == FINAL)),
-    .fetch_point(pipe[4].point),
-    .mag_valid  (pipe[8].valid && (pipe[8].kind == FINAL)),
-    .mag_point  (pipe[8].point),
+    .fetch      (pipe[5].valid && (pipe[5].kind == FINAL)),
+    .fetch_point(pipe[5].point),
+    .mag_valid  (pipe[9].valid && (pipe[9].kind == FINAL)),
+    .mag_point  (pipe[9].point),
     .mag        (mag),
     .acc_req    (acc_req),
     .acc_we     (acc_we),
@@ -433,7 +432,7 @@ module eng_top #(
 
   always_comb begin
     if (sf[0]) begin
-      peak_bin = ((reversed >> (4'd12 - sf)) & 12'hffe) | {11'd0, peak_point[sf - 4'd1]};
+      peak_bin = ((reversed >> (4'd12 - sf)) & 12'hffe) | {11'd0, (peak_point & (12'd1 << (sf - 4'd1))) != '0};
     end else begin
       peak_bin = reversed >> (4'd12 - sf);
     end
@@ -484,7 +483,7 @@ module eng_top #(
       end else if (busy) begin
         window_cycles <= window_cycles + 16'd1;
       end
-      if (pipe[8].valid && pipe[8].last && (sf == 4'd12)) begin
+      if (pipe[9].valid && pipe[9].last && (sf == 4'd12)) begin
         sf12_cycles <= window_cycles + 16'd1;
       end
     end
