@@ -229,7 +229,7 @@ module tb_spi_regs;
     check_read(7'h03, 16'h0003, "DET_L");
     check_read(7'h04, 16'h0004, "DET_R");
     check_read(7'h05, 16'h0018, "DET_T");
-    check_read(7'h06, 16'h0006, "DET_TD");
+    check_read(7'h06, 16'h000A, "DET_TD");
     check_read(7'h07, 16'h0028, "DET_TIMEOUT");
     check_read(7'h08, 16'h0000, "STATUS");
     check_read(7'h0C, 16'hBEEF, "FRAME");

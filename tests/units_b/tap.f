@@ -1,0 +1,3 @@
++incdir+tests/units_b
+rtl/tap.sv
+tests/units_b/tb_tap.sv
