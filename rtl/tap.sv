@@ -11,7 +11,6 @@ module tap (
 
   localparam logic [3:0]  IR_IDCODE = 4'b0001;
   localparam logic [3:0]  IR_MBIST  = 4'b1000;
-  localparam logic [3:0]  IR_BYPASS = 4'b1111;
   localparam logic [31:0] IDCODE    = 32'h14D4_3001;
 
   typedef enum logic [3:0] {
