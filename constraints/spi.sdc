@@ -4,7 +4,8 @@ set_input_delay {*}$spi_clock -min 0.0 [get_ports spi_mosi]
 set_output_delay {*}$spi_clock -max 40.0 [get_ports spi_miso]
 set_output_delay {*}$spi_clock -min 0.0 [get_ports spi_miso]
 
-# spi_cs_n only clears the frame logic and enters a clk synchroniser, so it is bounded as an asynchronous input
+# spi_cs_n only clears the frame logic and enters a clk synchroniser, so it is bounded as an asynchronous input, and the zero delay on clk only gives that bound a launch
+set_input_delay -clock clk 0.0 [get_ports spi_cs_n]
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports spi_cs_n]
 set_false_path -hold -from [get_ports spi_cs_n]
 
