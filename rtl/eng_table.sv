@@ -2,8 +2,8 @@ module eng_table (
   input  logic               clk,
   input  logic               rst_n,
   input  logic [11:0]        phase,
-  output logic signed [12:0] cos_out,
-  output logic signed [12:0] sin_out
+  output logic [20:0]        cos_digits,
+  output logic [20:0]        sin_digits
 );
 
   // pi * 2^40
@@ -81,14 +81,30 @@ module eng_table (
     end
   end
 
-  // octant signs
+  // Radix-4 Booth digits of the magnitude, 3 bits each ({negative, double, single}) for
+  // digits 0 to 6. The octant sign flips every digit, which also holds for a zero digit
+  // because the multiplier adds the complement and the carry of a negative digit.
+  function automatic logic [20:0] booth(input logic [11:0] magnitude, input logic negative);
+    logic [14:0] bits;
+    logic [20:0] digits;
+    bits = {2'b00, magnitude, 1'b0};
+    for (int j = 0; j < 7; j++) begin
+      logic [2:0] triple;
+      triple = bits[2 * j +: 3];
+      digits[3 * j] = triple[1] ^ triple[0];
+      digits[3 * j + 1] = (triple == 3'b100) || (triple == 3'b011);
+      digits[3 * j + 2] = triple[2] ^ negative;
+    end
+    return digits;
+  endfunction
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cos_out <= '0;
-      sin_out <= '0;
+      cos_digits <= '0;
+      sin_digits <= '0;
     end else begin
-      cos_out <= first_negative ? -signed'({1'b0, first}) : signed'({1'b0, first});
-      sin_out <= second_negative ? -signed'({1'b0, second}) : signed'({1'b0, second});
+      cos_digits <= booth(first, first_negative);
+      sin_digits <= booth(second, second_negative);
     end
   end
 
