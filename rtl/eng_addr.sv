@@ -3,7 +3,7 @@ module eng_addr (
   input  logic        rst_n,
   input  logic        clear,
   input  logic        go,
-  input  logic [3:0]  sf,
+  input  logic [11:0] last_count,
   input  logic [3:0]  position,
   input  logic        radix2,
   input  logic        bank_read,
@@ -20,14 +20,12 @@ module eng_addr (
   logic [11:0] base;
   logic [1:0]  digit;
   logic [11:0] count;
-  logic [11:0] count_limit;
   logic [11:0] digit_mask;
   logic [11:0] next_base;
   logic        butterfly_done;
 
   // slot counter
-  assign count_limit = 12'hfff >> (4'd12 - sf);
-  assign slot_last = slot_valid && (count == count_limit);
+  assign slot_last = slot_valid && (count == last_count);
   assign butterfly_done = radix2 ? digit[0] : (digit == 2'd3);
 
   // the stepped digit is set before the increment so that the carry skips it

@@ -12,6 +12,7 @@ module eng_chirp (
 
   logic [12:0] angle;
   logic [12:0] rate;
+  logic [12:0] increment;
   logic [11:0] half;
 
   assign half = angle[12:1];
@@ -21,14 +22,16 @@ module eng_chirp (
     if (!rst_n) begin
       angle <= '0;
       rate <= '0;
+      increment <= '0;
       phase <= '0;
     end else if (init) begin
       angle <= '0;
       rate <= 13'd1 << (4'd12 - sf);
+      increment <= 13'd2 << (4'd12 - sf);
     end else if (step) begin
       phase <= (conj ? half : -half) + {point_odd && odd, 11'd0};
       angle <= angle + rate;
-      rate <= rate + (13'd2 << (4'd12 - sf));
+      rate <= rate + increment;
     end
   end
 

@@ -15,8 +15,6 @@ module eng_logmag (
 
   logic [14:0] abs_re;
   logic [14:0] abs_im;
-  logic [14:0] larger;
-  logic [14:0] smaller;
   logic [15:0] level;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -29,15 +27,18 @@ module eng_logmag (
     end
   end
 
-  assign larger = (abs_re > abs_im) ? abs_re : abs_im;
-  assign smaller = (abs_re > abs_im) ? abs_im : abs_re;
+  // max plus half of min, both sums formed beside the compare
+  logic [15:0] re_larger;
+  logic [15:0] im_larger;
 
-  // max plus half of min
+  assign re_larger = {1'b0, abs_re} + {2'b0, abs_im[14:1]};
+  assign im_larger = {1'b0, abs_im} + {2'b0, abs_re[14:1]};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       level <= '0;
     end else begin
-      level <= {1'b0, larger} + {2'b0, smaller[14:1]};
+      level <= (abs_re > abs_im) ? re_larger : im_larger;
     end
   end
 

@@ -87,6 +87,7 @@ module eng_top #(
   logic        acc_valid;
   logic [15:0] frame;
   logic [2:0]  level_shift;
+  logic [11:0] last_point;
 
   assign launch = start && !busy && !core_srst;
 
@@ -102,6 +103,7 @@ module eng_top #(
       acc_valid <= 1'b0;
       frame <= '0;
       level_shift <= '0;
+      last_point <= 12'h07f;
     end else if (launch) begin
       chan <= start_chan;
       sf_code <= start_sf;
@@ -113,6 +115,7 @@ module eng_top #(
       acc_valid <= start_acc_valid;
       frame <= start_frame;
       level_shift <= cfg_l;
+      last_point <= 12'hfff >> (3'd5 - start_sf);
     end
   end
 
@@ -178,7 +181,7 @@ module eng_top #(
     .rst_n     (rst_n),
     .clear     (core_srst),
     .go        (go),
-    .sf        (sf),
+    .last_count(last_point),
     .position  (position),
     .radix2    (kind == RADIX2),
     .bank_read (kind != LOAD),
@@ -292,15 +295,15 @@ module eng_top #(
     .phase    (chirp_phase)
   );
 
-  logic signed [12:0] cos_value;
-  logic signed [12:0] sin_value;
+  logic [20:0] cos_digits;
+  logic [20:0] sin_digits;
 
   eng_table u_table (
     .clk    (gclk),
     .rst_n  (rst_n),
     .phase  ((pipe[2].kind == LOAD) ? chirp_phase : twiddle_phase),
-    .cos_out(cos_value),
-    .sin_out(sin_value)
+    .cos_digits(cos_digits),
+    .sin_digits(sin_digits)
   );
 
   // The pin registers load every cycle and rely on DOUT holding its value between
@@ -363,8 +366,8 @@ module eng_top #(
     .rst_n  (rst_n),
     .data_re(butterfly_re),
     .data_im(butterfly_im),
-    .cos_in (cos_value),
-    .sin_in (sin_value),
+    .cos_digits(cos_digits),
+    .sin_digits(sin_digits),
     .out_re (product_re),
     .out_im (product_im)
   );
@@ -521,7 +524,7 @@ module eng_top #(
         write_count <= '0;
         load_seen <= '0;
       end else if (wr_men != '0) begin
-        if (write_count == (13'd1 << sf) - 13'd1) begin
+        if (write_count == {1'b0, last_point}) begin
           written_pass <= write_pass;
           written_any <= 1'b1;
           write_count <= '0;
