@@ -1,4 +1,3 @@
-// table and multiplier against real-valued (cos, sin) over random phases and full-range data
 module cmul_tb;
 
   localparam int COUNT = 200000;
