@@ -64,8 +64,9 @@ module chan #(parameter int CH = 0) (
   logic ring_active_q;
   logic ring_clk;
   logic wr_pending;
+  logic frame_done;
 
-  assign ring_active = (word_valid & chan_en) | wr_pending | ring_rd | bist_en | wake;
+  assign ring_active = (word_valid & chan_en) | frame_done | wr_pending | ring_rd | bist_en | wake;
 
   // the extra cycle lets the pin register take DOUT after a read and lets
   // the ready pulse fall
@@ -87,65 +88,78 @@ module chan #(parameter int CH = 0) (
   // write buffer, one lane a sample
   logic       armed;
   logic       accept;
-  logic       complete;
+  logic       held;
   logic [1:0] lane;
+  logic [4:0] load;
 
-  assign lane     = frame_count[1:0];
-  assign accept   = word_valid & ~writer_clear & (armed | lane == 2'd0);
-  assign complete = accept & (lane == 2'd3);
+  assign lane       = frame_count[1:0];
+  assign accept     = word_valid & ~writer_clear & (armed | lane == 2'd0);
+  assign frame_done = held & (lane != 2'd3);
 
-  logic [63:0] buffer;
+  // lane 0 has one register for even and one for odd words, because the first
+  // sample of the next word can arrive before the finished word is written
+  assign load[0] = accept & (lane == 2'd0) & ~frame_count[2];
+  assign load[1] = accept & (lane == 2'd1);
+  assign load[2] = accept & (lane == 2'd2);
+  assign load[3] = accept & (lane == 2'd3);
+  assign load[4] = accept & (lane == 2'd0) & frame_count[2];
 
-  for (genvar k = 0; k < 4; k++) begin : g_lane
+  logic [15:0] sample [5];
+
+  for (genvar k = 0; k < 5; k++) begin : g_lane
     logic        lane_clk;
-    logic [15:0] sample;
+    logic [15:0] value;
 
     clk_gate u_gate (
       .clk        (ring_clk),
-      .enable     (accept && lane == 2'(k)),
+      .enable     (load[k]),
       .test_enable(test_mode),
       .gclk       (lane_clk)
     );
 
     always_ff @(posedge lane_clk or negedge rst_n) begin
       if (!rst_n) begin
-        sample <= '0;
+        value <= '0;
       end else begin
-        sample <= word_data;
+        value <= word_data;
       end
     end
 
-    assign buffer[16*k +: 16] = sample;
+    assign sample[k] = value;
   end
 
-  // window ends of this word
-  logic [15:0] end_frame;
-  logic [5:0]  grid_match;
-
-  assign end_frame = frame_count + 16'd1;
+  // window ends at this frame count
+  logic [5:0] grid_match;
 
   for (genvar s = 0; s < 6; s++) begin : g_grid
     localparam int HALF_BITS = s + 6;
 
-    assign grid_match[s] = end_frame[HALF_BITS-1:0] == GRID[HALF_BITS-1:0];
+    assign grid_match[s] = frame_count[HALF_BITS-1:0] == GRID[HALF_BITS-1:0];
   end
 
   // ring writer
-  logic [9:0] fill;
-  logic       filled;
-  logic       fill_done;
-  logic [9:0] wr_addr;
-  logic [5:0] wr_mask;
-  logic       do_write;
+  logic [9:0]  fill;
+  logic        filled;
+  logic        fill_done;
+  logic        opened;
+  logic [9:0]  wr_addr;
+  logic [5:0]  wr_mask;
+  logic        do_write;
+  logic [63:0] buffer;
 
   assign fill_done = filled | (fill == 10'd1023);
   assign do_write  = wr_pending & ~ring_rd & ~bist_en & ~writer_clear;
+  assign buffer    = {sample[3], sample[2], sample[1], wr_addr[0] ? sample[4] : sample[0]};
 
+  // the word is written only after the frame count leaves 4w+3, because a cut
+  // frame repeats its count and replaces the lane 3 sample
   always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
       armed         <= 1'b0;
+      held          <= 1'b0;
       fill          <= '0;
       filled        <= 1'b0;
+      opened        <= 1'b0;
       wr_pending    <= 1'b0;
       wr_addr       <= '0;
       wr_mask       <= '0;
@@ -153,8 +167,10 @@ module chan #(parameter int CH = 0) (
       win_ready     <= '0;
     end else if (writer_clear) begin
       armed      <= 1'b0;
+      held       <= 1'b0;
       fill       <= '0;
       filled     <= 1'b0;
+      opened     <= 1'b0;
       wr_pending <= 1'b0;
       win_ready  <= '0;
     end else begin
@@ -162,11 +178,15 @@ module chan #(parameter int CH = 0) (
       if (accept) begin
         armed <= 1'b1;
       end
-      if (complete) begin
+      if (accept && lane == 2'd3) begin
+        held    <= 1'b1;
+        wr_addr <= frame_count[11:2];
+      end
+      if (frame_done) begin
+        held          <= 1'b0;
         wr_pending    <= 1'b1;
-        wr_addr       <= frame_count[11:2];
         wr_mask       <= grid_match & sf_en & {6{fill_done}};
-        win_end_frame <= end_frame;
+        win_end_frame <= frame_count;
         filled        <= fill_done;
         if (!filled) begin
           fill <= fill + 10'd1;
@@ -174,6 +194,9 @@ module chan #(parameter int CH = 0) (
       end else if (do_write) begin
         wr_pending <= 1'b0;
         win_ready  <= wr_mask;
+        if (wr_mask != '0) begin
+          opened <= 1'b1;
+        end
       end
     end
   end
@@ -264,6 +287,8 @@ module chan #(parameter int CH = 0) (
     .test_mode      (test_mode),
     .clear          (core_srst | restart_all | enable_rise),
     .enable         (chan_en),
+    .opened         (opened),
+    .sf_en          (sf_en),
     .det_valid      (det_valid),
     .det_sf         (det_sf),
     .det_bin        (det_bin),

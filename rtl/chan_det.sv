@@ -4,6 +4,8 @@ module chan_det #(parameter int CH = 0) (
   input  logic        test_mode,
   input  logic        clear,
   input  logic        enable,
+  input  logic        opened,
+  input  logic [5:0]  sf_en,
   input  logic        det_valid,
   input  logic [2:0]  det_sf,
   input  logic [11:0] det_bin,
@@ -67,8 +69,15 @@ module chan_det #(parameter int CH = 0) (
   logic [15:0] word2;
   logic [15:0] word3;
 
-  assign take = det_valid & enable & ~clear;
-  assign busy = det_valid | (step != IDLE);
+  logic [7:0] sf_on;
+  logic [5:0] idle_sf;
+
+  // a result that arrives before the channel has opened a window since its
+  // restart belongs to a window started before it, and is dropped
+  assign sf_on = {2'b0, sf_en};
+  assign take  = det_valid & enable & ~clear & opened & sf_on[det_sf];
+  assign busy  = det_valid | (step != IDLE) | (idle_sf != '0);
+
   always_comb begin
     case (sf)
       3'd0: cur = entry[0];
@@ -114,7 +123,7 @@ module chan_det #(parameter int CH = 0) (
     end else if (step == COMPARE) begin
       hit     <= {1'b0, level} >= threshold;
       same    <= bin == cur.bin;
-      matched <= conj == cur.mode;
+      matched <= (conj == cur.mode) & sf_on[sf];
     end
   end
 
@@ -261,9 +270,13 @@ module chan_det #(parameter int CH = 0) (
   for (genvar s = 0; s < 6; s++) begin : g_entry
     logic   entry_clk;
     logic   write;
+    logic   reset_entry;
     state_t value;
 
-    assign write = clear | (step == DECIDE && matched && sf == 3'(s));
+    // a disabled SF keeps the acc clock running until its entry is cleared
+    assign idle_sf[s]  = ~sf_en[s] & (value.mode | value.acc_valid);
+    assign reset_entry = clear | ~sf_en[s];
+    assign write       = clear | idle_sf[s] | (step == DECIDE && matched && sf == 3'(s));
 
     clk_gate u_gate (
       .clk        (clk),
@@ -276,7 +289,7 @@ module chan_det #(parameter int CH = 0) (
       if (!rst_n) begin
         value <= '0;
       end else begin
-        value <= clear ? '0 : next;
+        value <= reset_entry ? '0 : next;
       end
     end
 

@@ -67,14 +67,17 @@ module chan_tb;
   int          ring_written [1024];
   logic [15:0] lanes [4];
   logic        armed = 1'b0;
+  logic        held = 1'b0;
+  int          held_word = 0;
   int          first_frame = 0;
-  int          last_word = 0;
-  int          last_word_cycle = -100;
   int unsigned ready_windows = 0;
+  int unsigned cut_frames = 0;
+  logic        word_gaps = 1'b0;
 
   typedef struct {
     logic [5:0]  mask;
     logic [15:0] frame;
+    int          earliest;
     int          due;
   } ready_t;
 
@@ -89,11 +92,32 @@ module chan_tb;
     return mask & sf_en;
   endfunction
 
-  // one word of this channel, as smp_rx hands it over
-  task automatic send_word(int frame);
-    logic [15:0] data = 16'(frame * 40503 + CH);
-    @(negedge clk);
+  // frame count step; the held word is written once its frame is complete
+  task automatic step_to(int frame);
+    if (frame_count != 16'(frame) && held && frame_count[1:0] == 2'd3) begin
+      automatic logic [5:0] mask = '0;
+      ring_model[held_word] = {lanes[3], lanes[2], lanes[1], lanes[0]};
+      ring_written[held_word] = cycle + 5;
+      if (frame - first_frame >= 4096) begin
+        mask = ready_mask(frame);
+      end
+      if (mask != 0) begin
+        ready_queue.push_back('{mask, 16'(frame), cycle + 2, cycle + 6});
+      end
+      held = 1'b0;
+    end
     frame_count = 16'(frame);
+  endtask
+
+  // one word of this channel, as smp_rx hands it over. The frame count may
+  // step a few cycles ahead of it, while other channels' words go by.
+  task automatic send_word(int frame, int attempt = 0);
+    logic [15:0] data = 16'(frame * 40503 + CH + attempt * 977);
+    @(negedge clk);
+    step_to(frame);
+    if (word_gaps && $urandom_range(0, 3) == 0) begin
+      repeat ($urandom_range(1, 3)) @(negedge clk);
+    end
     word_valid = 1'b1;
     word_data = data;
     if (chan_en && !core_srst && !restart_all) begin
@@ -104,18 +128,8 @@ module chan_tb;
       if (armed) begin
         lanes[frame % 4] = data;
         if (frame % 4 == 3) begin
-          automatic int word = (frame >> 2) % 1024;
-          automatic logic [5:0] mask = '0;
-          ring_model[word] = {lanes[3], lanes[2], lanes[1], lanes[0]};
-          ring_written[word] = cycle + 3;
-          last_word = word;
-          last_word_cycle = cycle;
-          if (frame + 1 - first_frame >= 4096) begin
-            mask = ready_mask(frame + 1);
-          end
-          if (mask != 0) begin
-            ready_queue.push_back('{mask, 16'(frame + 1), cycle + 4});
-          end
+          held = 1'b1;
+          held_word = (frame >> 2) % 1024;
         end
       end
     end
@@ -123,19 +137,40 @@ module chan_tb;
     word_valid = 1'b0;
   endtask
 
+  // a frame cut short after this channel's word is sent again under the same
+  // count; a lane 3 word before a window end is always cut once
+  task automatic send_frame(int frame);
+    send_word(frame);
+    if ((frame % 4 == 3 && $urandom_range(0, 15) == 0) || (frame + 1) % 1024 == 0) begin
+      repeat ($urandom_range(0, 3)) @(negedge clk);
+      send_word(frame, 1);
+      cut_frames++;
+    end
+  endtask
+
+  // ring writes only after the frame count has left the word's last frame,
+  // from the second cycle after the step on
+  logic [15:0] count_before = '0;
+
+  always @(posedge clk) begin
+    if (dut.do_write && dut.wr_addr != 10'(count_before[11:2] - 10'd1)) begin
+      fail($sformatf("ring word %0d written at frame count %0d, %0d the cycle before", dut.wr_addr, frame_count,
+                     count_before));
+    end
+    count_before = frame_count;
+  end
+
   // restart, soft reset or enable cycle, with a word in the first cycle after.
   // A word still waiting for the ring is dropped by the reset.
   task automatic channel_reset(int kind, int frame);
     @(negedge clk);
-    if (cycle - last_word_cycle <= 3) begin
-      ring_written[last_word] = 0;
-    end
     case (kind)
       0: restart_all = 1'b1;
       1: core_srst = 1'b1;
       default: chan_en = 1'b0;
     endcase
     armed = 1'b0;
+    held = 1'b0;
     repeat (kind == 0 ? 1 : 5) @(negedge clk);
     restart_all = 1'b0;
     core_srst = 1'b0;
@@ -158,6 +193,9 @@ module chan_tb;
         fail($sformatf("unexpected ready %b at frame %0d", win_ready, win_end_frame));
       end else begin
         automatic ready_t want = ready_queue.pop_front();
+        if (cycle < want.earliest) begin
+          fail($sformatf("ready for frame %0d too early", want.frame));
+        end
         if (win_ready != want.mask || win_end_frame != want.frame) begin
           fail($sformatf("ready %b end %0d, expected %b end %0d", win_ready, win_end_frame, want.mask,
                          want.frame));
@@ -257,6 +295,8 @@ module chan_tb;
     end
   end
 
+  int vector_frame = 0;
+
   task automatic run_vectors();
     int line = 0;
     int checked = 0;
@@ -284,6 +324,19 @@ module chan_tb;
         end
         1: begin
           channel_reset($urandom_range(0, 2), 1);
+          vector_frame = 2;
+        end
+        3: begin
+          sf_en = command[123:118];
+        end
+        4: begin
+          automatic int seen = ready_windows;
+          while (ready_windows == seen && vector_frame < 20000) begin
+            send_word(vector_frame++);
+          end
+          if (ready_windows == seen) begin
+            fail($sformatf("line %0d: no window opened", line));
+          end
         end
         default: begin
           cfg_r = command[123:120];
@@ -372,15 +425,16 @@ module chan_tb;
     @(negedge clk);
     chan_en = 1'b1;
     run_engine = 1'b1;
+    word_gaps = 1'b1;
     repeat (9000) begin
-      send_word(frame++);
+      send_frame(frame++);
       repeat ($urandom_range(0, 3)) @(negedge clk);
     end
     for (int kind = 0; kind < 3; kind++) begin
       frame += 3;
       channel_reset(kind, frame++);
       repeat (4400) begin
-        send_word(frame++);
+        send_frame(frame++);
         repeat ($urandom_range(0, 2)) @(negedge clk);
         if ($urandom_range(0, 700) == 0) begin
           sf_en = 6'($urandom);
@@ -393,8 +447,9 @@ module chan_tb;
     if (ready_queue.size() != 0) begin
       fail($sformatf("%0d ready pulses missing", ready_queue.size()));
     end
-    $display("chan_tb: %0d frames, %0d windows ready, %0d ring reads, %0d accumulator reads checked", frame,
-             ready_windows, ring_reads, acc_reads);
+    word_gaps = 1'b0;
+    $display("chan_tb: %0d frames, %0d cut, %0d windows ready, %0d ring reads, %0d accumulator reads checked",
+             frame, cut_frames, ready_windows, ring_reads, acc_reads);
     if (ready_windows < 100) begin
       fail("too few windows became ready");
     end
@@ -412,7 +467,7 @@ module chan_tb;
     if (errors != 0) begin
       $error("chan_tb FAILED with %0d errors", errors);
     end else begin
-      $display("chan_tb PASSED");
+      $display("PASS chan_tb");
     end
     $finish;
   end

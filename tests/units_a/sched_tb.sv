@@ -57,7 +57,8 @@ module sched_tb;
   endfunction
 
   // frames at a fixed period; channel c's word lands 10 + 5 c cycles into
-  // the frame and its ready flags two cycles later
+  // the frame, and every channel raises its ready flags two cycles after the
+  // frame count step that completes a ring word
   int      period = 800;
   longint  frame_base = 0;
   int      frame = 0;
@@ -73,7 +74,7 @@ module sched_tb;
   int      missed_sf12 = 0;
 
   function automatic longint ready_cycle(int c, int end_frame);
-    return frame_base + longint'(end_frame - 1) * period + 10 + 5 * c + 2;
+    return frame_base + longint'(end_frame - 1) * period + 10 + 5 * (CHANNELS - 1) + 3;
   endfunction
 
   // the first SF12 window of an enabled channel that becomes ready after now
@@ -109,8 +110,8 @@ module sched_tb;
         frame_tick = 1'b0;
         win_ready = '0;
         for (int c = 0; c < CHANNELS; c++) begin
-          if (offset == 10 + 5 * c + 2 && (frame + 1) % 4 == 0 && chan_en[c]) begin
-            automatic int end_frame = frame + 1;
+          if (offset == 10 + 5 * (CHANNELS - 1) + 3 && frame % 4 == 0 && chan_en[c]) begin
+            automatic int end_frame = frame;
             win_end_frame[c*16 +: 16] = 16'(end_frame);
             for (int s = 0; s < 6; s++) begin
               automatic int half = size_of(s) / 2;
@@ -344,7 +345,7 @@ module sched_tb;
     if (errors != 0) begin
       $error("sched_tb FAILED with %0d errors", errors);
     end else begin
-      $display("sched_tb PASSED");
+      $display("PASS sched_tb");
     end
     $finish;
   end

@@ -270,7 +270,7 @@ module smp_rx_tb;
     if (errors != 0) begin
       $error("smp_rx_tb FAILED");
     end else begin
-      $display("smp_rx_tb PASSED");
+      $display("PASS smp_rx_tb");
     end
     $finish;
   end
