@@ -69,15 +69,21 @@ class Chip:
     def __init__(self, channels=4, config=None, sf_enable=0x3F):
         self.channels = channels
         self.config = config or Config()
-        self.sf_enable = sf_enable
         self.detectors = {(c, s): Detector(c, s, self.config) for c in range(channels) for s in SFS}
+        self.set_sf_enable(sf_enable)
         self.acc = {(c, s): [0] * ((1 << s) // 8) for c in range(channels) for s in SFS}
+
+    def set_sf_enable(self, sf_enable):
+        """SF_EN: a disabled SF opens no window and its detectors stay cleared."""
+        self.sf_enable = sf_enable
+        for (_, sf), detector in self.detectors.items():
+            detector.set_enabled(sf_enable >> (sf - 7) & 1)
 
     def restart(self):
         for detector in self.detectors.values():
             detector.clear()
 
-    def run(self, streams, first_frame=0, channel_events=None, restarts=(), missed=()):
+    def run(self, streams, first_frame=0, channel_events=None, restarts=(), missed=(), sf_changes=()):
         """Run the frames covered by the streams.
 
         streams: {channel: array of (I, Q)} for frames first_frame onwards, all
@@ -85,13 +91,15 @@ class Chip:
         default every channel with a stream is enabled at first_frame.
         restarts: frames at which the sample side restarts every channel.
         missed: (channel, sf, end frame) windows that the scheduler dropped.
+        sf_changes: list of (frame, SF_EN value) register writes.
         """
         length = min(len(samples) for samples in streams.values())
         last_frame = first_frame + length
         if channel_events is None:
             channel_events = [(first_frame, c, True) for c in streams]
         changes = sorted([(frame, 0, c, on) for frame, c, on in channel_events]
-                         + [(frame, 1, None, None) for frame in restarts])
+                         + [(frame, 1, None, None) for frame in restarts]
+                         + [(frame, 2, value, None) for frame, value in sf_changes])
         missed = set(missed)
 
         enabled = {c: False for c in range(self.channels)}
@@ -103,19 +111,21 @@ class Chip:
         change_index = 0
         while frame <= last_frame:
             while change_index < len(changes) and changes[change_index][0] < frame:
-                when, is_restart, channel, on = changes[change_index]
+                when, kind, target, on = changes[change_index]
                 change_index += 1
-                if is_restart:
+                if kind == 2:
+                    self.set_sf_enable(target)
+                elif kind == 1:
                     self.restart()
                     for c in resume:
                         resume[c] = first_written(when)
-                elif on and not enabled[channel]:
-                    enabled[channel] = True
-                    resume[channel] = first_written(when)
+                elif on and not enabled[target]:
+                    enabled[target] = True
+                    resume[target] = first_written(when)
                     for s in SFS:
-                        self.detectors[(channel, s)].clear()
+                        self.detectors[(target, s)].clear()
                 elif not on:
-                    enabled[channel] = False
+                    enabled[target] = False
 
             for sf in SERVICE_ORDER:
                 if not self.sf_enable >> (sf - 7) & 1:

@@ -94,6 +94,7 @@ class Detector:
         self.channel = channel
         self.sf = sf
         self.config = config
+        self.enabled = True
         self.clear()
 
     def clear(self):
@@ -109,6 +110,12 @@ class Detector:
         self.windows = 0
         self.acc_valid = False
 
+    def set_enabled(self, enabled):
+        """Follow the detector's SF_EN bit. A disabled detector stays cleared."""
+        self.enabled = bool(enabled)
+        if not self.enabled:
+            self.clear()
+
     def descriptor(self):
         """(conj, accumulate, acc_valid) for the next window of this channel and SF."""
         down = self.mode == DOWN
@@ -116,7 +123,7 @@ class Detector:
 
     def window_done(self, peak_bin, level, mean, odd, conj, start_frame, frame=0):
         """Take one engine report. Returns an Event or None."""
-        if bool(conj) != (self.mode == DOWN):
+        if not self.enabled or bool(conj) != (self.mode == DOWN):
             return None
         if self.mode == SEARCH:
             return self._search(peak_bin, level, mean, odd, start_frame, frame)

@@ -122,6 +122,19 @@ class RestartTest(unittest.TestCase):
             outcomes = [e for e in packet_events(result, late, channel) if e.kind == RESULT]
             self.assertTrue(signal.result_matches(outcomes[0], late))
 
+    def test_sf_disable_clears_the_detectors(self):
+        packet = signal.Packet(8, 5000, two_f=4)
+        samples = signal.stream(packet.t0 + packet.length + 4096, [packet], 12, 5)
+        reference = chip.Chip(channels=1, sf_enable=2).run({0: samples})
+        candidate = reference.events_of(0, 8, CANDIDATE)[0]
+        off, on = candidate.frame + 1, candidate.frame + 300
+        result = chip.Chip(channels=1, sf_enable=2).run({0: samples}, sf_changes=[(off, 0), (on, 2)])
+        self.assertFalse([w for w in result.windows if off <= w.end_frame <= on])
+        first = min((w for w in result.windows if w.end_frame > on), key=lambda w: w.end_frame)
+        self.assertEqual((first.conj, first.accumulate, first.acc_valid), (0, 1, 0))
+        later = [e.kind for e in result.events_of(0, 8) if e.frame > candidate.frame]
+        self.assertEqual(later[:1], [CANDIDATE])
+
     def test_missed_window_is_skipped(self):
         packet = signal.Packet(8, 5000, two_f=4)
         samples = signal.stream(packet.t0 + packet.length + 256, [packet], 12, 5)

@@ -107,6 +107,17 @@ class DetectorTest(unittest.TestCase):
         self.assertIsNone(unit.window_done(1, 100, 10, 0, 1, 0))
         self.assertFalse(unit.acc_valid)
 
+    def test_disabled_sf_stays_cleared(self):
+        unit = Detector(2, 10, Config(R=1))
+        self.assertEqual(unit.window_done(77, 100, 10, 0, 0, 0).kind, CANDIDATE)
+        unit.set_enabled(False)
+        self.assertEqual(unit.descriptor(), (False, True, False))
+        self.assertIsNone(unit.window_done(77, 100, 10, 1, 0, 512))
+        self.assertIsNone(unit.window_done(77, 100, 10, 1, 1, 512))
+        self.assertEqual((unit.mode, unit.count, unit.acc_valid), (detector.SEARCH, 0, False))
+        unit.set_enabled(True)
+        self.assertEqual(unit.window_done(77, 100, 10, 0, 0, 1024).kind, CANDIDATE)
+
 
 if __name__ == "__main__":
     unittest.main()
