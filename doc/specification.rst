@@ -461,13 +461,15 @@ descriptor depends on this window's result. The deadline D is the earlier of the
      - 4
      - 3,200
 
-A window still pending in the cycle in which the frame counter reaches its ready frame plus D is
-missed, counted in MISSED and dropped, as is a waiting window whose slot receives the next window
-of the same channel and SF. The deadline closes a few cycles early on purpose. The engine issues
-a window's first ring read within two cycles of its start, a ring writer issues a write no
-earlier than the second cycle after the frame count step that completed the word, and a read and
-a write in one cycle go read first, so the SF12 window's first word is always read before it is
-overwritten.
+A window still pending in the cycle in which the frame counter reaches its ready frame plus D - 1
+is missed, counted in MISSED and dropped, as is a waiting window whose slot receives the next
+window of the same channel and SF. The deadline closes one frame early on purpose. The scheduler
+decides a start on the frame count of two cycles before it, the engine issues a window's first
+ring read within two cycles of its start, and a ring writer issues a write no earlier than the
+second cycle after the frame tick that completed the word. With the deadline at the ready frame
+plus D, a start decided just before the counter steps to the ready frame plus 4 could read the
+SF12 window's first word after it was overwritten. One frame earlier, that word is read at least
+a frame before the write, and a read and a write in one cycle go read first in any case.
 
 Scheduling rule
 ~~~~~~~~~~~~~~~

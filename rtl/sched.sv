@@ -204,8 +204,9 @@ module sched #(parameter int CHANNELS = 4) (
     endcase
   end
 
-  // a window is missed once the frame count reaches F + D - 1, the frame in
-  // which the channel may overwrite its first word or refill its slot
+  // a window is missed once the frame count reaches F + D - 1. The count is
+  // read two cycles before eng_start, and a channel may overwrite the first
+  // word in the cycle after the count reaches F + D, so D alone would race.
   assign ahead       = read_frame - frame_count[11:0];
   assign slack       = ahead + deadline_offset;
   assign end_frame   = frame_count + {{4{ahead[11]}}, ahead};
