@@ -7,17 +7,17 @@ import numpy as np
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", ".."))
 
 from model import chip, signal  # noqa: E402
-from model.detector import CANDIDATE, RESULT  # noqa: E402
+from model.detector import CANDIDATE, RESULT, Config  # noqa: E402
 
 
-def run_packet(packet, channel=0, noise_level=12, seed=9, first_frame=0, sf_enable=None):
+def run_packet(packet, channel=0, noise_level=12, seed=9, first_frame=0, sf_enable=None, config=None):
     """One packet on one channel; returns the chip result and the stream's frame range."""
     sf_enable = 1 << (packet.sf - 7) if sf_enable is None else sf_enable
     length = packet.t0 - first_frame + packet.length + (1 << packet.sf)
     shifted = signal.Packet(packet.sf, packet.t0 - first_frame, packet.two_f, packet.amplitude,
                             packet.preamble, packet.sync, packet.payload)
     samples = signal.stream(length, [shifted], noise_level, seed)
-    model = chip.Chip(channels=channel + 1, sf_enable=sf_enable)
+    model = chip.Chip(channels=channel + 1, config=config, sf_enable=sf_enable)
     return model.run({channel: samples}, first_frame=first_frame)
 
 
@@ -63,9 +63,10 @@ class PreambleTest(unittest.TestCase):
         return events[0], outcome
 
     def test_review_case_sf7_at_frame_count_wrap(self):
-        # chirps at multiples of 128, up window held at 64, down bin 0 in an even window
+        # chirps at multiples of 128, up window held at 64, down bin 0 in an even window;
+        # the review's case pairs the down windows at a threshold of 6
         packet = signal.Packet(7, 65408, two_f=0)
-        candidate, outcome = self.check(packet, first_frame=65536 - 6144)
+        candidate, outcome = self.check(packet, first_frame=65536 - 6144, config=Config(TD=6))
         self.assertEqual((candidate.u, candidate.w_u, candidate.odd_u), (0, 64, 1))
         self.assertEqual((outcome.two_f, outcome.two_t, outcome.d, outcome.odd_d), (0, 0, 0, 0))
 

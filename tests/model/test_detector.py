@@ -45,7 +45,7 @@ class DetectorTest(unittest.TestCase):
         return ((start + 128) >> 6) & 1
 
     def test_review_example_through_the_detector(self):
-        unit = Detector(0, 7, Config())
+        unit = Detector(0, 7, Config(TD=6))
         event = search_to_candidate(unit, 0, [-128 & 0xFFFF, -64 & 0xFFFF, 0, 64], self.odd_sf7)
         self.assertEqual(event.kind, CANDIDATE)
         self.assertEqual((event.u, event.w_u, event.odd_u, event.level, event.mean), (0, 64, 1, 120, 20))
@@ -94,7 +94,7 @@ class DetectorTest(unittest.TestCase):
         self.assertEqual(unit.descriptor(), (False, True, False))
 
     def test_down_hits_must_repeat_in_one_bin(self):
-        unit = Detector(0, 7, Config(R=1))
+        unit = Detector(0, 7, Config(R=1, TD=6))
         unit.window_done(1, 100, 10, 0, 0, 0)
         self.assertIsNone(unit.window_done(5, 20, 4, 0, 1, 64))
         self.assertIsNone(unit.window_done(6, 20, 4, 1, 1, 128))
