@@ -52,7 +52,7 @@
   "model": "model/engine.py",
   "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist", "RM_IHPSG13_2P_1024x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_sf12_window_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": ["Processor architectures and organisation for efficient application parallelism (K. Manolopoulos, Athens 2013)"]}
 }
