@@ -6,6 +6,11 @@ synth = "build/synth/mazzano.v"
 def = "build/flow/6_final.def"
 gds = "build/flow/6_final.gds"
 
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -74,8 +79,14 @@ from = ["u_core.u_smp_rx.g_entry*"]
 reason = "sample FIFO words, read only behind the synchronised write pointer"
 
 [[crossing]]
+scheme = "other"
+from = ["u_core.u_clk_rst.u_rst_sync.q"]
+to = ["u_core.u_smp_rx.g_entry*"]
+reason = "the FIFO entries take the core-side reset, and no entry is clocked until the reset handshake after it has ended"
+
+[[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_regs.chan_en*", "u_core.u_smp_rx.clear_req", "u_core.u_smp_rx.releasing"]
+from = ["u_core.u_regs.chan_en*", "u_core.u_smp_rx.releasing"]
 to = ["u_core.u_clk_rst.u_smp_en_sync*"]
 reason = "sample clock gate enable, taken into the ungated sample clock"
 
@@ -89,6 +100,11 @@ reason = "outside pin; the end of an SPI frame releases a pending register write
 scheme = "other"
 from = ["spi_cs_n"]
 reason = "clears the SPI frame logic, which mode 0 only clocks while spi_cs_n is low and settled"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_spi.bus_ready"]
+reason = "bus_ready releases the SPI frame clear once after rst_n and rises only while spi_cs_n is high, which holds the clear on its own"
 
 [[crossing]]
 scheme = "synchroniser"
