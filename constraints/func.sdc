@@ -3,9 +3,9 @@ set core_period 10.0
 
 source $constraints/clocks.sdc
 
-# functional mode: the clock muxes pass the functional clocks and the reset synchronisers act
+# the clock muxes pass the functional clocks and the reset synchronisers act
 set_case_analysis 0 [get_ports test_mode]
-# functional mode: no scan shift
+# no scan shift
 set_case_analysis 0 [get_ports scan_en]
 
 source $constraints/margins.sdc

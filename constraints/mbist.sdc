@@ -5,7 +5,7 @@ source $constraints/clocks.sdc
 
 # MBIST runs from the TAP with functional clocking, so the clock muxes pass the functional clocks
 set_case_analysis 0 [get_ports test_mode]
-# MBIST mode: no scan shift
+# no scan shift
 set_case_analysis 0 [get_ports scan_en]
 
 source $constraints/margins.sdc
