@@ -77,10 +77,22 @@ module chan #(parameter int CH = 0) (
       ring_active_q <= ring_active;
     end
   end
+  logic reset_open;
+
+  // gates stay open while reset is applied, so that registers behind them take
+  // their reset values also where a simulator sees no edge on the reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_open <= 1'b1;
+    end else begin
+      reset_open <= 1'b0;
+    end
+  end
+
 
   clk_gate u_ring_gate (
     .clk        (clk),
-    .enable     (ring_active | ring_active_q),
+    .enable     (ring_active | ring_active_q | reset_open),
     .test_enable(test_mode),
     .gclk       (ring_clk)
   );
@@ -112,7 +124,7 @@ module chan #(parameter int CH = 0) (
 
     clk_gate u_gate (
       .clk        (ring_clk),
-      .enable     (load[k]),
+      .enable     (load[k] | reset_open),
       .test_enable(test_mode),
       .gclk       (lane_clk)
     );
@@ -247,7 +259,7 @@ module chan #(parameter int CH = 0) (
 
   clk_gate u_acc_gate (
     .clk        (clk),
-    .enable     (acc_active | acc_active_q),
+    .enable     (acc_active | acc_active_q | reset_open),
     .test_enable(test_mode),
     .gclk       (acc_clk)
   );

@@ -267,6 +267,18 @@ module chan_det #(parameter int CH = 0) (
   assign ev_data = {word3, word2, word1, word0};
 
   // detector state, one clock gate per spreading factor
+  logic reset_open;
+
+  // gates stay open while reset is applied, so that registers behind them take
+  // their reset values also where a simulator sees no edge on the reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_open <= 1'b1;
+    end else begin
+      reset_open <= 1'b0;
+    end
+  end
+
   for (genvar s = 0; s < 6; s++) begin : g_entry
     logic   entry_clk;
     logic   write;
@@ -280,7 +292,7 @@ module chan_det #(parameter int CH = 0) (
 
     clk_gate u_gate (
       .clk        (clk),
-      .enable     (write),
+      .enable     (write | reset_open),
       .test_enable(test_mode),
       .gclk       (entry_clk)
     );

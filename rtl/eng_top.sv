@@ -67,10 +67,22 @@ module eng_top #(
 
   // engine clock gate, banks included
   logic gclk;
+  logic reset_open;
+
+  // gates stay open while reset is applied, so that registers behind them take
+  // their reset values also where a simulator sees no edge on the reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_open <= 1'b1;
+    end else begin
+      reset_open <= 1'b0;
+    end
+  end
+
 
   clk_gate u_gate (
     .clk        (clk),
-    .enable     (busy || start || bist_en),
+    .enable     (busy || start || bist_en || reset_open),
     .test_enable(test_mode),
     .gclk       (gclk)
   );

@@ -45,14 +45,25 @@ module evq (
   assign dropped_pulse  = ev_valid & full;
   assign write_ptr_next = write_ptr + {4'd0, write_event};
 
-  // event slots, one clock gate each, also open during reset so that
-  // two-state simulation applies the reset
+  logic reset_open;
+
+  // gates stay open while reset is applied, so that registers behind them take
+  // their reset values also where a simulator sees no edge on the reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_open <= 1'b1;
+    end else begin
+      reset_open <= 1'b0;
+    end
+  end
+
+  // event slots, one clock gate each
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
     logic [63:0] data;
 
     clk_gate u_slot_gate (
       .clk        (clk),
-      .enable     ((write_event && write_ptr[3:0] == slot) || !rst_n),
+      .enable     ((write_event && write_ptr[3:0] == slot) || reset_open),
       .test_enable(test_mode),
       .gclk       (slot_clk[slot])
     );

@@ -35,6 +35,7 @@ module mazzano_core
   logic rst_smp_n;
   logic rst_spi_n;
   logic smp_clk_en;
+  logic smp_clk_en_q;
 
   // register file outputs
   logic [CHANNELS-1:0] chan_en;
@@ -147,7 +148,7 @@ module mazzano_core
     .smp_clk_pad (smp_clk_pad),
     .spi_sclk_pad(spi_sclk_pad),
     .test_mode   (test_mode),
-    .smp_clk_en  (smp_clk_en),
+    .smp_clk_en  (smp_clk_en_q),
     .clk         (clk),
     .clk_res     (clk_res),
     .smp_clk     (smp_clk),
@@ -159,6 +160,15 @@ module mazzano_core
   );
 
   assign smp_clk_en = (|chan_en) | smp_busy;
+
+  // registered, because its synchroniser into the sample clock must see a single flop
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      smp_clk_en_q <= 1'b0;
+    end else begin
+      smp_clk_en_q <= smp_clk_en;
+    end
+  end
 
   assign core_srst = ctrl_core_srst | mbist_hold;
 

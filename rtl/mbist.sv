@@ -114,12 +114,22 @@ module mbist #(
   assign start_go = (state == IDLE) & start_armed & start_delayed & ~start_prev & ~abort_sync & trst_sync_n;
   assign abort_go = (abort_sync | ~trst_sync_n) & ((state == ENTER) | (state == SETTLE) | (state == MARCH));
 
-  // the sequencer and the compare logic only run during a test. the gate
-  // is open in reset too, because a two-state simulation sees no falling
-  // reset edge
+  logic reset_open;
+
+  // gates stay open while reset is applied, so that registers behind them take
+  // their reset values also where a simulator sees no edge on the reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_open <= 1'b1;
+    end else begin
+      reset_open <= 1'b0;
+    end
+  end
+
+  // the sequencer and the compare logic only run during a test
   clk_gate u_mbist_gate (
     .clk        (clk),
-    .enable     (start_go | (state != IDLE) | ~rst_n),
+    .enable     (start_go | (state != IDLE) | reset_open),
     .test_enable(test_mode),
     .gclk       (test_clk)
   );

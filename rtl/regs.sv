@@ -84,15 +84,24 @@ module regs #(
   logic [15:0] time_high;
   logic [15:0] read_value;
 
-  // configuration, clocked only on writes.
-  // every gate here is also open during reset, so that a two-state
-  // simulation, which starts with rst_n low and sees no falling edge,
-  // still loads the reset values
+  // configuration, clocked only on writes
   assign config_write = reg_wr & (reg_addr >= ADDR_CTRL) & (reg_addr <= ADDR_DET_TIMEOUT);
+  logic reset_open;
+
+  // gates stay open while reset is applied, so that registers behind them take
+  // their reset values also where a simulator sees no edge on the reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_open <= 1'b1;
+    end else begin
+      reset_open <= 1'b0;
+    end
+  end
+
 
   clk_gate u_config_gate (
     .clk        (clk),
-    .enable     (config_write | ~rst_n),
+    .enable     (config_write | reset_open),
     .test_enable(test_mode),
     .gclk       (config_clk)
   );
@@ -168,7 +177,7 @@ module regs #(
 
   clk_gate u_event_gate (
     .clk        (clk),
-    .enable     (dropped_pulse | missed_pulse | done_pulse | clear_dropped | clear_missed | clear_done | ~rst_n),
+    .enable     (dropped_pulse | missed_pulse | done_pulse | clear_dropped | clear_missed | clear_done | reset_open),
     .test_enable(test_mode),
     .gclk       (event_clk)
   );
@@ -200,7 +209,7 @@ module regs #(
   // engine busy cycles
   clk_gate u_busy_gate (
     .clk        (clk),
-    .enable     (eng_busy | clear_counters | ~rst_n),
+    .enable     (eng_busy | clear_counters | reset_open),
     .test_enable(test_mode),
     .gclk       (busy_clk)
   );
@@ -218,7 +227,7 @@ module regs #(
   // cycles since the last clear, stopped when saturated
   clk_gate u_time_gate (
     .clk        (clk),
-    .enable     ((time_count != 32'hFFFF_FFFF) | clear_counters | ~rst_n),
+    .enable     ((time_count != 32'hFFFF_FFFF) | clear_counters | reset_open),
     .test_enable(test_mode),
     .gclk       (time_clk)
   );
@@ -266,7 +275,7 @@ module regs #(
 
   clk_gate u_read_gate (
     .clk        (clk),
-    .enable     (reg_rd | ~rst_n),
+    .enable     (reg_rd | reset_open),
     .test_enable(test_mode),
     .gclk       (read_clk)
   );

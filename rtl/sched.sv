@@ -59,13 +59,25 @@ module sched #(parameter int CHANNELS = 4) (
   // lies within 1,024 frames of the frame count, so 12 bits of it are kept.
   logic [11:0] slot_frame [SLOTS];
 
+  logic reset_open;
+
+  // gates stay open while reset is applied, so that registers behind them take
+  // their reset values also where a simulator sees no edge on the reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_open <= 1'b1;
+    end else begin
+      reset_open <= 1'b0;
+    end
+  end
+
   for (genvar k = 0; k < SLOTS; k++) begin : g_slot
     logic        slot_clk;
     logic [11:0] frame;
 
     clk_gate u_gate (
       .clk        (clk),
-      .enable     (win_ready[k]),
+      .enable     (win_ready[k] | reset_open),
       .test_enable(test_mode),
       .gclk       (slot_clk)
     );
@@ -102,7 +114,7 @@ module sched #(parameter int CHANNELS = 4) (
 
   clk_gate u_state_gate (
     .clk        (clk),
-    .enable     (state_active | state_active_q),
+    .enable     (state_active | state_active_q | reset_open),
     .test_enable(test_mode),
     .gclk       (state_clk)
   );
@@ -449,7 +461,7 @@ module sched #(parameter int CHANNELS = 4) (
 
   clk_gate u_period_gate (
     .clk        (clk),
-    .enable     (frame_tick | ~period_full),
+    .enable     (frame_tick | ~period_full | reset_open),
     .test_enable(test_mode),
     .gclk       (period_clk)
   );
@@ -521,7 +533,7 @@ module sched #(parameter int CHANNELS = 4) (
 
   clk_gate u_mult_gate (
     .clk        (clk),
-    .enable     (tick_q | mult_busy),
+    .enable     (tick_q | mult_busy | reset_open),
     .test_enable(test_mode),
     .gclk       (mult_clk)
   );

@@ -130,6 +130,18 @@ module smp_rx #(parameter int CHANNELS = 4) (
   // after a core-side reset has ended.
   logic [18:0] mem [DEPTH];
 
+  logic reset_open;
+
+  // gates stay open while reset is applied, so that registers behind them take
+  // their reset values also where a simulator sees no edge on the reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_open <= 1'b1;
+    end else begin
+      reset_open <= 1'b0;
+    end
+  end
+
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
     logic        entry_clk;
     logic [18:0] entry;
@@ -253,7 +265,7 @@ module smp_rx #(parameter int CHANNELS = 4) (
 
   clk_gate u_word_gate (
     .clk        (clk),
-    .enable     (pop),
+    .enable     (pop | reset_open),
     .test_enable(test_mode),
     .gclk       (word_clk)
   );
@@ -283,7 +295,7 @@ module smp_rx #(parameter int CHANNELS = 4) (
 
   clk_gate u_frame_gate (
     .clk        (clk),
-    .enable     (frame_tick),
+    .enable     (frame_tick | reset_open),
     .test_enable(test_mode),
     .gclk       (frame_clk)
   );
@@ -292,7 +304,7 @@ module smp_rx #(parameter int CHANNELS = 4) (
     if (!rst_n) begin
       frame_count <= '0;
     end else begin
-      frame_count <= frame_count + 16'd1;
+      frame_count <= frame_count + {15'd0, frame_tick};
     end
   end
 

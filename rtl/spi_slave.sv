@@ -146,11 +146,22 @@ module spi_slave (
     end
   end
 
-  // read data, held until the next read; the gate is open in reset for
-  // two-state simulation
+  logic reset_open;
+
+  // gates stay open while reset is applied, so that registers behind them take
+  // their reset values also where a simulator sees no edge on the reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_open <= 1'b1;
+    end else begin
+      reset_open <= 1'b0;
+    end
+  end
+
+  // read data, held until the next read
   clk_gate u_read_gate (
     .clk        (clk),
-    .enable     (read_capture | ~rst_n),
+    .enable     (read_capture | reset_open),
     .test_enable(test_mode),
     .gclk       (read_data_clk)
   );
