@@ -68,7 +68,7 @@ foreach line [split [read [open $reports/place_check_setup.txt]] "\n"] {
   if {$name eq ""} {
     continue
   }
-  if {[string match "*unconstrained endpoints*" $section]} {
+  if {[string match "*unconstrained endpoint*" $section]} {
     if {$name in $clock_sources} {
       continue
     }
