@@ -6,6 +6,9 @@ FLOW_THREADS ?= 4
 # flow/flow.mk runs each layout stage as "$(PNR) SCRIPT"
 PNR = laypnr -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
+# sourced by every layout stage after placement
+export ROUTER_SETTINGS = tools/router_settings.tcl
+
 $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_PARTS) tools/synth.tcl design.json
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synthesis: gatesyn, 4 threads"
