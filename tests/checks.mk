@@ -1,0 +1,40 @@
+CHECKS_DIR = build/checks
+
+KIT_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(KIT_REF)/sg13g2_sram/verilog/$(RING_MASTER).v \
+	$(KIT_REF)/sg13g2_sram/verilog/$(BANK_MASTER).v \
+	tests/scan/bondpad_70x70.v
+
+include tools/checks_sim.mk
+
+.PHONY: scan-shift scan-shift-test
+
+# scan shift
+SCAN_NETLIST ?= $(FLOW_NETLIST)
+SCAN_REPORT ?= $(dir $(SCAN_NETLIST))reports/scan_chains.txt
+
+# $(1) netlist, $(2) chain report, $(3) work folder
+scan_shift_run = mkdir -p $(3) && rm -f $(3)/lengths.f $(3)/sim.log && \
+	printf '%s\n' $(KIT_MODELS) $(1) tests/scan/scan_shift_tb.sv > $(3)/files.f && \
+	{ $(PYTHON) tests/scan/scan_chains.py --netlist $(1) --report $(2) --chains $(SCAN_CHAINS) \
+	  --in-pads $(SCAN_IN_PADS) --out-pads $(SCAN_OUT_PADS) --plusargs $(3)/lengths.f; traced=$$?; \
+	  test -s $(3)/lengths.f || exit 1; \
+	  $(call gate_sim,$(3)/files.f,scan_shift_tb,$(3)/sim.log,-f $(3)/lengths.f); simulated=$$?; \
+	  grep -iE "^SCAN|error|timeout" $(3)/sim.log | tail -24; \
+	  [ $$simulated -eq 0 ] && grep -q "^SCAN PASS" $(3)/sim.log && [ $$traced -eq 0 ]; }
+
+scan-shift: $(SCAN_NETLIST)
+	@$(call scan_shift_run,$(SCAN_NETLIST),$(SCAN_REPORT),$(CHECKS_DIR)/scan)
+
+# chain 3 loses one flop, which the check must catch
+scan-shift-test: $(SCAN_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/scan_broken
+	@$(PYTHON) tests/scan/break_chain.py --netlist $(SCAN_NETLIST) --chain 3 --position 100 \
+	  --in-pads $(SCAN_IN_PADS) --out-pads $(SCAN_OUT_PADS) --out $(CHECKS_DIR)/scan_broken/broken.v
+	@if ( $(call scan_shift_run,$(CHECKS_DIR)/scan_broken/broken.v,$(SCAN_REPORT),$(CHECKS_DIR)/scan_broken) ); then \
+	  echo "scan-shift-test: FAIL, a broken chain passed"; exit 1; \
+	else echo "scan-shift-test: PASS, the broken chain failed"; fi
