@@ -38,3 +38,29 @@ scan-shift-test: $(SCAN_NETLIST)
 	@if ( $(call scan_shift_run,$(CHECKS_DIR)/scan_broken/broken.v,$(SCAN_REPORT),$(CHECKS_DIR)/scan_broken) ); then \
 	  echo "scan-shift-test: FAIL, a broken chain passed"; exit 1; \
 	else echo "scan-shift-test: PASS, the broken chain failed"; fi
+
+# control outputs known after reset
+.PHONY: xcheck xcheck-rtl xcheck-test
+XCHECK_NETLIST ?= $(SYNTH_NETLIST)
+
+# $(1) design sources, $(2) work folder
+xcheck_run = mkdir -p $(2) && rm -f $(2)/sim.log && \
+	printf '%s\n' $(KIT_MODELS) $(1) tests/xcheck/xcheck_tb.sv > $(2)/files.f && \
+	{ $(call gate_sim,$(2)/files.f,xcheck_tb,$(2)/sim.log); simulated=$$?; \
+	  grep -iE "^XCHECK|error|timeout" $(2)/sim.log | tail -12; \
+	  [ $$simulated -eq 0 ] && grep -q "^XCHECK PASS" $(2)/sim.log; }
+
+xcheck: $(XCHECK_NETLIST)
+	@$(call xcheck_run,$(XCHECK_NETLIST),$(CHECKS_DIR)/xcheck)
+
+xcheck-rtl: $(RTL_FILES)
+	@$(call xcheck_run,$(RTL_FILES),$(CHECKS_DIR)/xcheck_rtl)
+
+# the result clock divider loses its reset, so res_clk stays unknown
+xcheck-test: $(XCHECK_NETLIST)
+	@mkdir -p $(CHECKS_DIR)/xcheck_tied
+	@$(PYTHON) tests/xcheck/tie_pin.py --netlist $(XCHECK_NETLIST) --instance 'u_core.u_clk_rst.res_div_q*' \
+	  --pin RESET_B --value "1'b1" --out $(CHECKS_DIR)/xcheck_tied/tied.v
+	@if ( $(call xcheck_run,$(CHECKS_DIR)/xcheck_tied/tied.v,$(CHECKS_DIR)/xcheck_tied) ); then \
+	  echo "xcheck-test: FAIL, an output left unknown passed"; exit 1; \
+	else echo "xcheck-test: PASS, the unknown output failed"; fi
