@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/mazzano.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+def = "build/flow/9_final.def"
+gds = "build/flow/9_final.gds"
 
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
@@ -86,8 +86,7 @@ reason = "the FIFO entries take the core-side reset, and no entry is clocked unt
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_regs.chan_en*", "u_core.u_smp_rx.releasing"]
-to = ["u_core.u_clk_rst.u_smp_en_sync*"]
+from = ["u_core.smp_clk_en_q"]
 reason = "sample clock gate enable, taken into the ungated sample clock"
 
 [[crossing]]
