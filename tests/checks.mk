@@ -64,3 +64,24 @@ xcheck-test: $(XCHECK_NETLIST)
 	@if ( $(call xcheck_run,$(CHECKS_DIR)/xcheck_tied/tied.v,$(CHECKS_DIR)/xcheck_tied) ); then \
 	  echo "xcheck-test: FAIL, an output left unknown passed"; exit 1; \
 	else echo "xcheck-test: PASS, the unknown output failed"; fi
+
+# current density on sign-off's current files
+.PHONY: current-density current-density-test
+SIGNOFF_RUN ?= build/signoff/mazzano
+DENSITY_DEF ?= $(shell $(PYTHON) -c 'import tomllib; print(tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["files"]["def"])')
+DENSITY_NETS ?= VDD VSS
+DENSITY_CASES = tests/cases/current_density
+
+current-density:
+	$(PYTHON) flow/scripts/current_density.py --ir $(SIGNOFF_RUN)/ir --def $(DENSITY_DEF) --lef $(TECH_LEF) \
+	  --nets $(DENSITY_NETS)
+
+current-density-test:
+	@set -e; for case in pass over unparsed missing; do \
+	  $(PYTHON) flow/scripts/current_density.py --ir $(DENSITY_CASES)/$$case --def $(DENSITY_CASES)/grid.def \
+	    --lef $(TECH_LEF) --nets VDD > $(CHECKS_DIR)/current_density_$$case.log 2>&1 && result=pass || result=fail; \
+	  tail -3 $(CHECKS_DIR)/current_density_$$case.log; \
+	  expected=fail; [ $$case = pass ] && expected=pass; \
+	  if [ $$result != $$expected ]; then echo "current-density-test: FAIL, case $$case gave $$result"; exit 1; fi; \
+	  echo "current-density-test: case $$case gave $$result as expected"; \
+	done
