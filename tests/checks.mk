@@ -85,3 +85,27 @@ current-density-test:
 	  if [ $$result != $$expected ]; then echo "current-density-test: FAIL, case $$case gave $$result"; exit 1; fi; \
 	  echo "current-density-test: case $$case gave $$result as expected"; \
 	done
+
+# idle power against the workload's
+# The idle figure comes from a second sign-off run of the power check alone,
+# with the bench's idle run as the workload, on the same layout and extraction.
+.PHONY: idle-power idle-power-test
+IDLE_WORKLOAD ?= test=idle
+IDLE_RUN = $(CHECKS_DIR)/signoff_idle
+IDLE_CASES = tests/cases/idle_power
+
+$(IDLE_RUN)/report.json: $(SIGNOFF_RUN)/report.json
+	$(SIGNOFF) --only power -D workload=$(IDLE_WORKLOAD) --out $(IDLE_RUN)
+
+idle-power: $(IDLE_RUN)/report.json
+	$(PYTHON) flow/scripts/idle_power.py --workload $(SIGNOFF_RUN)/report.json --idle $(IDLE_RUN)/report.json
+
+idle-power-test:
+	@set -e; for case in pass over not_run other_layout; do \
+	  $(PYTHON) flow/scripts/idle_power.py --workload $(IDLE_CASES)/workload.json --idle $(IDLE_CASES)/idle_$$case.json \
+	    > $(CHECKS_DIR)/idle_power_$$case.log 2>&1 && result=pass || result=fail; \
+	  tail -1 $(CHECKS_DIR)/idle_power_$$case.log; \
+	  expected=fail; [ $$case = pass ] && expected=pass; \
+	  if [ $$result != $$expected ]; then echo "idle-power-test: FAIL, case $$case gave $$result"; exit 1; fi; \
+	  echo "idle-power-test: case $$case gave $$result as expected"; \
+	done
