@@ -42,11 +42,11 @@
   ],
   "bench": {
     "top": "mazzano_tb",
-    "files": ["tb/mazzano_tb.sv"],
+    "files": ["tb/spi_host.sv", "tb/jtag_host.sv", "tb/sample_source.sv", "tb/result_monitor.sv", "tb/mazzano_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases/bench"],
     "seconds": 40,
-    "plusargs": ["+test=regs"]
+    "plusargs": ["+test=workload", "+test=idle", "+test=regs", "+test=detect_low", "+test=detect_high", "+test=overflow", "+test=result", "+test=resets", "+test=mbist", "+test=reenable"]
   },
   "spec": "doc/specification.rst",
   "model": "model/engine.py",
