@@ -1,6 +1,9 @@
 include = "signoff/mazzano.limits.toml"
 design = "design.json"
 
+[vars]
+workload = "test=workload"
+
 [files]
 synth = "build/synth/mazzano.v"
 def = "build/flow/9_final.def"
@@ -10,6 +13,9 @@ gds = "build/flow/9_final.gds"
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
 netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
+
+[power]
+workload = "$workload"
 
 [[mode]]
 name = "func"
