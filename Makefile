@@ -13,6 +13,7 @@ FLOW_NETLIST = $(RESULTS_DIR)/5_place.v
 PLACED_DEF = $(RESULTS_DIR)/5_place.def
 
 include tools/tools.mk
+include tests/checks.mk
 
 .PHONY: all synth equiv test signoff signoff-function signoff-early clean
 
@@ -26,7 +27,8 @@ equiv: equiv-synth
 $(FLOW_NETLIST) $(PLACED_DEF): $(RESULTS_DIR)/5_place.odb ;
 
 # checks of every landing
-test: signoff-function flow-place equiv-flow signoff-early flow-check flow-check-test
+test: signoff-function flow-place equiv-flow signoff-early flow-check flow-check-test \
+	scan-shift scan-shift-test xcheck xcheck-test current-density-test idle-power-test
 
 signoff-function:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/function
@@ -34,9 +36,12 @@ signoff-function:
 signoff-early: $(PLACED_DEF)
 	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff/early
 
-# full sign-off, outside CI
+# full sign-off, outside CI; the project's own checks run on the routed netlist even where sign-off fails
 signoff: flow-final
-	$(SIGNOFF)
+	status=0; \
+	$(SIGNOFF) || status=1; \
+	$(MAKE) -k scan-shift xcheck current-density idle-power FLOW_NETLIST=$(RESULTS_DIR)/8_route.v || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(SYNTH_DIR) $(RESULTS_DIR) build/signoff
