@@ -56,3 +56,18 @@ flow-check: $(RESULTS_DIR)/5_place.odb
 
 flow-check-test: $(RESULTS_DIR)/5_place.odb
 	$(PYTHON) flow/scripts/check_floorplan_test.py --def $(RESULTS_DIR)/5_place.def --work $(RESULTS_DIR)/check_test
+
+# clock tree, routing and the GDS
+$(RESULTS_DIR)/6_cts.odb: $(RESULTS_DIR)/5_place.odb flow/cts.tcl flow/clock_arrivals.tcl $(FLOW_SCRIPTS) $(wildcard $(SDC_FILE))
+	$(call run_stage,cts)
+
+$(RESULTS_DIR)/7_global_route.odb: $(RESULTS_DIR)/6_cts.odb flow/global_route.tcl $(FLOW_SCRIPTS)
+	$(call run_stage,global_route)
+
+$(RESULTS_DIR)/8_route.odb: $(RESULTS_DIR)/7_global_route.odb flow/detailed_route.tcl flow/clock_arrivals.tcl $(FLOW_SCRIPTS)
+	$(call run_stage,detailed_route)
+
+.PHONY: flow-cts flow-global-route flow-route
+flow-cts: $(RESULTS_DIR)/6_cts.odb
+flow-global-route: $(RESULTS_DIR)/7_global_route.odb
+flow-route: $(RESULTS_DIR)/8_route.odb

@@ -77,3 +77,33 @@ export GPL_SEED = 1
 export TIMING_DERATE = 0.05
 export SETUP_UNCERTAINTY = 0.3
 export REPORT_PATHS = 20
+
+# corners for clock tree and repair
+export FAST_LIB_FILES = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT_REF)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_fast_1p32V_m55C.lib
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 200
+export CTS_MAX_SKEW = 0.15
+export SRAM_CLOCK_LEAD = 0.5
+export SRAM_CLOCK_BUFFER = sg13g2_buf_4
+export SCAN_DATA_BUFFER = sg13g2_buf_1
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.1
+
+# global route
+# The 40 um gaps between the SRAMs carry the ring buses north, and the east
+# end of the south channel the register file's wires. Both overflowed at
+# every cut in capacity that was tried, so the router gets every track.
+export GRT_LAYER_ADJUSTMENTS = Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0
+export GRT_CONGESTION_ITERATIONS = 50
+export DIODE_CELL = sg13g2_antennanp
+export ANTENNA_RATIO_MARGIN = 30
+
+# detailed route
+# Decap cells break the Metal1 spacing rule beside some cells, so the rows
+# are filled with plain fillers only.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export DRT_END_ITERATION = 64
+export DRT_TIME_LIMIT = 5400
+export RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules

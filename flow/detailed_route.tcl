@@ -1,0 +1,57 @@
+set_thread_count $::env(FLOW_THREADS)
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(RESULTS_DIR)/7_global_route.odb
+if {[info exists ::env(ROUTER_SETTINGS)]} {
+  source $::env(ROUTER_SETTINGS)
+}
+source $::env(SET_RC_TCL)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+read_guides $::env(RESULTS_DIR)/7_global_route.guide
+
+set reports $::env(RESULTS_DIR)/reports
+file mkdir $reports
+
+# fillers before routing, so that the router sees their rails
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose -report_file_name $reports/route_check_placement.txt
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -droute_end_iter $::env(DRT_END_ITERATION) \
+  -droute_time_limit $::env(DRT_TIME_LIMIT) \
+  -output_drc $reports/route_drc.rpt \
+  -verbose 1
+
+check_antennas -report_file $reports/route_antennas.txt
+
+write_db $::env(RESULTS_DIR)/8_route.odb
+write_def $::env(RESULTS_DIR)/8_route.def
+write_verilog $::env(RESULTS_DIR)/8_route.v
+
+# extracted timing
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/8_route.spef
+report_worst_slack -max -digits 3 > $reports/route_wns.txt
+report_worst_slack -min -digits 3 > $reports/route_whs.txt
+report_tns -digits 3 > $reports/route_tns.txt
+report_checks -path_delay max -group_path_count $::env(REPORT_PATHS) -endpoint_path_count 1 -sort_by_slack \
+  -fields {fanout cap slew} -digits 3 > $reports/route_paths.txt
+report_checks -path_delay min -group_path_count $::env(REPORT_PATHS) -endpoint_path_count 1 -sort_by_slack \
+  -fields {fanout cap slew} -digits 3 > $reports/route_hold_paths.txt
+source $::env(FLOW_DIR)/clock_arrivals.tcl
+write_clock_arrivals $reports/route_clock_arrivals.txt {slow fast}
+foreach corner {slow fast} {
+  report_clock_latency -scene $corner -digits 3 > $reports/route_latency_$corner.txt
+  report_clock_skew -scene $corner -digits 3 > $reports/route_skew_$corner.txt
+}
