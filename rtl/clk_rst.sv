@@ -26,7 +26,8 @@ module clk_rst (
 
   assign clk = clk_pad;
 
-  // core reset
+  // core reset. every reset bypass is a kit mux, as the clock muxes are, so
+  // that synthesis cannot merge the pad reset into the synchronised tree
   sync2 u_rst_sync (
     .clk  (clk),
     .rst_n(rst_n_pad),
@@ -34,7 +35,12 @@ module clk_rst (
     .q    (rst_sync_n)
   );
 
-  assign rst_n = test_mode ? rst_n_pad : rst_sync_n;
+  clk_mux u_rst_mux (
+    .clk_func   (rst_sync_n),
+    .clk_test   (rst_n_pad),
+    .select_test(test_mode),
+    .clk_out    (rst_n)
+  );
 
   // result clock, clk divided by two
   always_ff @(posedge clk or negedge rst_n) begin
@@ -65,7 +71,12 @@ module clk_rst (
     .q    (rst_res_sync_n)
   );
 
-  assign rst_res_n = test_mode ? rst_n_pad : rst_res_sync_n;
+  clk_mux u_rst_res_mux (
+    .clk_func   (rst_res_sync_n),
+    .clk_test   (rst_n_pad),
+    .select_test(test_mode),
+    .clk_out    (rst_res_n)
+  );
 
   // sample clock
   clk_mux u_smp_mux (
@@ -84,7 +95,12 @@ module clk_rst (
     .q    (rst_smp_sync_n)
   );
 
-  assign rst_smp_n = test_mode ? rst_n_pad : rst_smp_sync_n;
+  clk_mux u_rst_smp_mux (
+    .clk_func   (rst_smp_sync_n),
+    .clk_test   (rst_n_pad),
+    .select_test(test_mode),
+    .clk_out    (rst_smp_n)
+  );
 
   sync2 u_smp_en_sync (
     .clk  (smp_clk_muxed),
@@ -115,6 +131,11 @@ module clk_rst (
     .q    (rst_spi_sync_n)
   );
 
-  assign rst_spi_n = test_mode ? rst_n_pad : rst_spi_sync_n;
+  clk_mux u_rst_spi_mux (
+    .clk_func   (rst_spi_sync_n),
+    .clk_test   (rst_n_pad),
+    .select_test(test_mode),
+    .clk_out    (rst_spi_n)
+  );
 
 endmodule

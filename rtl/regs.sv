@@ -74,8 +74,15 @@ module regs #(
 
   logic        busy_clk;
   logic        time_clk;
-  logic [31:0] busy_count;
-  logic [31:0] time_count;
+  logic [15:0] busy_low;
+  logic [15:0] busy_top;
+  logic        busy_carry;
+  logic        busy_full;
+  logic        busy_step;
+  logic [15:0] time_low;
+  logic [15:0] time_top;
+  logic        time_carry;
+  logic        time_full;
 
   logic        read_clk;
   logic        snapshot_busy;
@@ -206,39 +213,72 @@ module regs #(
     end
   end
 
-  // engine busy cycles
+  // engine busy cycles, counted in two halves: the carry into the upper half
+  // is registered, so no 32-bit carry chain has to settle in one cycle
+  assign busy_step = eng_busy & ~busy_full;
+
   clk_gate u_busy_gate (
     .clk        (clk),
-    .enable     (eng_busy | clear_counters | reset_open),
+    .enable     (busy_step | busy_carry | clear_counters | reset_open),
     .test_enable(test_mode),
     .gclk       (busy_clk)
   );
 
   always_ff @(posedge busy_clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy_count <= '0;
+      busy_low <= '0;
+      busy_top <= '0;
+      busy_carry <= 1'b0;
+      busy_full <= 1'b0;
     end else if (clear_counters) begin
-      busy_count <= '0;
-    end else if (eng_busy && busy_count != 32'hFFFF_FFFF) begin
-      busy_count <= busy_count + 32'd1;
+      busy_low <= '0;
+      busy_top <= '0;
+      busy_carry <= 1'b0;
+      busy_full <= 1'b0;
+    end else begin
+      if (busy_step) begin
+        busy_low <= busy_low + 16'd1;
+      end
+      busy_carry <= busy_step & (busy_low == 16'hFFFF);
+      if (busy_carry) begin
+        busy_top <= busy_top + 16'd1;
+      end
+      if (busy_step && busy_top == 16'hFFFF && busy_low == 16'hFFFE) begin
+        busy_full <= 1'b1;
+      end
     end
   end
 
   // cycles since the last clear, stopped when saturated
   clk_gate u_time_gate (
     .clk        (clk),
-    .enable     ((time_count != 32'hFFFF_FFFF) | clear_counters | reset_open),
+    .enable     (~time_full | time_carry | clear_counters | reset_open),
     .test_enable(test_mode),
     .gclk       (time_clk)
   );
 
   always_ff @(posedge time_clk or negedge rst_n) begin
     if (!rst_n) begin
-      time_count <= '0;
+      time_low <= '0;
+      time_top <= '0;
+      time_carry <= 1'b0;
+      time_full <= 1'b0;
     end else if (clear_counters) begin
-      time_count <= '0;
-    end else if (time_count != 32'hFFFF_FFFF) begin
-      time_count <= time_count + 32'd1;
+      time_low <= '0;
+      time_top <= '0;
+      time_carry <= 1'b0;
+      time_full <= 1'b0;
+    end else begin
+      if (!time_full) begin
+        time_low <= time_low + 16'd1;
+      end
+      time_carry <= ~time_full & (time_low == 16'hFFFF);
+      if (time_carry) begin
+        time_top <= time_top + 16'd1;
+      end
+      if (!time_full && time_top == 16'hFFFF && time_low == 16'hFFFE) begin
+        time_full <= 1'b1;
+      end
     end
   end
 
@@ -265,9 +305,9 @@ module regs #(
       ADDR_MISSED:      read_value = missed_count;
       ADDR_DONE:        read_value = done_count;
       ADDR_SF12_CYC:    read_value = sf12_cycles;
-      ADDR_BUSY_LO:     read_value = busy_count[15:0];
+      ADDR_BUSY_LO:     read_value = busy_low;
       ADDR_BUSY_HI:     read_value = busy_high;
-      ADDR_TIME_LO:     read_value = time_count[15:0];
+      ADDR_TIME_LO:     read_value = time_low;
       ADDR_TIME_HI:     read_value = time_high;
       default:          read_value = 16'd0;
     endcase
@@ -288,10 +328,10 @@ module regs #(
     end else begin
       reg_rdata <= read_value;
       if (snapshot_busy) begin
-        busy_high <= busy_count[31:16];
+        busy_high <= busy_top + {15'd0, busy_carry};
       end
       if (snapshot_time) begin
-        time_high <= time_count[31:16];
+        time_high <= time_top + {15'd0, time_carry};
       end
     end
   end
