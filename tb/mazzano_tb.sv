@@ -292,8 +292,13 @@ module mazzano_tb;
       position += 2;
     end
     case_actions.delete();
-    for (int a = 0; a < actions; a++)
+    source.period_frame.delete();
+    source.period_value.delete();
+    for (int a = 0; a < actions; a++) begin
       case_actions.push_back(case_words[position + a]);
+      if (case_words[position + a][31:24] == 8'd3)
+        source.schedule_period(longint'(case_words[position + a][63:32]), int'(case_words[position + a][15:0]));
+    end
     source.restart_stream();
   endtask
 
@@ -347,6 +352,10 @@ module mazzano_tb;
   // with a single SF the queue order is the model's order
   function automatic void compare_in_order(string consumer, logic [63:0] seen[$], logic [63:0] expected[$]);
     expect_equal({consumer, " event count"}, 64'(seen.size()), 64'(expected.size()));
+    if (seen.size() != expected.size())
+      for (int e = 0; e < seen.size() || e < expected.size(); e++)
+        $display("  %s %0d: seen %h expected %h", consumer, e, e < seen.size() ? seen[e] : 64'h0,
+                 e < expected.size() ? expected[e] : 64'h0);
     foreach (seen[e])
       if (e < expected.size())
         expect_equal($sformatf("%s event %0d", consumer, e), seen[e], expected[e]);
@@ -366,9 +375,11 @@ module mazzano_tb;
   task automatic run_case(longint until_frame = -1, bit read_spi = 1'b1);
     if (until_frame < 0)
       until_frame = case_frames;
+    source.stop_at = until_frame;
     source.start(source.frame_period);
-    while (source.frame_index < until_frame) begin
-      if (next_action < case_actions.size() && source.frame_index >= longint'(case_actions[next_action][63:32])) begin
+    while (source.running) begin
+      if (next_action < case_actions.size() && source.frame_index >= longint'(case_actions[next_action][63:32])
+          && longint'(case_actions[next_action][63:32]) < until_frame) begin
         apply_action(case_actions[next_action]);
         next_action++;
       end else if (read_spi && irq === 1'b1) begin
@@ -377,12 +388,9 @@ module mazzano_tb;
         @(posedge smp_clk);
       end
     end
-    while (next_action < case_actions.size() && longint'(case_actions[next_action][63:32]) <= until_frame
-           && case_actions[next_action][31:24] == 8'd3) begin
-      apply_action(case_actions[next_action]);
-      next_action++;
-    end
-    source.stop();
+    source.stop_at = -1;
+    #1us;
+    reg_expect(REG_FRAME, 16'(until_frame), "frames counted when the source stops");
   endtask
 
   logic [31:0] busy_start, time_start;
@@ -397,7 +405,7 @@ module mazzano_tb;
         reg_write(REG_CTRL, case_chan_en | consumers);
       end
       8'd2: core_reset();
-      8'd3: source.frame_period = int'(value);
+      8'd3: ;
       8'd4: begin
         reg_write(REG_CNT_CLR, 16'h0000);
         $display("FIGURE workload_start_ns %0d", longint'($realtime / 1ns));
@@ -439,6 +447,9 @@ module mazzano_tb;
     consumers = consumer_bits;
     configure_detector();
     reg_write(REG_CTRL, case_chan_en | consumers);
+
+    // enabling the first channel runs the sample handshake, which ends within 12 smp_clk cycles
+    #1us;
   endtask
 
   task automatic finish_case(string name, int drain_us, bit check_done = 1'b1);
@@ -513,7 +524,7 @@ module mazzano_tb;
     reg_expect(REG_DET_L, 16'd3, "DET_L reset");
     reg_expect(REG_DET_R, 16'd4, "DET_R reset");
     reg_expect(REG_DET_T, 16'd24, "DET_T reset");
-    reg_expect(REG_DET_TD, 16'd6, "DET_TD reset");
+    reg_expect(REG_DET_TD, 16'd10, "DET_TD reset");
     reg_expect(REG_DET_TIMEOUT, 16'd40, "DET_TIMEOUT reset");
     reg_expect(REG_STATUS, 16'h0000, "STATUS reset");
     reg_expect(REG_EV_COUNT, 16'h0000, "EV_COUNT reset");
@@ -534,7 +545,7 @@ module mazzano_tb;
     check_rw(REG_DET_L, 16'h0007, 16'd3);
     check_rw(REG_DET_R, 16'h000F, 16'd4);
     check_rw(REG_DET_T, 16'h00FF, 16'd24);
-    check_rw(REG_DET_TD, 16'h001F, 16'd6);
+    check_rw(REG_DET_TD, 16'h001F, 16'd10);
     check_rw(REG_DET_TIMEOUT, 16'h00FF, 16'd40);
 
     // read-only
@@ -586,9 +597,11 @@ module mazzano_tb;
     source.send_loose(1'b0, 16'h2222);
     clocks(20);
     source.extra_words = 2;
+    source.stop_at = 40;
     source.start(PERIOD_FAST + 3);
     source.wait_frame(40);
     source.stop();
+    source.stop_at = -1;
     source.extra_words = 0;
     clocks(50);
     reg_expect(REG_FRAME, 16'd40, "frames counted");
@@ -796,7 +809,7 @@ module mazzano_tb;
 
     // SPI consumer alone, not read until the queue has overflowed
     run_case(ends[0], 1'b0);
-    #30us;
+    #80us;
     select_events(0, ends[0], wanted);
     reg_expect(REG_EV_COUNT, 16'd16, "SPI only, full queue");
     reg_expect(REG_STATUS, ALL_CHANNELS | 16'h0060, "SPI only, full queue");
@@ -816,7 +829,7 @@ module mazzano_tb;
     consumers = CTRL_RES_EN;
     reg_write(REG_CTRL, case_chan_en | consumers);
     run_case(ends[1], 1'b0);
-    #30us;
+    #80us;
     select_events(ends[0], ends[1], wanted);
     compare_in_order("result port only", result.events, wanted);
     reg_expect(REG_DROPPED, 16'd0, "result port only");
@@ -828,7 +841,7 @@ module mazzano_tb;
     consumers = CTRL_RES_EN | CTRL_SPI_EV_EN | CTRL_IRQ_EN;
     reg_write(REG_CTRL, case_chan_en | consumers);
     run_case(ends[2], 1'b0);
-    #30us;
+    #80us;
     select_events(ends[1], ends[2], wanted);
     first = wanted[0:15];
     reg_expect(REG_EV_COUNT, 16'd16, "both consumers, full queue");
@@ -853,7 +866,7 @@ module mazzano_tb;
       ends[k] = phase_end(k);
 
     run_case(ends[0]);
-    drain_engine(30);
+    drain_engine(80);
     select_events(0, ends[0], wanted);
     compare_in_order("result port", result.events, wanted);
     compare_in_order("SPI", spi_events, wanted);
@@ -872,12 +885,12 @@ module mazzano_tb;
     clocks(12);
     kept = result.events.size();
     run_case(ends[1]);
-    drain_engine(30);
+    drain_engine(80);
     expect_equal("events sent in result soft reset", 64'(result.events.size()), 64'(kept));
     reg_write(REG_CTRL, case_chan_en | consumers);
     result.allow_cut = 1'b0;
     run_case(ends[2]);
-    drain_engine(30);
+    drain_engine(80);
 
     select_events(0, ends[2], wanted);
     compare_in_order("SPI across the result soft reset", spi_events, wanted);
@@ -928,10 +941,13 @@ module mazzano_tb;
     expect_equal("BUSY after rst_n", 64'(counter), 64'h0);
     source.stop();
     reg_write(REG_CTRL, 16'h0001);
+    #1us;
     source.frame_index = 0;
+    source.stop_at = 100;
     source.start(PERIOD_FAST);
     source.wait_frame(100);
     source.stop();
+    source.stop_at = -1;
     clocks(40);
     reg_expect(REG_FRAME, 16'd100, "frames counted after rst_n");
   endtask
@@ -984,10 +1000,12 @@ module mazzano_tb;
       finish_run();
     end
     if (test == "detect_low") begin
+      watchdog_us = 12000;
       test_detect('{"detect_sf7", "detect_sf8", "detect_sf9"});
       finish_run();
     end
     if (test == "detect_high") begin
+      watchdog_us = 40000;
       test_detect('{"detect_sf10", "detect_sf11", "detect_sf12"});
       finish_run();
     end

@@ -73,6 +73,9 @@ module sample_source #(
   longint frames_sent;
   int slot;
   logic [15:0] frame_words[MAX_CHANNELS];
+  longint stop_at;
+  longint period_frame[$];
+  int period_value[$];
   logic [15:0] loose_words[$];
   bit loose_first[$];
 
@@ -92,6 +95,7 @@ module sample_source #(
     extra_words = 0;
     frame_index = 0;
     frames_sent = 0;
+    stop_at = -1;
     slot = 0;
     smp_valid = 1'b0;
     smp_first = 1'b0;
@@ -211,9 +215,14 @@ module sample_source #(
   endfunction
 
   // frame pacing: CHANNELS words from smp_first, extra words that the receiver must drop, then idle
+  // the source keeps its own stop frame and rate changes, so that they land on exact frames
   always @(posedge smp_clk) begin
-    if (slot == 0 && (!running || stop_request)) begin
-      running <= running && !stop_request;
+    if (slot == 0 && period_frame.size() > 0 && frame_index >= period_frame[0]) begin
+      void'(period_frame.pop_front());
+      frame_period = period_value.pop_front();
+    end
+    if (slot == 0 && (!running || stop_request || (stop_at >= 0 && frame_index >= stop_at))) begin
+      running <= running && !stop_request && !(stop_at >= 0 && frame_index >= stop_at);
       stop_request <= 1'b0;
       if (loose_words.size() > 0) begin
         smp_valid <= 1'b1;
@@ -250,6 +259,11 @@ module sample_source #(
       slot <= (slot + 1 >= frame_period) ? 0 : slot + 1;
     end
   end
+
+  function automatic void schedule_period(longint frame, int period);
+    period_frame.push_back(frame);
+    period_value.push_back(period);
+  endfunction
 
   task automatic start(int period);
     frame_period = period;

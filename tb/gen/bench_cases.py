@@ -181,11 +181,14 @@ def resets():
     core = start_a + 8 * 128 + 16
     case.action(core, PERIOD, FAST)
     case.action(core, CORE_RESET)
-    case.restarts.append(core + 24)
+    case.restarts.append(core + 256)
+
+    # the release lands some hundred frames after the action at the fast rate, and the silence before
+    # packet B makes the exact restart frame irrelevant
+    first = first_window(core + 4096 + 768, 0, 7)
+    start_b = odd_start(first, 7, 29)
 
     # channel 1 disabled and enabled again while packet B runs on channel 0
-    first = first_window(core + 24 + 4096 + 64, 0, 7)
-    start_b = odd_start(first, 7, 29)
     case.action(first - 128, PERIOD, 12)
     case.packet(0, 7, start_b, -9)
     case.action(start_b + 3 * 64 + 16, SPI_RESET)
@@ -196,8 +199,8 @@ def resets():
     sample = start_b + 12 * 128 + 9 * 32 + 256
     case.action(sample, PERIOD, FAST)
     case.action(sample, SAMPLE_RESET)
-    case.restarts.append(sample)
-    first = first_window(sample + 4096 + 256, 0, 7)
+    case.restarts.append(sample + 256)
+    first = first_window(sample + 4096 + 768, 0, 7)
     start_d = odd_start(first, 7, 41)
     case.action(first - 128, PERIOD, 12)
     case.packet(0, 7, start_d, -5)
