@@ -108,11 +108,75 @@ foreach flop $scan_flops {
   lappend units [list $x $y [falling $flop] $members]
 }
 
-# chains by location
-# Flops are cut into horizontal bands of equal count, chain 0 at the south,
-# and each band is walked west to east in columns that snake up and down.
+# chain heads
+# Each chain starts on a register of the sample clock, nearest its scan-in
+# pad. The scan-in pads are sample inputs, so in functional mode the path
+# into the head's scan data pin is then timed within the sample clock and
+# not across a crossing.
+proc clock_driver {flop} {
+  set net [pin_net $flop CLK]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match $::env(SCAN_HEAD_CLOCK) [$driver getName]]} {
+      return [$driver getName]
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_slgcp* $master]} {
+      set net [pin_net $driver CLK]
+    } elseif {[string match sg13g2_buf* $master]} {
+      set net [pin_net $driver A]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
 set chains $::env(SCAN_CHAINS)
-set total [llength $scan_flops]
+set candidates {}
+foreach unit $units {
+  lassign $unit x y falling members
+  if {$falling || [llength $members] != 1} {
+    continue
+  }
+  if {[clock_driver [lindex $members 0]] ne ""} {
+    lappend candidates $unit
+  }
+}
+if {[llength $candidates] < $chains} {
+  error "scan: [llength $candidates] registers of the sample clock for $chains chain heads"
+}
+set heads {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  lassign [[[ord::get_db_block] findInst [format $::env(SCAN_IN_PADS) $chain]] getLocation] pad_x pad_y
+  set best ""
+  set best_distance 0
+  foreach unit $candidates {
+    lassign $unit x y
+    set distance [expr {abs($x - $pad_x) + abs($y - $pad_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $unit
+      set best_distance $distance
+    }
+  }
+  set candidates [lsearch -all -inline -not -exact $candidates $best]
+  set units [lsearch -all -inline -not -exact $units $best]
+  lappend heads [lindex $best 3 0]
+}
+
+# chains by location
+# The other flops are cut into horizontal bands of equal count, chain 0 at
+# the south, and each band is walked west to east in columns that snake up
+# and down.
+set total [expr {[llength $scan_flops] - $chains}]
 set units [lsort -integer -index 1 $units]
 set column [expr {round($::env(SCAN_COLUMN) * [$block getDbUnitsPerMicron])}]
 set position 0
@@ -147,7 +211,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
     lappend order {*}[lindex $item 3 3]
   }
-  set chain_flops($chain) $order
+  set chain_flops($chain) [linsert $order 0 [lindex $heads $chain]]
 }
 if {$position < [llength $units] || [llength $deferred] > 0} {
   error "scan: [expr {[llength $units] - $position + [llength $deferred]}] flops were left out of the chains"

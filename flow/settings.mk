@@ -68,6 +68,7 @@ export SCAN_OUT_PADS = u_pad_res_data_%d
 export SCAN_OUT_SELECT = u_pad_scan_en
 export SCAN_OUT_MUX = sg13g2_mux2_2
 export SYNC_FIRST_STAGE = *.meta*
+export SCAN_HEAD_CLOCK = u_core.u_clk_rst.u_smp_gate*
 export SCAN_COLUMN = 120
 
 # placement

@@ -33,6 +33,8 @@ module spi_slave (
   logic        read_capture;
   logic        read_data_clk;
   logic [15:0] read_data;
+  logic        sclk_inverted;
+  logic        out_clk;
 
   // the frame logic is held in reset between frames, but not in test mode
   // where spi_cs_n is a free scan input. rst_spi_n is released only by
@@ -88,8 +90,19 @@ module spi_slave (
   assign reg_addr  = hold_addr;
   assign reg_wdata = hold_data;
 
-  // transmit on falling edges, bit 15 ahead of rising edge 17
-  always_ff @(negedge spi_sclk or negedge frame_rst_n) begin
+  // transmit on falling edges, bit 15 ahead of rising edge 17. in test mode
+  // the mux passes the clock itself, so that every scanned register shifts on
+  // the rising edge
+  assign sclk_inverted = ~spi_sclk;
+
+  clk_mux u_out_clk_mux (
+    .clk_func   (sclk_inverted),
+    .clk_test   (spi_sclk),
+    .select_test(test_mode),
+    .clk_out    (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge frame_rst_n) begin
     if (!frame_rst_n) begin
       shift_out <= '0;
     end else if (bit_count == 6'd16 && read_frame) begin
