@@ -1,0 +1,64 @@
+Runs
+====
+
+Every run that decided something, newest last. WNS and TNS are setup slack
+of the func mode at the slow corner (1.08 V, 125 C) with 5% derates and
+0.3 ns setup uncertainty, estimated at global placement after the repair of
+long and wide nets. Hold, overflow and DRC columns stay empty until a run
+reaches the clock tree and routing. Cells are those of synthesis, pads and
+SRAMs included; placed instances add the flow's scan-out muxes, buffers and
+the pad ring's fillers, corners and bond pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Core area (mm2)
+     - Cells
+     - Record
+   * - trial synthesis, 3, 4 and 5 channels
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 27,328 / 30,372 / 33,265
+     - `channels <channels.rst>`_
+   * - placement 1, stub scheduler
+     - global placement
+     - -9.61
+     - -120.1
+     - 
+     - 
+     - 
+     - 6.92
+     - 25,356
+     - `placement 1 and 2 <placement_1_2.rst>`_
+   * - placement 2, whole RTL
+     - global placement
+     - -9.50
+     - -328.2
+     - 
+     - 
+     - 
+     - 7.08
+     - 30,641
+     - `placement 1 and 2 <placement_1_2.rst>`_
+   * - placement 3, chain heads and split counters
+     - global placement
+     - +0.61
+     - 0.0
+     - 
+     - 
+     - 
+     - 7.24
+     - 30,552
+     - `placement 3 <placement_3.rst>`_
