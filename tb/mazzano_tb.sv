@@ -673,9 +673,12 @@ module mazzano_tb;
   endtask
 
   // soft resets and MBIST, applied by case actions while the source keeps sending
+  // the source sends a word in every cycle once the reset holds the channels, so that words also
+  // arrive in the first cycle after the release; the case schedule slows it again later
   task automatic core_reset();
     logic [15:0] status, frame_before, frame_after;
     reg_write(REG_CTRL, case_chan_en | consumers | CTRL_CORE_SRST);
+    source.frame_period = PERIOD_FAST;
     reg_read(REG_STATUS, status);
     expect_equal("no channel runs in core soft reset", 64'(status[4:0]), 64'h0);
     reg_read(REG_FRAME, frame_before);
@@ -689,6 +692,7 @@ module mazzano_tb;
   task automatic sample_reset();
     logic [15:0] frame_before, frame_after;
     reg_write(REG_CTRL, case_chan_en | consumers | CTRL_SMP_SRST);
+    source.frame_period = PERIOD_FAST;
     reg_read(REG_FRAME, frame_before);
     #2us;
     reg_read(REG_FRAME, frame_after);

@@ -45,6 +45,7 @@ class Case:
         self.checksums = True
 
     def packet(self, channel, sf, t0, two_f, preamble=8, amplitude=100, payload=()):
+        assert t0 >= 0, "the bench takes packet starts as unsigned frame numbers"
         self.packets[channel].append(signal.Packet(sf, t0, two_f, amplitude, preamble, payload=list(payload)))
 
     def action(self, frame, kind, value=0):
@@ -121,20 +122,27 @@ def results_of(result):
 # cases
 
 def workload():
-    measure = 4096
-    case = Case("workload", measure + 2048 + 64, 0xF, 0x3F, noise={c: (8, 101 + c) for c in range(CHANNELS)})
-    case.packet(0, 7, odd_start(4096, 7, 13) + 128, 6)
+    """Four channels at 125 kS/s with packets at every SF.
+
+    The measurement covers frames 4736 to 5248. Window ends of channel c fall at 256c modulo N/2, so
+    any 512 frames from 640 modulo 2048 hold exactly a quarter of the windows of a 2048-frame period
+    at every SF (one SF12 window in all), and the load over them equals the long-run load. Frames
+    4096 to 4736 run at the rated speed too, so that the engine's backlog is the steady one.
+    """
+    measure = 4096 + 640
+    case = Case("workload", measure + 512 + 64, 0xF, 0x3F, noise={c: (8, 101 + c) for c in range(CHANNELS)})
+    case.packet(0, 7, odd_start(3584, 7, 13), 6)
     case.packet(0, 10, odd_start(first_window(4096, 0, 10), 10, 40) - 1024, -9)
-    case.packet(1, 8, odd_start(4096, 8, 29) + 256, -7)
+    case.packet(1, 8, odd_start(4096, 8, 29), -7)
     case.packet(1, 11, odd_start(first_window(4096, 1, 11), 11, 70) - 2048, 5)
     case.packet(2, 9, odd_start(4096, 9, 51), 3)
     case.packet(2, 12, odd_start(first_window(4096, 2, 12), 12, 90), -4)
-    case.packet(3, 7, odd_start(4096, 7, 5) + 640, -11)
+    case.packet(3, 7, odd_start(4096, 7, 5) + 384, -11)
     case.packet(3, 12, odd_start(first_window(4096, 3, 12), 12, 17), 7)
     case.action(0, PERIOD, FAST)
-    case.action(measure - 1, PERIOD, RATED)
+    case.action(4096 - 1, PERIOD, RATED)
     case.action(measure, MEASURE_START)
-    case.action(measure + 2048, MEASURE_END)
+    case.action(measure + 512, MEASURE_END)
     return case
 
 
@@ -150,7 +158,7 @@ def detect(sf, offsets, period):
     for c, two_f in enumerate(offsets):
         case.packet(c, sf, starts[c], two_f, preamble)
     case.action(0, PERIOD, FAST)
-    case.action(min(starts) - size, PERIOD, period)
+    case.action(max(min(starts) - size, 0), PERIOD, period)
     return case
 
 
@@ -179,7 +187,6 @@ def resets():
 
     # core soft reset in the sync words of packet A, after its candidate
     core = start_a + 8 * 128 + 16
-    case.action(core, PERIOD, FAST)
     case.action(core, CORE_RESET)
     case.restarts.append(core + 256)
 
@@ -197,7 +204,6 @@ def resets():
 
     # sample soft reset in silence, then packets D and E on both channels
     sample = start_b + 12 * 128 + 9 * 32 + 256
-    case.action(sample, PERIOD, FAST)
     case.action(sample, SAMPLE_RESET)
     case.restarts.append(sample + 256)
     first = first_window(sample + 4096 + 768, 0, 7)
