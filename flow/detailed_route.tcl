@@ -14,7 +14,6 @@ source $::env(SET_RC_TCL)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-read_guides $::env(RESULTS_DIR)/7_global_route.guide
 
 set reports $::env(RESULTS_DIR)/reports
 file mkdir $reports
@@ -33,6 +32,30 @@ detailed_route \
   -output_drc $reports/route_drc.rpt \
   -verbose 1
 
+
+# hold on the extracted routes
+# The routed clock arrives at the SRAM pins later against the engine's
+# registers than the estimates said, and the SRAMs ask for up to 1.4 ns of
+# hold, so hold is repaired once more on extracted wires and the touched
+# nets are routed again.
+extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
+report_worst_slack -min -digits 3 > $reports/route_first_whs.txt
+global_route -start_incremental
+remove_fillers
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose -report_file_name $reports/route_check_placement.txt
+global_route -end_incremental
+detailed_route \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -droute_end_iter $::env(DRT_END_ITERATION) \
+  -droute_time_limit $::env(DRT_TIME_LIMIT) \
+  -output_drc $reports/route_drc.rpt \
+  -verbose 1
+
 check_antennas -report_file $reports/route_antennas.txt
 
 write_db $::env(RESULTS_DIR)/8_route.odb
@@ -40,7 +63,7 @@ write_def $::env(RESULTS_DIR)/8_route.def
 write_verilog $::env(RESULTS_DIR)/8_route.v
 
 # extracted timing
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
 write_spef $::env(RESULTS_DIR)/8_route.spef
 report_worst_slack -max -digits 3 > $reports/route_wns.txt
 report_worst_slack -min -digits 3 > $reports/route_whs.txt

@@ -71,3 +71,46 @@ $(RESULTS_DIR)/8_route.odb: $(RESULTS_DIR)/7_global_route.odb flow/detailed_rout
 flow-cts: $(RESULTS_DIR)/6_cts.odb
 flow-global-route: $(RESULTS_DIR)/7_global_route.odb
 flow-route: $(RESULTS_DIR)/8_route.odb
+
+# The kit's seal ring and metal fill scripts need its PCell library, which
+# KLayout loads from the technology folder. Activ and GatPoly are filled by
+# a script of the flow, since the kit's front-end fill does not finish at
+# this die size.
+KLAYOUT_KIT = KLAYOUT_PATH=$(KLAYOUT_TECH) PDK=ihp-sg13g2 klayout -n sg13g2 -zz
+
+$(RESULTS_DIR)/9_final.gds: $(RESULTS_DIR)/8_route.odb flow/scripts/stream.py flow/scripts/fill.py $(FLOW_SCRIPTS)
+	@echo "flow: gds"
+	@$(PYTHON) flow/scripts/stream.py --def $(RESULTS_DIR)/8_route.def --lef $(TECH_LEF) $(SC_LEF) $(IO_LEF) $(BONDPAD_LEF) $(MACRO_LEFS) \
+	  --cells $(STREAM_CELLS) --map $(KLAYOUT_TECH)/tech/sg13g2.map --top $(DESIGN_NAME) --out $(RESULTS_DIR)/9_stream.gds \
+	  > $(FLOW_LOGS)/gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/gds.log; exit 1; }
+	@size=$$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print ($$7 - $$3) / unit, ($$8 - $$4) / unit}' $(RESULTS_DIR)/8_route.def); \
+	  $(KLAYOUT_KIT) -r $(KLAYOUT_TECH)/tech/scripts/sealring.py -rd input=$(RESULTS_DIR)/9_stream.gds \
+	  -rd width=$${size% *} -rd height=$${size#* } -rd output=$(RESULTS_DIR)/9_sealed.gds >> $(FLOW_LOGS)/gds.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/gds.log; exit 1; }
+	@$(KLAYOUT_KIT) -r $(KLAYOUT_TECH)/tech/scripts/filler.py -rd output_file=$(RESULTS_DIR)/9_metal_fill.gds -rd no_activ \
+	  $(RESULTS_DIR)/9_sealed.gds >> $(FLOW_LOGS)/gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/gds.log; exit 1; }
+	@$(PYTHON) flow/scripts/fill.py $(RESULTS_DIR)/9_metal_fill.gds --top $(DESIGN_NAME) --out $@ >> $(FLOW_LOGS)/gds.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/gds.log; exit 1; }
+	@grep -E "^(stream|fill):" $(FLOW_LOGS)/gds.log
+
+$(RESULTS_DIR)/9_final.def: $(RESULTS_DIR)/9_final.gds
+	cp $(RESULTS_DIR)/8_route.def $@
+
+.PHONY: flow-gds flow-final
+flow-gds: $(RESULTS_DIR)/9_final.gds
+flow-final: $(RESULTS_DIR)/9_final.gds $(RESULTS_DIR)/9_final.def
+
+# hand-off views, one run for each corner
+VIEW_CORNERS = slow typ fast
+VIEW_LIBS_slow = $(SLOW_LIB_FILES)
+VIEW_LIBS_typ = $(TYP_LIB_FILES)
+VIEW_LIBS_fast = $(FAST_LIB_FILES)
+
+$(RESULTS_DIR)/views/$(DESIGN_NAME)_%.lib: $(RESULTS_DIR)/8_route.odb flow/views.tcl
+	@mkdir -p $(FLOW_LOGS)
+	@echo "flow: views $*"
+	@VIEW_CORNER=$* VIEW_LIB_FILES="$(VIEW_LIBS_$*)" $(PNR) flow/views.tcl > $(FLOW_LOGS)/views_$*.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/views_$*.log; exit 1; }
+
+.PHONY: flow-views
+flow-views: $(foreach corner,$(VIEW_CORNERS),$(RESULTS_DIR)/views/$(DESIGN_NAME)_$(corner).lib)

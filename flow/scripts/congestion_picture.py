@@ -61,6 +61,9 @@ def main():
             properties.frame_color = 0x8080c0
             properties.dither_pattern = 1
         view.insert_layer(view.end_layers(), properties)
+    view.set_config("ghost-cells-visible", "false")
+    view.set_config("text-visible", "false")
+    view.set_config("background-color", "#000000")
     view.zoom_fit()
     view.save_image(args.out, args.size, args.size)
     print(f"congestion_picture: {count} congested gcells drawn in {args.out}")
