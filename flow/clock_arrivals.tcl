@@ -1,3 +1,17 @@
+# a register whose output feeds a clock source, such as a divider
+proc drives_clock {cell} {
+  foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $out] -filter "direction == input"] {
+      foreach next [get_pins -of_objects [$load instance] -filter "direction == output"] {
+        if {[sta::is_clock $next]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 # one line per register clock pin: clock, corner, pin, kind, early and late arrival
 proc write_clock_arrivals {path corners} {
   set file [open $path w]
@@ -6,16 +20,12 @@ proc write_clock_arrivals {path corners} {
     foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
       set cell [$pin instance]
       set kind register
-      if {[get_property $cell is_macro]} {
+      if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
         set kind macro
       } elseif {[string match *lgcp* [get_property $cell ref_name]]} {
         set kind gate
-      } else {
-        foreach out [get_pins -of_objects $cell -filter "direction == output"] {
-          if {[sta::is_clock $out]} {
-            set kind divider
-          }
-        }
+      } elseif {[drives_clock $cell]} {
+        set kind divider
       }
       foreach corner $corners {
         with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
