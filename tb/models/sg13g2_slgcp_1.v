@@ -5,11 +5,12 @@ module sg13g2_slgcp_1 (
   input  wire SCE
 );
 
-  reg enable_q;
+  // level-sensitive form, as sign-off derives it from Liberty, which simulates far faster
+  logic enable_q;
 
-  always @(CLK or GATE or SCE)
+  always_latch
     if (!CLK)
-      enable_q <= GATE | SCE;
+      enable_q = GATE | SCE;
 
   assign GCLK = CLK & enable_q;
 
