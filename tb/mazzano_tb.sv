@@ -37,9 +37,9 @@ module mazzano_tb;
 
   localparam logic [15:0] ALL_CHANNELS = 16'((1 << CHANNELS) - 1);
 
-  // smp_clk cycles per frame: the fastest rate, and 125 kS/s at 32 MHz
-  localparam int PERIOD_FAST = CHANNELS;
-  localparam int PERIOD_RATED = 256;
+  // frame pace in eighths of a smp_clk cycle: the fastest rate, and 125 kS/s at 32 MHz
+  localparam int PACE_FAST = 8 * CHANNELS;
+  localparam int PACE_RATED = 8 * 256;
 
   logic        clk;
   logic        rst_n;
@@ -294,10 +294,13 @@ module mazzano_tb;
     case_actions.delete();
     source.period_frame.delete();
     source.period_value.delete();
+    source.cut_frame.delete();
     for (int a = 0; a < actions; a++) begin
       case_actions.push_back(case_words[position + a]);
       if (case_words[position + a][31:24] == 8'd3)
         source.schedule_period(longint'(case_words[position + a][63:32]), int'(case_words[position + a][15:0]));
+      if (case_words[position + a][31:24] == 8'd10)
+        source.cut_frame.push_back(longint'(case_words[position + a][63:32]));
     end
     source.restart_stream();
   endtask
@@ -376,7 +379,7 @@ module mazzano_tb;
     if (until_frame < 0)
       until_frame = case_frames;
     source.stop_at = until_frame;
-    source.start(source.frame_period);
+    source.start(source.pace);
     while (source.running) begin
       if (next_action < case_actions.size() && source.frame_index >= longint'(case_actions[next_action][63:32])
           && longint'(case_actions[next_action][63:32]) < until_frame) begin
@@ -428,6 +431,8 @@ module mazzano_tb;
       8'd7: sample_reset();
       8'd8: mbist_run(int'(value));
       8'd9: spi_frame_reset();
+      8'd10: ;
+      8'd11: reg_write(REG_SF_EN, value);
       default: fail($sformatf("unknown case action %h", word));
     endcase
   endtask
@@ -598,7 +603,7 @@ module mazzano_tb;
     clocks(20);
     source.extra_words = 2;
     source.stop_at = 40;
-    source.start(PERIOD_FAST + 3);
+    source.start(8 * (CHANNELS + 3));
     source.wait_frame(40);
     source.stop();
     source.stop_at = -1;
@@ -609,7 +614,7 @@ module mazzano_tb;
     // windows done and missed: four channels of SF7 fed faster than the engine can serve them
     reg_write(REG_SF_EN, 16'h0001);
     reg_write(REG_CTRL, ALL_CHANNELS);
-    source.start(PERIOD_FAST);
+    source.start(PACE_FAST);
     source.wait_frame(4096 + 640);
     source.stop();
     #20us;
@@ -647,7 +652,7 @@ module mazzano_tb;
     source.clear_scene();
     source.set_noise(0, 40, 32'h1234_5678);
     source.restart_stream();
-    source.start(PERIOD_RATED);
+    source.start(PACE_RATED);
     clocks(100);
     start_time = $realtime;
     $display("FIGURE idle_start_ns %0d", longint'(start_time / 1ns));
@@ -678,7 +683,7 @@ module mazzano_tb;
   task automatic core_reset();
     logic [15:0] status, frame_before, frame_after;
     reg_write(REG_CTRL, case_chan_en | consumers | CTRL_CORE_SRST);
-    source.frame_period = PERIOD_FAST;
+    source.set_pace(PACE_FAST);
     reg_read(REG_STATUS, status);
     expect_equal("no channel runs in core soft reset", 64'(status[4:0]), 64'h0);
     reg_read(REG_FRAME, frame_before);
@@ -692,7 +697,7 @@ module mazzano_tb;
   task automatic sample_reset();
     logic [15:0] frame_before, frame_after;
     reg_write(REG_CTRL, case_chan_en | consumers | CTRL_SMP_SRST);
-    source.frame_period = PERIOD_FAST;
+    source.set_pace(PACE_FAST);
     reg_read(REG_FRAME, frame_before);
     #2us;
     reg_read(REG_FRAME, frame_after);
@@ -708,7 +713,7 @@ module mazzano_tb;
 
     // the chip dropped frames, so the stream goes on from the chip's own frame count
     source.frame_index = longint'(frame_after);
-    source.start(source.frame_period);
+    source.start(source.pace);
   endtask
 
   task automatic spi_frame_reset();
@@ -738,7 +743,7 @@ module mazzano_tb;
     status = out[15:0];
   endtask
 
-  // kind 1 runs to the end, kind 2 is aborted by trst_n and kind 3 by the abort bit
+  // kind 1 runs to the end, kind 2 is aborted by trst_n, kind 3 by the abort bit and kind 4 through TMS
   task automatic mbist_run(int kind);
     logic [15:0] status, chip_status;
     realtime started;
@@ -759,9 +764,13 @@ module mazzano_tb;
         fail($sformatf("MBIST took %0t", $realtime - started));
       mbist_shift(16'h0000, status);
     end else begin
-      #30us;
+      #5us;
+      mbist_shift(16'h0001, status);
+      expect_equal("MBIST status while a test runs", 64'(status), 64'h0001);
       if (kind == 2)
         jtag.pulse_trst();
+      else if (kind == 4)
+        jtag.reset_by_tms();
       else
         mbist_shift(16'h0003, status);
       #2us;
@@ -774,17 +783,22 @@ module mazzano_tb;
 
   // runs
   task automatic test_workload();
-    watchdog_us = 25000;
+    watchdog_us = 8000;
     start_case("workload");
     run_case();
-    finish_case("workload", 400);
+    finish_case("workload", 150);
   endtask
 
-  task automatic test_detect(string names[$]);
-    foreach (names[k]) begin
-      start_case(names[k]);
-      run_case();
-      finish_case(names[k], 350);
+  task automatic test_detect(string name);
+    logic [15:0] cycles;
+    start_case(name);
+    run_case();
+    finish_case(name, 100);
+    if (name == "detect_high") begin
+      reg_read(REG_SF12_CYC, cycles);
+      checks++;
+      if (cycles == 0)
+        fail("no SF12 window measured");
     end
   endtask
 
@@ -800,7 +814,32 @@ module mazzano_tb;
     return 0;
   endfunction
 
+  // a CTRL write is applied within 6 clk cycles of spi_cs_n rising, and irq follows within one more
+  task automatic irq_follows(logic [15:0] ctrl, logic level);
+    logic [63:0] rx;
+    int ticket = spi.issued;
+    int cycles = 0;
+    fork
+      spi.frame(32, {32'h0, 1'b0, REG_CTRL, 8'h00, ctrl}, rx, 1'b1);
+    join_none
+    while (spi.served <= ticket)
+      @(spi.answered);
+    fork
+      spi.end_frame();
+    join_none
+    @(posedge spi_cs_n);
+    while (irq !== level && cycles < 40) begin
+      @(posedge clk);
+      cycles++;
+    end
+    checks++;
+    if (cycles > 7)
+      fail($sformatf("irq reached %b %0d clk cycles after spi_cs_n rose", level, cycles));
+    #1us;
+  endtask
+
   task automatic test_overflow();
+    logic [63:0] rx;
     logic [63:0] wanted[$];
     logic [63:0] first[$];
     logic [15:0] status;
@@ -819,9 +858,20 @@ module mazzano_tb;
     reg_expect(REG_STATUS, ALL_CHANNELS | 16'h0060, "SPI only, full queue");
     reg_expect(REG_DROPPED, 16'(wanted.size() - 16), "SPI only");
     expect_equal("irq with events waiting", 64'(irq), 64'h1);
-    spi_drain();
+    irq_follows(case_chan_en | CTRL_SPI_EV_EN, 1'b0);
+    clocks(20);
+    expect_equal("irq with irq_en clear", 64'(irq), 64'h0);
+    irq_follows(case_chan_en | CTRL_SPI_EV_EN | CTRL_IRQ_EN, 1'b1);
     first = wanted[0:15];
-    compare_in_order("SPI only", spi_events, first);
+
+    // a read of EV_DATA cut short after its address still pops word 0
+    spi.frame(12, {32'h0, 1'b1, REG_EV_DATA, 8'h00, 16'h0000} >> 20, rx);
+    reg_expect(REG_EV_COUNT, 16'd16, "with an event partly read");
+    for (int w = 1; w < 4; w++)
+      reg_expect(REG_EV_DATA, first[0][16 * w +: 16], $sformatf("word %0d after a cut read of word 0", w));
+    reg_expect(REG_EV_COUNT, 16'd15, "after the rest of a cut event");
+    spi_drain();
+    compare_in_order("SPI only after the cut read", spi_events, first[1:15]);
     reg_expect(REG_EV_COUNT, 16'd0, "SPI only, drained");
     expect_equal("irq with no event waiting", 64'(irq), 64'h0);
     reg_expect(REG_STATUS, ALL_CHANNELS, "SPI only, drained");
@@ -857,13 +907,37 @@ module mazzano_tb;
     reg_expect(REG_MISSED, 16'h0000, "overflow missed windows");
   endtask
 
+  // the write lands within 6 clk cycles of spi_cs_n rising, while the port sends an event
+  task automatic cut_result_event(logic [15:0] ctrl);
+    logic [63:0] rx;
+    int ticket = spi.issued;
+    fork
+      spi.frame(32, {32'h0, 1'b0, REG_CTRL, 8'h00, ctrl}, rx, 1'b1);
+    join_none
+    while (spi.served <= ticket)
+      @(spi.answered);
+    @(posedge res_clk iff res_valid === 1'b1);
+    spi.end_frame();
+  endtask
+
+  // events from the cut one on may be lost while the port is off, the rest arrive in order
+  function automatic void compare_with_gap(string consumer, logic [63:0] seen[$], logic [63:0] expected[$], int gap);
+    int lost = expected.size() - seen.size();
+    checks++;
+    if (lost < 1 || lost > 3 || gap > seen.size()) begin
+      fail($sformatf("%s: %0d events seen of %0d, cut after %0d", consumer, seen.size(), expected.size(), gap));
+      return;
+    end
+    foreach (seen[e])
+      expect_equal($sformatf("%s event %0d", consumer, e), seen[e], expected[e < gap ? e : e + lost]);
+  endfunction
+
   task automatic test_result();
     logic [63:0] wanted[$];
     logic [63:0] tail[$];
-    logic [63:0] rx;
     longint ends[3];
     int kept;
-    int ticket;
+    int resumed;
     watchdog_us = 3000;
     start_case("result");
     foreach (ends[k])
@@ -875,26 +949,26 @@ module mazzano_tb;
     compare_in_order("result port", result.events, wanted);
     compare_in_order("SPI", spi_events, wanted);
 
-    // result soft reset while an event is on the port: the write lands when spi_cs_n rises
-    source.start(source.frame_period);
-    ticket = spi.issued;
-    fork
-      spi.frame(32, {32'h0, 1'b0, REG_CTRL, 8'h00, case_chan_en | consumers | CTRL_RES_SRST}, rx, 1'b1);
-    join_none
+    // result soft reset while an event is on the port
+    source.start(source.pace);
     result.allow_cut = 1'b1;
-    while (spi.served <= ticket)
-      @(spi.answered);
-    @(posedge res_clk iff res_valid === 1'b1);
-    spi.end_frame();
+    cut_result_event(case_chan_en | consumers | CTRL_RES_SRST);
     clocks(12);
     kept = result.events.size();
     run_case(ends[1]);
-    drain_engine(80);
+    drain_engine(40);
     expect_equal("events sent in result soft reset", 64'(result.events.size()), 64'(kept));
     reg_write(REG_CTRL, case_chan_en | consumers);
-    result.allow_cut = 1'b0;
+
+    // res_en cleared while an event is on the port, and set again at once
+    source.start(source.pace);
+    cut_result_event(case_chan_en | (consumers & ~CTRL_RES_EN));
+    clocks(12);
+    resumed = result.events.size();
+    reg_write(REG_CTRL, case_chan_en | consumers);
     run_case(ends[2]);
-    drain_engine(80);
+    drain_engine(40);
+    result.allow_cut = 1'b0;
 
     select_events(0, ends[2], wanted);
     compare_in_order("SPI across the result soft reset", spi_events, wanted);
@@ -902,8 +976,8 @@ module mazzano_tb;
     wanted = wanted[0:kept - 1];
     foreach (tail[e])
       wanted.push_back(tail[e]);
-    compare_in_order("result port across its soft reset", result.events, wanted);
-    $display("result port: %0d events cut by the soft reset", result.cut_events);
+    compare_with_gap("result port across its soft reset and res_en", result.events, wanted, resumed);
+    expect_equal("events cut on the result port", 64'(result.cut_events), 64'd2);
     reg_expect(REG_MISSED, 16'h0000, "result missed windows");
   endtask
 
@@ -922,7 +996,7 @@ module mazzano_tb;
     finish_case("resets", 40, 1'b0);
 
     // rst_n in mid-traffic, then an SPI frame that starts in the next cycle
-    source.start(PERIOD_FAST);
+    source.start(PACE_FAST);
     #5us;
     @(posedge clk);
     rst_n = 1'b0;
@@ -948,7 +1022,7 @@ module mazzano_tb;
     #1us;
     source.frame_index = 0;
     source.stop_at = 100;
-    source.start(PERIOD_FAST);
+    source.start(PACE_FAST);
     source.wait_frame(100);
     source.stop();
     source.stop_at = -1;
@@ -962,18 +1036,6 @@ module mazzano_tb;
     run_case();
     finish_case("mbist", 40, 1'b0);
     tap_reset();
-  endtask
-
-  task automatic test_reenable();
-    logic [15:0] cycles;
-    watchdog_us = 6000;
-    start_case("reenable");
-    run_case();
-    finish_case("reenable", 350);
-    reg_read(REG_SF12_CYC, cycles);
-    checks++;
-    if (cycles == 0)
-      fail("no SF12 window measured");
   endtask
 
   string test = "regs";
@@ -1004,13 +1066,13 @@ module mazzano_tb;
       finish_run();
     end
     if (test == "detect_low") begin
-      watchdog_us = 12000;
-      test_detect('{"detect_sf7", "detect_sf8", "detect_sf9"});
+      watchdog_us = 5000;
+      test_detect("detect_low");
       finish_run();
     end
     if (test == "detect_high") begin
-      watchdog_us = 40000;
-      test_detect('{"detect_sf10", "detect_sf11", "detect_sf12"});
+      watchdog_us = 9000;
+      test_detect("detect_high");
       finish_run();
     end
   end
@@ -1037,16 +1099,12 @@ module mazzano_tb;
       test_mbist();
       finish_run();
     end
-    if (test == "reenable") begin
-      test_reenable();
-      finish_run();
-    end
   end
 
   initial begin
     #2ns;
     if (!(test inside {"regs", "idle", "workload", "detect_low", "detect_high", "overflow", "result", "resets",
-                       "mbist", "reenable"})) begin
+                       "mbist"})) begin
       fail({"unknown test ", test});
       finish_run();
     end

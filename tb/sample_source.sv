@@ -68,6 +68,8 @@ module sample_source #(
   bit running;
   bit stop_request;
   int frame_period;
+  int pace;
+  int pace_carry;
   int extra_words;
   longint frame_index;
   longint frames_sent;
@@ -78,6 +80,8 @@ module sample_source #(
   int period_value[$];
   logic [15:0] loose_words[$];
   bit loose_first[$];
+  longint cut_frame[$];
+  int cut_left;
 
   initial begin
     build_table();
@@ -92,6 +96,9 @@ module sample_source #(
     running = 1'b0;
     stop_request = 1'b0;
     frame_period = CHANNELS;
+    pace = 8 * CHANNELS;
+    pace_carry = 0;
+    cut_left = 0;
     extra_words = 0;
     frame_index = 0;
     frames_sent = 0;
@@ -214,14 +221,29 @@ module sample_source #(
     return {q_sum[7:0], i_sum[7:0]};
   endfunction
 
+  // pace is given in eighths of a smp_clk cycle, so frames alternate between two lengths
+  function automatic int next_length();
+    int length;
+    pace_carry += pace;
+    length = pace_carry / 8;
+    pace_carry -= 8 * length;
+    return length;
+  endfunction
+
+  function automatic void set_pace(int eighths);
+    pace = eighths;
+    pace_carry = 0;
+    frame_period = next_length();
+  endfunction
+
   // frame pacing: CHANNELS words from smp_first, extra words that the receiver must drop, then idle
   // the source keeps its own stop frame and rate changes, so that they land on exact frames
   always @(posedge smp_clk) begin
-    if (slot == 0 && period_frame.size() > 0 && frame_index >= period_frame[0]) begin
+    if (slot == 0 && cut_left == 0 && period_frame.size() > 0 && frame_index >= period_frame[0]) begin
       void'(period_frame.pop_front());
-      frame_period = period_value.pop_front();
+      set_pace(period_value.pop_front());
     end
-    if (slot == 0 && (!running || stop_request || (stop_at >= 0 && frame_index >= stop_at))) begin
+    if (slot == 0 && cut_left == 0 && (!running || stop_request || (stop_at >= 0 && frame_index >= stop_at))) begin
       running <= running && !stop_request && !(stop_at >= 0 && frame_index >= stop_at);
       stop_request <= 1'b0;
       if (loose_words.size() > 0) begin
@@ -234,6 +256,18 @@ module sample_source #(
         smp_i <= '0;
         smp_q <= '0;
       end
+    end else if (slot == 0 && cut_left == 0 && cut_frame.size() > 0 && frame_index >= cut_frame[0]) begin
+      // two words of a frame that the next smp_first cuts short
+      void'(cut_frame.pop_front());
+      cut_left = 1;
+      smp_valid <= 1'b1;
+      smp_first <= 1'b1;
+      {smp_q, smp_i} <= 16'h7F80;
+    end else if (cut_left > 0) begin
+      cut_left--;
+      smp_valid <= 1'b1;
+      smp_first <= 1'b0;
+      {smp_q, smp_i} <= 16'h807F;
     end else begin
       if (slot == 0)
         for (int c = 0; c < CHANNELS; c++)
@@ -256,7 +290,12 @@ module sample_source #(
         frame_index <= frame_index + 1;
         frames_sent <= frames_sent + 1;
       end
-      slot <= (slot + 1 >= frame_period) ? 0 : slot + 1;
+      if (slot + 1 >= frame_period) begin
+        slot <= 0;
+        frame_period = next_length();
+      end else begin
+        slot <= slot + 1;
+      end
     end
   end
 
@@ -265,8 +304,8 @@ module sample_source #(
     period_value.push_back(period);
   endfunction
 
-  task automatic start(int period);
-    frame_period = period;
+  task automatic start(int eighths);
+    set_pace(eighths);
     running = 1'b1;
   endtask
 

@@ -24,10 +24,12 @@ PHASE = 6
 SAMPLE_RESET = 7
 MBIST = 8
 SPI_RESET = 9
+CUT = 10
+SF_SELECT = 11
 
-# smp_clk cycles per frame
-FAST = 4
-RATED = 256
+# frame pace in eighths of a smp_clk cycle
+FAST = 8 * CHANNELS
+RATED = 8 * 256
 
 
 class Case:
@@ -42,6 +44,7 @@ class Case:
         self.actions = []
         self.channel_events = [(0, c, True) for c in range(CHANNELS) if chan_en >> c & 1]
         self.restarts = []
+        self.sf_changes = []
         self.checksums = True
 
     def packet(self, channel, sf, t0, two_f, preamble=8, amplitude=100, payload=()):
@@ -56,6 +59,10 @@ class Case:
         for c in range(CHANNELS):
             self.channel_events.append((frame, c, bool(mask >> c & 1)))
 
+    def select_sf(self, frame, mask):
+        self.action(frame, SF_SELECT, mask)
+        self.sf_changes.append((frame, mask))
+
     def streams(self):
         return {c: signal.stream(self.frames, self.packets[c], *self.noise.get(c, (0, c + 1)))
                 for c in range(CHANNELS)}
@@ -63,7 +70,7 @@ class Case:
     def run(self):
         model = chip.Chip(CHANNELS, self.config, self.sf_en)
         events = sorted(self.channel_events, key=lambda e: e[0])
-        return model.run(self.streams(), channel_events=events, restarts=self.restarts)
+        return model.run(self.streams(), channel_events=events, restarts=self.restarts, sf_changes=self.sf_changes)
 
 
 def first_window(frame, channel, sf):
@@ -124,42 +131,96 @@ def results_of(result):
 def workload():
     """Four channels at 125 kS/s with packets at every SF.
 
-    The measurement covers frames 4736 to 5248. Window ends of channel c fall at 256c modulo N/2, so
-    any 512 frames from 640 modulo 2048 hold exactly a quarter of the windows of a 2048-frame period
-    at every SF (one SF12 window in all), and the load over them equals the long-run load. Frames
-    4096 to 4736 run at the rated speed too, so that the engine's backlog is the steady one.
+    The rings fill at the fastest rate with every SF disabled, so that no window opens, and every SF
+    is enabled just before frame 4736. Window ends of channel c fall at 256c modulo N/2, so the 512
+    frames from 640 modulo 2048 hold exactly a quarter of the windows of a 2048-frame period at every
+    SF (one SF12 window in all). In the steady state the engine is idle at that frame, so the load
+    over these frames, measured from the first window that opens, is the long-run load.
     """
     measure = 4096 + 640
-    case = Case("workload", measure + 512 + 64, 0xF, 0x3F, noise={c: (8, 101 + c) for c in range(CHANNELS)})
-    case.packet(0, 7, odd_start(3584, 7, 13), 6)
-    case.packet(0, 10, odd_start(first_window(4096, 0, 10), 10, 40) - 1024, -9)
-    case.packet(1, 8, odd_start(4096, 8, 29), -7)
-    case.packet(1, 11, odd_start(first_window(4096, 1, 11), 11, 70) - 2048, 5)
-    case.packet(2, 9, odd_start(4096, 9, 51), 3)
+    case = Case("workload", measure + 512 + 8, 0xF, 0x00, noise={c: (8, 101 + c) for c in range(CHANNELS)})
+    case.packet(0, 7, odd_start(measure, 7, 13), 6)
+    case.packet(0, 10, odd_start(first_window(measure, 0, 10), 10, 40) - 1024, -9)
+    case.packet(1, 8, odd_start(first_window(measure, 1, 8), 8, 29), -7)
+    case.packet(1, 11, odd_start(first_window(measure, 1, 11), 11, 70) - 2048, 5)
+    case.packet(2, 9, odd_start(first_window(measure, 2, 9), 9, 51), 3)
     case.packet(2, 12, odd_start(first_window(4096, 2, 12), 12, 90), -4)
-    case.packet(3, 7, odd_start(4096, 7, 5) + 384, -11)
+    case.packet(3, 7, odd_start(measure, 7, 5) + 128, -11)
     case.packet(3, 12, odd_start(first_window(4096, 3, 12), 12, 17), 7)
     case.action(0, PERIOD, FAST)
-    case.action(4096 - 1, PERIOD, RATED)
+    case.action(measure - 16, PERIOD, RATED)
+    case.select_sf(measure - 14, 0x3F)
     case.action(measure, MEASURE_START)
     case.action(measure + 512, MEASURE_END)
     return case
 
 
-def detect(sf, offsets, period):
-    """Preambles at odd half-symbol offsets, one channel for each carrier offset."""
-    size = 1 << sf
-    mask = (1 << len(offsets)) - 1
-    starts = [odd_start(first_window(4096, c, sf), sf, 13 + 7 * c) for c in range(len(offsets))]
-    preamble = 8 if sf <= 9 else 6
-    length = (preamble + 2) * size + 9 * size // 4
-    frames = max(starts) + length + size
-    case = Case(f"detect_sf{sf}", frames, mask, 1 << (sf - 7), noise={c: (6, 7 + sf + c) for c in range(len(offsets))})
-    for c, two_f in enumerate(offsets):
-        case.packet(c, sf, starts[c], two_f, preamble)
+def result_frame(case, channel, sf):
+    """Frame of the window that completes the last packet's RESULT."""
+    found = [e.frame for e in results_of(case.run()) if e.channel == channel and e.sf == sf]
+    assert found, f"{case.name}: no result for channel {channel} SF{sf}"
+    return found[-1]
+
+
+def detect_sequence(name, chan_en, stages, noise, config, setup=None):
+    """One SF after another on the same rings, each with one packet per carrier offset.
+
+    A stage enables its SF once the engine has finished the previous stage's last window, so that the
+    rings are filled only once. The switch lands 16 frames after a window end of every SF.
+    """
+    case = Case(name, 0, chan_en, 1 << (stages[0][0] - 7), config, noise)
     case.action(0, PERIOD, FAST)
-    case.action(max(min(starts) - size, 0), PERIOD, period)
+    if setup:
+        setup(case)
+    switch = None
+    for sf, offsets, pace, cuts, preamble in stages:
+        size = 1 << sf
+        begin = 4096 if switch is None else switch + size // 2
+        if switch is not None:
+            case.select_sf(switch, 1 << (sf - 7))
+        starts = [odd_start(first_window(begin, c, sf), sf, 13 + 7 * c - 26 * (sf >= 10)) for c in range(len(offsets))]
+        for c, two_f in enumerate(offsets):
+            case.packet(c, sf, starts[c], two_f, preamble)
+        if switch is None:
+            case.action(4096 - 8, PERIOD, pace)
+        else:
+            case.action(switch + 2, PERIOD, pace)
+        for k in range(cuts):
+            case.action(min(starts) + 37 * k + 5, CUT)
+        case.frames = max(starts) + (preamble + 5) * size
+        last = max(result_frame(case, c, sf) for c in range(len(offsets)))
+        # at these paces the engine finishes a stage's last windows within N/2 frames
+        switch = last + size // 2
+        switch += (16 - switch) % 64
+    case.frames = last + 8
     return case
+
+
+def detect_low():
+    """SF7, SF8 and SF9 on two channels, offsets of both signs, with frames cut short in the SF7 stage."""
+    stages = [(7, (6, -10), 64, 24, 4), (8, (-3, 12), 60, 0, 4), (9, (9, -13), 68, 0, 4)]
+    return detect_sequence("detect_low", 0x3, stages, {0: (6, 14), 1: (6, 15)}, Config(R=2))
+
+
+def detect_high():
+    """SF12, SF11 and SF10 on channel 0, each fed as fast as the engine serves one SF.
+
+    The SF12 packet has a single preamble upchirp, whose window and the next raise the candidate.
+
+    Channel 1 is disabled at frame 128 and enabled again at 1792. Its first SF12 window must then end
+    at 6400, 256 frames after channel 0's, and not at 6144, where both would be ready at once. The
+    pace is slowed so that the engine finishes channel 0's window before channel 1's is ready, and
+    channel 1 is disabled again after that one window.
+    """
+    def setup(case):
+        case.enable(128, 0x1)
+        case.enable(1792, 0x3)
+        case.action(6144 - 8, PERIOD, 8 * 37)
+        case.action(6400 + 4, PERIOD, 44)
+        case.enable(8192 - 48, 0x1)
+        case.action(8192 + 4, PERIOD, 37)
+    stages = [(12, (3,), 37, 0, 1), (11, (-7,), 37, 0, 2), (10, (5,), 34, 0, 2)]
+    return detect_sequence("detect_high", 0x3, stages, {0: (6, 19), 1: (8, 6)}, Config(R=2), setup)
 
 
 def overflow(name, phases):
@@ -168,7 +229,7 @@ def overflow(name, phases):
     frames = 4096 + sum(phases)
     case = Case(name, frames, 0xF, 0x01, config, noise={c: (20, 31 + c) for c in range(CHANNELS)})
     case.action(0, PERIOD, FAST)
-    case.action(4096 - 8, PERIOD, 24)
+    case.action(4096 - 8, PERIOD, 8 * 16)
     end = 4096
     for length in phases:
         end += length
@@ -177,96 +238,82 @@ def overflow(name, phases):
 
 
 def resets():
-    """Channels 0 and 1 on SF7 without noise, so that a sample is a function of its frame count alone."""
-    case = Case("resets", 0, 0x3, 0x01)
+    """Channels 0 and 1 on SF7 without noise, so that a sample is a function of its frame count alone.
+
+    The chip's restart frames differ from the model's by some hundred frames, which only shifts
+    windows over silence and changes no event.
+    """
+    pace = 8 * 9
+    preamble = 4
+    length = (preamble + 2) * 128 + 9 * 32
+    case = Case("resets", 0, 0x3, 0x01, Config(R=2))
     case.checksums = False
-    start_a = odd_start(4096, 7, 13)
-    case.packet(0, 7, start_a, 6)
     case.action(0, PERIOD, FAST)
-    case.action(4096 - 64, PERIOD, 12)
+
+    # sample soft reset while the rings fill, then packets on both channels
+    sample = 1024
+    case.action(sample, SAMPLE_RESET)
+    case.restarts.append(sample + 256)
+    first = first_window(sample + 256 + 4096 + 256, 0, 7)
+    start_a = odd_start(first, 7, 13)
+    case.action(first - 128, PERIOD, pace)
+    case.packet(0, 7, start_a, 6, preamble)
+    case.packet(1, 7, start_a + 3, -7, preamble)
 
     # core soft reset in the sync words of packet A, after its candidate
-    core = start_a + 8 * 128 + 16
+    core = start_a + preamble * 128 + 16
     case.action(core, CORE_RESET)
     case.restarts.append(core + 256)
 
-    # the release lands some hundred frames after the action at the fast rate, and the silence before
-    # packet B makes the exact restart frame irrelevant
-    first = first_window(core + 4096 + 768, 0, 7)
-    start_b = odd_start(first, 7, 29)
-
     # channel 1 disabled and enabled again while packet B runs on channel 0
-    case.action(first - 128, PERIOD, 12)
-    case.packet(0, 7, start_b, -9)
+    first = first_window(core + 4096 + 512, 0, 7)
+    start_b = odd_start(first, 7, 29)
+    case.action(first - 128, PERIOD, pace)
+    case.packet(0, 7, start_b, -9, preamble)
     case.action(start_b + 3 * 64 + 16, SPI_RESET)
-    case.enable(start_b + 6 * 64 + 16, 0x1)
-    case.enable(start_b + 12 * 64 + 16, 0x3)
-
-    # sample soft reset in silence, then packets D and E on both channels
-    sample = start_b + 12 * 128 + 9 * 32 + 256
-    case.action(sample, SAMPLE_RESET)
-    case.restarts.append(sample + 256)
-    first = first_window(sample + 4096 + 768, 0, 7)
-    start_d = odd_start(first, 7, 41)
-    case.action(first - 128, PERIOD, 12)
-    case.packet(0, 7, start_d, -5)
-    case.packet(1, 7, start_d + 3, 7)
-    case.frames = start_d + 12 * 128 + 9 * 32 + 256
+    case.enable(start_b + 4 * 64 + 16, 0x1)
+    case.enable(start_b + 8 * 64 + 16, 0x3)
+    case.frames = start_b + length + 192
     return case
 
 
 def mbist():
-    """MBIST entered in packet A's sync words while a window runs, then packets P and Q after restarts."""
-    case = Case("mbist", 0, 0x1, 0x01)
+    """MBIST entered in packet A's sync words while a window runs, then aborts, then packet P.
+
+    The complete test is followed at once by tests aborted through TMS, trst_n and the abort bit.
+    The channel is quiet apart from the packets, so the exact restart frame changes no event.
+    """
+    pace = 8 * 5
+    preamble = 4
+    case = Case("mbist", 0, 0x1, 0x01, Config(R=2))
     case.checksums = False
     start_a = odd_start(4096, 7, 13)
-    case.packet(0, 7, start_a, 4)
+    case.packet(0, 7, start_a, 4, preamble)
     case.action(0, PERIOD, FAST)
-    case.action(4096 - 64, PERIOD, 6)
-    frame = start_a + 8 * 128 - (start_a + 8 * 128) % 64 + 66
-    starts = []
-    for kind, two_f in ((1, -6), (2, 10)):
-        case.action(frame, MBIST, kind)
-        case.channel_events.append((frame, 0, False))
-        case.channel_events.append((frame + 1000, 0, True))
-        case.action(frame + 1000, PERIOD, FAST)
-        first = first_window(frame + 1000 + 4096 + 64, 0, 7)
-        start = odd_start(first, 7, 21)
-        case.action(first - 128, PERIOD, 6)
-        case.packet(0, 7, start, two_f)
-        starts.append(start)
-        frame = start + 12 * 128 + 9 * 32 + 128 + 2
-    case.action(frame, MBIST, 3)
+    case.action(4096 - 64, PERIOD, pace)
+    frame = start_a + preamble * 128 - (start_a + preamble * 128) % 64 + 66
     case.channel_events.append((frame, 0, False))
-    case.frames = frame + 256
-    return case
-
-
-def reenable():
-    """SF12 on channels 0 and 1, channel 1 off from frame 128 and on again at frame 1792."""
-    case = Case("reenable", 8192 + 256 + 64, 0x3, 0x20, noise={0: (8, 5), 1: (8, 6)})
-    case.enable(128, 0x1)
-    case.enable(1792, 0x3)
-    case.action(0, PERIOD, FAST)
-    for end in (4096, 6144, 8192):
-        case.action(end - 8, PERIOD, 42)
-        case.action(end + 256 + 8, PERIOD, 6)
+    for kind in (1, 4, 2, 3):
+        case.action(frame + kind - 1, MBIST, kind)
+    case.action(frame + 8, PERIOD, FAST)
+    restart = frame + 1400
+    case.channel_events.append((restart, 0, True))
+    first = first_window(restart + 4096 + 256, 0, 7)
+    start = odd_start(first, 7, 21)
+    case.action(first - 128, PERIOD, pace)
+    case.packet(0, 7, start, -6, preamble)
+    case.frames = start + (preamble + 2) * 128 + 9 * 32 + 192
     return case
 
 
 def cases():
     yield workload()
-    yield detect(7, (6, -10), 10)
-    yield detect(8, (-3, 12), 10)
-    yield detect(9, (9, -13), 10)
-    yield detect(10, (5,), 5)
-    yield detect(11, (-7,), 5)
-    yield detect(12, (3,), 5)
-    yield overflow("overflow", (384, 128, 384))
-    yield overflow("result", (256, 128, 256))
+    yield detect_low()
+    yield detect_high()
+    yield overflow("overflow", (320, 128, 320))
+    yield overflow("result", (192, 128, 192))
     yield resets()
     yield mbist()
-    yield reenable()
 
 
 def main(argv=None):
