@@ -241,7 +241,8 @@ def resets():
     """Channels 0 and 1 on SF7 without noise, so that a sample is a function of its frame count alone.
 
     The chip's restart frames differ from the model's by some hundred frames, which only shifts
-    windows over silence and changes no event.
+    windows over silence and changes no event. The rings refill at the fastest rate, which the
+    engine cannot serve, so the pace drops before the first window that either restart frame allows.
     """
     pace = 8 * 9
     preamble = 4
@@ -256,7 +257,7 @@ def resets():
     case.restarts.append(sample + 256)
     first = first_window(sample + 256 + 4096 + 256, 0, 7)
     start_a = odd_start(first, 7, 13)
-    case.action(first - 128, PERIOD, pace)
+    case.action(sample + 4096 - 64, PERIOD, pace)
     case.packet(0, 7, start_a, 6, preamble)
     case.packet(1, 7, start_a + 3, -7, preamble)
 
@@ -268,7 +269,7 @@ def resets():
     # channel 1 disabled and enabled again while packet B runs on channel 0
     first = first_window(core + 4096 + 512, 0, 7)
     start_b = odd_start(first, 7, 29)
-    case.action(first - 128, PERIOD, pace)
+    case.action(core + 4096 - 64, PERIOD, pace)
     case.packet(0, 7, start_b, -9, preamble)
     case.action(start_b + 3 * 64 + 16, SPI_RESET)
     case.enable(start_b + 4 * 64 + 16, 0x1)
