@@ -786,7 +786,7 @@ module mazzano_tb;
     watchdog_us = 8000;
     start_case("workload");
     run_case();
-    finish_case("workload", 150);
+    finish_case("workload", 100);
   endtask
 
   task automatic test_detect(string name);
