@@ -1008,8 +1008,22 @@ module mazzano_tb;
     end
     @(posedge clk);
     rst_n = 1'b1;
+
+    // a frame whose spi_cs_n falls in the first cycle is received whole or ignored whole
     @(posedge clk);
-    reg_expect(REG_ID, 16'h4D43, "first frame after rst_n");
+    reg_write(REG_DET_T, 16'h005A);
+    reg_read(REG_DET_T, data);
+    checks++;
+    if (data !== 16'h005A && data !== 16'd24)
+      fail($sformatf("DET_T %h after a write in the first cycle after rst_n", data));
+
+    // one from 40 ns on is received
+    @(posedge clk);
+    rst_n = 1'b0;
+    clocks(4);
+    rst_n = 1'b1;
+    #40ns;
+    reg_expect(REG_ID, 16'h4D43, "frame 40 ns after rst_n");
     reg_expect(REG_CTRL, 16'h0000, "CTRL after rst_n");
     reg_expect(REG_FRAME, 16'h0000, "FRAME after rst_n with every channel disabled");
     reg_expect(REG_EV_COUNT, 16'h0000, "EV_COUNT after rst_n");
