@@ -1,29 +1,24 @@
 set_thread_count $::env(FLOW_THREADS)
-define_corners slow fast
-foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $lib
-}
+source $::env(FLOW_DIR)/scenes.tcl
+read_libraries
 read_db $::env(RESULTS_DIR)/5_place.odb
 if {[info exists ::env(ROUTER_SETTINGS)]} {
   source $::env(ROUTER_SETTINGS)
 }
 source $::env(SET_RC_TCL)
-read_sdc $::env(SDC_FILE)
+read_mode func $::env(SDC_FILE)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $::env(RESULTS_DIR)/reports
 file mkdir $reports
 
-# mean rising clock arrival over pins, at one corner
-proc mean_arrival {pins corner} {
+# mean rising clock arrival over pins, in one scene
+proc mean_arrival {pins scene} {
   set sum 0.0
   set count 0
   foreach pin $pins {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+    with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
     if {[regexp {\(\S+ \^\) r (-?[0-9][0-9.]*):(-?[0-9][0-9.]*)} $text -> early late]} {
       set sum [expr {$sum + ($early + $late) / 2.0}]
       incr count
@@ -135,7 +130,7 @@ foreach entry $srams {
   foreach flop $capture {
     lappend capture_pins [get_pins [[$flop findITerm CLK] getName]]
   }
-  set capture_mean [mean_arrival $capture_pins slow]
+  set capture_mean [mean_arrival $capture_pins func_slow]
   set target [expr {$capture_mean - $::env(SRAM_CLOCK_LEAD) - $buffer_delay}]
 
   set candidates {}
@@ -146,7 +141,7 @@ foreach entry $srams {
     if {$driver eq "NULL"} {
       break
     }
-    lappend candidates [list $net [mean_arrival [list [get_pins [$driver getName]]] slow]]
+    lappend candidates [list $net [mean_arrival [list [get_pins [$driver getName]]] func_slow]]
     if {$net eq $gated_net} {
       set reached 1
       break
@@ -161,7 +156,7 @@ foreach entry $srams {
     set net [$input getNet]
   }
   if {!$reached} {
-    set candidates [list [list $gated_net [mean_arrival [list [get_pins [[$gated_net getFirstOutput] getName]]] slow]]]
+    set candidates [list [list $gated_net [mean_arrival [list [get_pins [[$gated_net getFirstOutput] getName]]] func_slow]]]
   }
   set best ""
   foreach candidate $candidates {
@@ -210,16 +205,17 @@ estimate_parasitics -placement
 # Port budgets count from the mean arrival at the registers, which the
 # constraints take once the tree is marked as built.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_modes
 estimate_parasitics -placement
 
 # repair
-# The scan enable and test mode nets are held by case analysis in the
-# functional constraints, so their fanout is buffered explicitly.
+# The scan enable and test mode nets are held by case analysis, so their
+# fanout is buffered explicitly. Design rules are repaired again after
+# timing, whose rebuffering can leave a long wire on a small driver.
 repair_design -case_ports
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_design -case_ports
 detailed_placement
 check_placement -verbose -report_file_name $reports/cts_check_placement.txt
 estimate_parasitics -placement
@@ -240,10 +236,10 @@ foreach entry $srams {
     }
   }
   set sram_pin [get_pins [[$inst findITerm [lindex $clock_pins 0]] getName]]
-  foreach corner {slow fast} {
-    set capture_mean [mean_arrival $capture_pins $corner]
-    set sram_arrival [mean_arrival [list $sram_pin] $corner]
-    puts $sram_record [format "lead %s %s %.3f ns (registers %.3f, SRAM %.3f)" $corner [$inst getName] \
+  foreach scene {func_slow func_fast} {
+    set capture_mean [mean_arrival $capture_pins $scene]
+    set sram_arrival [mean_arrival [list $sram_pin] $scene]
+    puts $sram_record [format "lead %s %s %.3f ns (registers %.3f, SRAM %.3f)" $scene [$inst getName] \
       [expr {$capture_mean - $sram_arrival}] $capture_mean $sram_arrival]
   }
 }
@@ -251,11 +247,11 @@ close $sram_record
 
 # reports
 source $::env(FLOW_DIR)/clock_arrivals.tcl
-write_clock_arrivals $reports/cts_clock_arrivals.txt {slow fast}
+write_clock_arrivals $reports/cts_clock_arrivals.txt {func_slow func_fast}
 report_cts -out_file $reports/cts_tree.txt
-foreach corner {slow fast} {
-  report_clock_latency -scene $corner -digits 3 > $reports/cts_latency_$corner.txt
-  report_clock_skew -scene $corner -digits 3 > $reports/cts_skew_$corner.txt
+foreach scene {func_slow func_fast} {
+  report_clock_latency -scene $scene -digits 3 > $reports/cts_latency_$scene.txt
+  report_clock_skew -scene $scene -digits 3 > $reports/cts_skew_$scene.txt
 }
 report_worst_slack -max -digits 3 > $reports/cts_wns.txt
 report_worst_slack -min -digits 3 > $reports/cts_whs.txt

@@ -1,19 +1,13 @@
 set_thread_count $::env(FLOW_THREADS)
-define_corners slow fast
-foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $lib
-}
+source $::env(FLOW_DIR)/scenes.tcl
+read_libraries
 read_db $::env(RESULTS_DIR)/7_global_route.odb
 if {[info exists ::env(ROUTER_SETTINGS)]} {
   source $::env(ROUTER_SETTINGS)
 }
 source $::env(SET_RC_TCL)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_modes
 
 set reports $::env(RESULTS_DIR)/reports
 file mkdir $reports
@@ -42,6 +36,7 @@ extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
 report_worst_slack -min -digits 3 > $reports/route_first_whs.txt
 global_route -start_incremental
 remove_fillers
+repair_design -case_ports
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 filler_placement $::env(FILL_CELLS)
@@ -73,8 +68,8 @@ report_checks -path_delay max -group_path_count $::env(REPORT_PATHS) -endpoint_p
 report_checks -path_delay min -group_path_count $::env(REPORT_PATHS) -endpoint_path_count 1 -sort_by_slack \
   -fields {fanout cap slew} -digits 3 > $reports/route_hold_paths.txt
 source $::env(FLOW_DIR)/clock_arrivals.tcl
-write_clock_arrivals $reports/route_clock_arrivals.txt {slow fast}
-foreach corner {slow fast} {
-  report_clock_latency -scene $corner -digits 3 > $reports/route_latency_$corner.txt
-  report_clock_skew -scene $corner -digits 3 > $reports/route_skew_$corner.txt
+write_clock_arrivals $reports/route_clock_arrivals.txt {func_slow func_fast}
+foreach scene {func_slow func_fast} {
+  report_clock_latency -scene $scene -digits 3 > $reports/route_latency_$scene.txt
+  report_clock_skew -scene $scene -digits 3 > $reports/route_skew_$scene.txt
 }

@@ -58,13 +58,13 @@ flow-check-test: $(RESULTS_DIR)/5_place.odb
 	$(PYTHON) flow/scripts/check_floorplan_test.py --def $(RESULTS_DIR)/5_place.def --work $(RESULTS_DIR)/check_test
 
 # clock tree, routing and the GDS
-$(RESULTS_DIR)/6_cts.odb: $(RESULTS_DIR)/5_place.odb flow/cts.tcl flow/clock_arrivals.tcl $(FLOW_SCRIPTS) $(wildcard $(SDC_FILE))
+$(RESULTS_DIR)/6_cts.odb: $(RESULTS_DIR)/5_place.odb flow/cts.tcl flow/clock_arrivals.tcl flow/scenes.tcl $(FLOW_SCRIPTS) $(wildcard $(SDC_FILE))
 	$(call run_stage,cts)
 
-$(RESULTS_DIR)/7_global_route.odb: $(RESULTS_DIR)/6_cts.odb flow/global_route.tcl $(FLOW_SCRIPTS)
+$(RESULTS_DIR)/7_global_route.odb: $(RESULTS_DIR)/6_cts.odb flow/global_route.tcl flow/scenes.tcl $(FLOW_SCRIPTS)
 	$(call run_stage,global_route)
 
-$(RESULTS_DIR)/8_route.odb: $(RESULTS_DIR)/7_global_route.odb flow/detailed_route.tcl flow/clock_arrivals.tcl $(FLOW_SCRIPTS)
+$(RESULTS_DIR)/8_route.odb: $(RESULTS_DIR)/7_global_route.odb flow/detailed_route.tcl flow/clock_arrivals.tcl flow/scenes.tcl $(FLOW_SCRIPTS)
 	$(call run_stage,detailed_route)
 
 .PHONY: flow-cts flow-global-route flow-route
@@ -72,10 +72,10 @@ flow-cts: $(RESULTS_DIR)/6_cts.odb
 flow-global-route: $(RESULTS_DIR)/7_global_route.odb
 flow-route: $(RESULTS_DIR)/8_route.odb
 
-# The kit's seal ring and metal fill scripts need its PCell library, which
-# KLayout loads from the technology folder. Activ and GatPoly are filled by
-# a script of the flow, since the kit's front-end fill does not finish at
-# this die size.
+# The kit's seal ring script needs its PCell library, which KLayout loads
+# from the technology folder. Fill is the flow's own, tile by tile, because
+# the kit's fill scripts ran for over 18 minutes on Metal1 alone at this die
+# size.
 KLAYOUT_KIT = KLAYOUT_PATH=$(KLAYOUT_TECH) PDK=ihp-sg13g2 klayout -n sg13g2 -zz
 
 $(RESULTS_DIR)/9_final.gds: $(RESULTS_DIR)/8_route.odb flow/scripts/stream.py flow/scripts/fill.py $(FLOW_SCRIPTS)
@@ -87,9 +87,7 @@ $(RESULTS_DIR)/9_final.gds: $(RESULTS_DIR)/8_route.odb flow/scripts/stream.py fl
 	  $(KLAYOUT_KIT) -r $(KLAYOUT_TECH)/tech/scripts/sealring.py -rd input=$(RESULTS_DIR)/9_stream.gds \
 	  -rd width=$${size% *} -rd height=$${size#* } -rd output=$(RESULTS_DIR)/9_sealed.gds >> $(FLOW_LOGS)/gds.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/gds.log; exit 1; }
-	@$(KLAYOUT_KIT) -r $(KLAYOUT_TECH)/tech/scripts/filler.py -rd output_file=$(RESULTS_DIR)/9_metal_fill.gds -rd no_activ \
-	  $(RESULTS_DIR)/9_sealed.gds >> $(FLOW_LOGS)/gds.log 2>&1 || { tail -20 $(FLOW_LOGS)/gds.log; exit 1; }
-	@$(PYTHON) flow/scripts/fill.py $(RESULTS_DIR)/9_metal_fill.gds --top $(DESIGN_NAME) --out $@ >> $(FLOW_LOGS)/gds.log 2>&1 \
+	@$(PYTHON) flow/scripts/fill.py $(RESULTS_DIR)/9_sealed.gds --top $(DESIGN_NAME) --out $@ >> $(FLOW_LOGS)/gds.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/gds.log; exit 1; }
 	@grep -E "^(stream|fill):" $(FLOW_LOGS)/gds.log
 

@@ -1,19 +1,13 @@
 set_thread_count $::env(FLOW_THREADS)
-define_corners slow fast
-foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $lib
-}
+source $::env(FLOW_DIR)/scenes.tcl
+read_libraries
 read_db $::env(RESULTS_DIR)/6_cts.odb
 if {[info exists ::env(ROUTER_SETTINGS)]} {
   source $::env(ROUTER_SETTINGS)
 }
 source $::env(SET_RC_TCL)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_modes
 
 set reports $::env(RESULTS_DIR)/reports
 file mkdir $reports
@@ -49,6 +43,7 @@ check_antennas -report_file $reports/global_route_antennas.txt
 
 # timing on the routes
 estimate_parasitics -global_routing
+repair_design -case_ports
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose -report_file_name $reports/global_route_check_placement.txt

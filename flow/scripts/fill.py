@@ -1,23 +1,57 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import sys
 
 import klayout.db as db
 
-ACTIV_FILL = (1, 22)
-GATPOLY_FILL = (5, 22)
 EDGE_SEAL = (39, 0)
+
+# layer, fill datatype, space to drawn shapes of the layer, fill square, pitch (um)
+METALS = {
+    "Metal1": (8, 22, 0.5, 2.0, 3.0),
+    "Metal2": (10, 22, 0.5, 2.0, 3.0),
+    "Metal3": (30, 22, 0.5, 2.0, 3.0),
+    "Metal4": (50, 22, 0.5, 2.0, 3.0),
+    "Metal5": (67, 22, 0.5, 2.0, 3.0),
+}
+
+# Activ and GatPoly fill keep the kit's shapes and pitches; overlaps of the
+# two are allowed, spacing to drawn shapes is kept by the cell keep-out
+ACTIV_FILL = (1, 22, 3.4, 3.4, 5.0, 5.0)
+GATPOLY_FILL = (5, 22, 5.0, 1.4, 6.0, 2.5)
+
+
+def seal_inside(top, layout):
+    seal_layer = layout.find_layer(*EDGE_SEAL)
+    if seal_layer is None:
+        return None
+    seal = db.Region(top.begin_shapes_rec(seal_layer)).merged()
+    pieces = db.Region(seal.bbox()) - seal
+    middle = seal.bbox().center()
+    return pieces.interacting(db.Region(db.Box(middle.x - 1, middle.y - 1, middle.x + 1, middle.y + 1)))
+
+
+def fill(top, layout, region, name, layer, width, height, step_x, step_y, origin):
+    dbu = layout.dbu
+    cell = layout.create_cell(f"{top.name}_{name}_fill")
+    box = db.Box(0, 0, int(round(width / dbu)), int(round(height / dbu)))
+    cell.shapes(layout.layer(*layer)).insert(box)
+    top.fill_region(region, cell.cell_index(), box,
+                    db.Vector(int(round(step_x / dbu)), 0), db.Vector(0, int(round(step_y / dbu))), origin)
+    count = sum(instance.size() for instance in top.each_inst() if instance.cell_index == cell.cell_index())
+    return count * width * height
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Activ and GatPoly fill in the free area of the top cell")
+    parser = argparse.ArgumentParser(description="metal, Activ and GatPoly fill in the top cell, inside the seal ring")
     parser.add_argument("gds")
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
-    # the kit's fill rules: space to any drawn front-end shape, and the shapes' pitch
-    parser.add_argument("--keep_out", type=float, default=1.1)
-    parser.add_argument("--activ", type=float, nargs=3, default=[3.4, 3.4, 5.0], metavar=("W", "H", "PITCH"))
-    parser.add_argument("--gatpoly", type=float, nargs=4, default=[5.0, 1.4, 6.0, 2.5], metavar=("W", "H", "PX", "PY"))
+    parser.add_argument("--blocks", default="RM_IHPSG13_*,sg13g2_IOPad*,sg13g2_Corner,sg13g2_Filler*,bondpad_*",
+                        help="cells whose outline no metal fill enters")
+    parser.add_argument("--tile", type=float, default=500.0, help="side of the square tiles that metal is filled in, um")
+    parser.add_argument("--keep_out", type=float, default=1.1, help="space of Activ and GatPoly fill to any cell, um")
     args = parser.parse_args()
 
     layout = db.Layout()
@@ -27,44 +61,64 @@ def main():
         print(f"fill: no cell {args.top} in {args.gds}")
         return 1
     dbu = layout.dbu
-
-    # inside the seal ring
-    seal_layer = layout.find_layer(*EDGE_SEAL)
-    if seal_layer is None:
-        print("fill: no seal ring in the top cell")
+    inside = seal_inside(top, layout)
+    if inside is None or inside.is_empty():
+        print("fill: no seal ring around the top cell")
         return 1
-    seal = db.Region(top.begin_shapes_rec(seal_layer)).merged()
-    pieces = db.Region(seal.bbox()) - seal
-    middle = seal.bbox().center()
-    inside = pieces.interacting(db.Region(db.Box(middle.x - 1, middle.y - 1, middle.x + 1, middle.y + 1)))
-    if inside.is_empty():
-        print("fill: the seal ring encloses nothing")
-        return 1
-
-    # Every cell's outline is kept clear, fillers and pads too, so no fill
-    # shape comes near a drawn front-end shape of any cell.
-    keep_out = db.Region()
-    for instance in top.each_inst():
-        keep_out.insert(instance.bbox())
-    keep_out.merge()
-    margin = int(round(args.keep_out / dbu))
-    free = (inside.sized(-margin) - keep_out.sized(margin)).merged()
-
     origin = db.Point(inside.bbox().left, inside.bbox().bottom)
-    total = 0.0
-    for name, layer_pair, width, height, step_x, step_y in (
-            ("Activ", ACTIV_FILL, args.activ[0], args.activ[1], args.activ[2], args.activ[2]),
-            ("GatPoly", GATPOLY_FILL, args.gatpoly[0], args.gatpoly[1], args.gatpoly[2], args.gatpoly[3])):
-        cell = layout.create_cell(f"{args.top}_{name.lower()}_fill")
-        layer = layout.layer(*layer_pair)
-        box = db.Box(0, 0, int(round(width / dbu)), int(round(height / dbu)))
-        cell.shapes(layer).insert(box)
-        top.fill_region(free, cell.cell_index(), box,
-                        db.Vector(int(round(step_x / dbu)), 0), db.Vector(0, int(round(step_y / dbu))), origin)
+    area = inside.area() * dbu * dbu
+
+    # outlines of the cells
+    blocks = db.Region()
+    cells = db.Region()
+    block_names = [pattern.strip() for pattern in args.blocks.split(",") if pattern.strip()]
+    block_indices = set()
+    for cell in layout.each_cell():
+        if any(fnmatch.fnmatchcase(cell.name, pattern) for pattern in block_names):
+            block_indices.add(cell.cell_index())
+    for instance in top.each_inst():
+        if instance.cell.name.startswith("sealring"):
+            continue
+        cells.insert(instance.bbox())
+        if instance.cell_index in block_indices:
+            blocks.insert(instance.bbox())
+    blocks.merge()
+    cells.merge()
+
+    # Activ and GatPoly go only where no cell is, pads and fillers included
+    margin = int(round(args.keep_out / dbu))
+    free = (inside.sized(-margin) - cells.sized(margin)).merged()
+    for name, (number, datatype, width, height, step_x, step_y) in (("activ", ACTIV_FILL), ("gatpoly", GATPOLY_FILL)):
+        added = fill(top, layout, free, name, (number, datatype), width, height, step_x, step_y, origin)
+        print(f"fill: {name} {added / 1e6:.3f} mm2, {100.0 * added / area:.1f}% of the die inside the seal ring")
+
+    # Metal fill is worked out tile by tile from the flat shapes of the
+    # layer around each tile, with the blocks' outlines kept clear.
+    tile = int(round(args.tile / dbu))
+    reach = int(round(5.0 / dbu))
+    box = inside.bbox()
+    for name, (number, datatype, space, square, pitch) in METALS.items():
+        drawn_layer = layout.find_layer(number, 0)
+        cell = layout.create_cell(f"{top.name}_{name.lower()}_fill")
+        shape = db.Box(0, 0, int(round(square / dbu)), int(round(square / dbu)))
+        cell.shapes(layout.layer(number, datatype)).insert(shape)
+        step = int(round(pitch / dbu))
+        gap = int(round(space / dbu))
+        for left in range(box.left, box.right, tile):
+            for bottom in range(box.bottom, box.top, tile):
+                window = db.Box(left, bottom, min(left + tile, box.right), min(bottom + tile, box.top))
+                region = (inside & db.Region(window)) - blocks
+                if region.is_empty():
+                    continue
+                if drawn_layer is not None:
+                    shapes = top.begin_shapes_rec_touching(drawn_layer, window.enlarged(reach, reach))
+                    shapes.unselect_cells(list(block_indices))
+                    drawn = db.Region(shapes)
+                    region -= drawn.sized(gap)
+                top.fill_region(region, cell.cell_index(), shape, db.Vector(step, 0), db.Vector(0, step), origin)
         count = sum(instance.size() for instance in top.each_inst() if instance.cell_index == cell.cell_index())
-        area = count * width * height
-        total += area
-        print(f"fill: {name} {count} shapes, {area / 1e6:.3f} mm2 in {free.area() * dbu * dbu / 1e6:.3f} mm2 free")
+        added = count * square * square
+        print(f"fill: {name} {added / 1e6:.3f} mm2, {100.0 * added / area:.1f}% of the die inside the seal ring")
 
     save = db.SaveLayoutOptions()
     save.write_context_info = False

@@ -1,0 +1,26 @@
+# libraries of both corners, and a timing scene for each mode and corner
+proc read_libraries {} {
+  foreach lib [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
+    read_liberty $lib
+  }
+}
+
+proc read_mode {mode sdc} {
+  read_sdc -mode $mode $sdc
+  foreach corner {slow fast} {
+    if {"${mode}_$corner" ni [lmap scene [sta::scenes] {$scene name}]} {
+      define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES)
+    }
+  }
+}
+
+# Scan shifts at 40 ns with every clock taken from clk, so its hold is
+# repaired beside the functional mode's.
+proc read_modes {} {
+  read_mode func $::env(SDC_FILE)
+  read_mode scan $::env(SCAN_SDC_FILE)
+  foreach mode {scan func} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+}
