@@ -478,8 +478,13 @@ The scheduler holds one slot for each channel and SF (24 with four channels). Am
 windows it starts the one with the earliest deadline, and equal deadlines go in the order SF12,
 SF7, SF8, SF9, SF10, SF11, then the lower channel. A window other than SF12 starts only if its
 cost (the right-hand column of the pass table) is below the estimated cycles until the next SF12
-window of any enabled channel becomes ready, estimated as the remaining frames times the last
-measured frame period. An SF12 window therefore finds the engine idle and is never read twice.
+window becomes ready, and no SF12 window is waiting. Only channels that are enabled count, and
+none while SF12 is disabled in SF_EN. The estimate is the remaining frames times the last
+measured frame period. It is taken again after every frame, within eight cycles of the frame
+count's step, and the SF12 window of the present frame is counted as waiting rather than ahead.
+An SF12 window therefore finds the engine idle and is never read twice. A channel that is still
+within its first 4,096 frames after a restart opens no window, but its SF12 frames still hold the
+engine for at most one window cost each.
 
 The heaviest case arises at a frame count that ends channel 0's windows of every SF. Because
 256c modulo N/2 is 0 for N/2 of 256 or less, the SF7, SF8 and SF9 windows of every other channel

@@ -1,9 +1,11 @@
 module sched #(parameter int CHANNELS = 4) (
   input  logic                   clk, rst_n, test_mode,
   input  logic                   core_srst,
+  input  logic                   restart,
   input  logic [15:0]            frame_count,
   input  logic                   frame_tick,
   input  logic [CHANNELS-1:0]    chan_en,
+  input  logic                   sf12_en,
   input  logic [CHANNELS*6-1:0]  win_ready,
   input  logic [CHANNELS*16-1:0] win_end_frame,
   input  logic [CHANNELS*6-1:0]  det_down,
@@ -27,8 +29,10 @@ module sched #(parameter int CHANNELS = 4) (
   localparam logic [2:0] SF12 = 3'd5;
 
   logic [7:0] enabled;
+  logic       flush;
 
   assign enabled = 8'(chan_en);
+  assign flush   = core_srst | restart;
 
   // engine handshake, always clocked
   logic       busy_q;
@@ -101,7 +105,7 @@ module sched #(parameter int CHANNELS = 4) (
   logic             pipe_busy;
   logic [4:0]       miss_count;
 
-  assign state_active = (|slot_valid) | (|win_ready) | core_srst | pipe_busy | (miss_count != 0) | eng_start
+  assign state_active = (|slot_valid) | (|win_ready) | flush | pipe_busy | (miss_count != 0) | eng_start
                       | missed_pulse;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -139,10 +143,12 @@ module sched #(parameter int CHANNELS = 4) (
   logic           issue_check;
   logic [2:0]     issue_sf;
   logic [2:0]     issue_chan;
+  logic           round_first;
 
   assign scan_sf     = (scan_rank == 3'd0) ? SF12 : scan_rank - 3'd1;
   assign scan_last   = (scan_rank == 3'd5) && (scan_chan == 3'(CHANNELS - 1));
   assign scanning    = (phase == SCAN) & (|slot_valid);
+  assign round_first = scanning & (scan_rank == 3'd0) & (scan_chan == 3'd0);
   assign issue       = scanning | (phase == CHECK);
   assign issue_check = (phase == CHECK);
   assign issue_sf    = issue_check ? pick_sf : scan_sf;
@@ -183,7 +189,7 @@ module sched #(parameter int CHANNELS = 4) (
       read_chan    <= '0;
       read_frame   <= '0;
     end else begin
-      read_valid   <= issue & ~core_srst;
+      read_valid   <= issue & ~flush;
       read_check   <= issue_check;
       read_last    <= issue & ~issue_check & scan_last;
       read_pending <= issue_pending;
@@ -200,6 +206,7 @@ module sched #(parameter int CHANNELS = 4) (
   logic [15:0] sf12_cycles;
   logic [11:0] ahead;
   logic [11:0] slack;
+  logic [11:0] deadline;
   logic [15:0] end_frame;
   logic [15:0] start_frame;
   logic [3:0]  grid_high;
@@ -216,11 +223,41 @@ module sched #(parameter int CHANNELS = 4) (
     endcase
   end
 
+  // a round compares deadline frames, not slack, and takes each SF's
+  // eligibility at its first read, because the frame count and the SF12
+  // estimate move during a round when frames come fast, and a later slot
+  // would then win a tie. The check and the miss test use present values.
+  logic [4:0]  round_eligible;
+  logic [15:0] estimate;
+  logic        sf12_waiting;
+
+  always_comb begin
+    sf12_waiting = 1'b0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      sf12_waiting = sf12_waiting | slot_valid[c * 6 + 5];
+    end
+  end
+
+  assign estimate = sf12_waiting ? 16'd0 : sf12_cycles;
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      round_eligible <= '0;
+    end else if (round_first) begin
+      round_eligible[0] <= estimate > 16'd960;
+      round_eligible[1] <= estimate > 16'd1600;
+      round_eligible[2] <= estimate > 16'd3392;
+      round_eligible[3] <= estimate > 16'd6464;
+      round_eligible[4] <= estimate > 16'd14656;
+    end
+  end
+
   // a window is missed once the frame count reaches F + D - 1. The count is
   // read two cycles before eng_start, and a channel may overwrite the first
   // word in the cycle after the count reaches F + D, so D alone would race.
   assign ahead       = read_frame - frame_count[11:0];
   assign slack       = ahead + deadline_offset;
+  assign deadline    = read_frame + deadline_offset;
   assign end_frame   = frame_count + {{4{ahead[11]}}, ahead};
   assign start_frame = end_frame - window_size;
   assign grid_high   = read_frame[11:8] - {1'b0, read_chan};
@@ -239,10 +276,9 @@ module sched #(parameter int CHANNELS = 4) (
   logic                 cand_valid;
   logic                 cand_check;
   logic                 cand_last;
-  logic                 cand_drop;
   logic                 cand_missed;
   logic                 cand_eligible;
-  logic [11:0]          cand_slack;
+  logic [11:0]          cand_deadline;
   logic [2:0]           cand_sf;
   logic [2:0]           cand_chan;
   logic [15:0]          cand_start;
@@ -254,23 +290,21 @@ module sched #(parameter int CHANNELS = 4) (
       cand_valid    <= 1'b0;
       cand_check    <= 1'b0;
       cand_last     <= 1'b0;
-      cand_drop     <= 1'b0;
       cand_missed   <= 1'b0;
       cand_eligible <= 1'b0;
-      cand_slack    <= '0;
+      cand_deadline <= '0;
       cand_sf       <= '0;
       cand_chan     <= '0;
       cand_start    <= '0;
       cand_odd      <= 1'b0;
       cand_slot     <= '0;
     end else begin
-      cand_valid    <= read_valid & read_pending & ~core_srst;
+      cand_valid    <= read_valid & read_pending & ~flush;
       cand_check    <= read_check;
-      cand_last     <= read_last & ~core_srst;
-      cand_drop     <= ~enabled[read_chan];
+      cand_last     <= read_last & ~flush;
       cand_missed   <= slack[11] | (slack == 12'd0);
-      cand_eligible <= (read_sf == SF12) | (window_cost < sf12_cycles);
-      cand_slack    <= slack;
+      cand_eligible <= (read_sf == SF12) | (read_check ? (window_cost < estimate) : round_eligible[read_sf]);
+      cand_deadline <= deadline;
       cand_sf       <= read_sf;
       cand_chan     <= read_chan;
       cand_start    <= start_frame;
@@ -284,7 +318,9 @@ module sched #(parameter int CHANNELS = 4) (
   logic             recent_ready_2;
   logic             stale;
   logic             best_valid;
-  logic [11:0]      best_slack;
+  logic [11:0]      best_deadline;
+  logic [11:0]      deadline_step;
+  logic             cand_drop;
   logic             act_drop;
   logic             act_miss;
   logic             act_start;
@@ -292,14 +328,17 @@ module sched #(parameter int CHANNELS = 4) (
   logic [SLOTS-1:0] slot_clear;
 
   // a slot read up to two cycles ago may have been refilled since, so no
-  // action is taken on it this round
-  assign stale     = (|win_ready) | recent_ready_1 | recent_ready_2;
+  // action is taken on it this round. Pending deadlines lie within 1,100
+  // frames of each other, so the sign of their 12-bit difference orders them.
+  assign stale         = (|win_ready) | recent_ready_1 | recent_ready_2;
+  assign deadline_step = cand_deadline - best_deadline;
+  assign cand_drop = ~enabled[cand_chan];
   assign act_drop  = cand_valid & ~stale & cand_drop;
   assign act_miss  = cand_valid & ~stale & ~cand_drop & cand_missed;
   assign act_start = cand_valid & ~stale & ~cand_drop & ~cand_missed & cand_eligible & cand_check
-                   & engine_free & ~core_srst;
+                   & engine_free & ~flush;
   assign better    = cand_valid & ~stale & ~cand_drop & ~cand_missed & cand_eligible & ~cand_check
-                   & (~best_valid | (cand_slack < best_slack));
+                   & (~best_valid | deadline_step[11]);
 
   always_comb begin
     slot_clear = '0;
@@ -321,15 +360,22 @@ module sched #(parameter int CHANNELS = 4) (
   // slot flags
   logic [SLOTS-1:0] refill_miss;
 
-  assign refill_miss = win_ready & slot_valid & ~slot_clear;
+  assign refill_miss = win_ready & slot_valid & ~slot_clear & slot_enabled;
+
+  // windows of a disabled or restarted channel leave without a count
+  logic [SLOTS-1:0] slot_enabled;
+
+  for (genvar k = 0; k < SLOTS; k++) begin : g_enabled
+    assign slot_enabled[k] = chan_en[k / 6];
+  end
 
   always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= '0;
-    end else if (core_srst) begin
+    end else if (flush) begin
       slot_valid <= '0;
     end else begin
-      slot_valid <= (slot_valid & ~slot_clear) | win_ready;
+      slot_valid <= (slot_valid & ~slot_clear & slot_enabled) | win_ready;
     end
   end
 
@@ -360,56 +406,65 @@ module sched #(parameter int CHANNELS = 4) (
       scan_rank  <= '0;
       scan_chan  <= '0;
       best_valid <= 1'b0;
-      best_slack <= '0;
+      best_deadline <= '0;
       pick_sf    <= '0;
       pick_chan  <= '0;
       round_dirty <= 1'b0;
-    end else if (core_srst) begin
+    end else if (flush) begin
       phase      <= SCAN;
       scan_rank  <= '0;
       scan_chan  <= '0;
       best_valid <= 1'b0;
       round_dirty <= 1'b0;
     end else begin
-      if (|win_ready) begin
+      // a window that became ready before the first read is already in the
+      // slots, so only later ones spoil the round
+      if ((phase == SCAN) && (scan_rank == 3'd0) && (scan_chan == 3'd0)) begin
+        round_dirty <= round_first & (|win_ready);
+      end else if (|win_ready) begin
         round_dirty <= 1'b1;
       end
       if (better) begin
         best_valid <= 1'b1;
-        best_slack <= cand_slack;
+        best_deadline <= cand_deadline;
         pick_sf    <= cand_sf;
         pick_chan  <= cand_chan;
       end
       case (phase)
         SCAN: begin
-          if (scanning) begin
-            if (scan_last) begin
-              phase     <= FINISH;
-              scan_rank <= '0;
-              scan_chan <= '0;
-            end else if (scan_chan == 3'(CHANNELS - 1)) begin
-              scan_rank <= scan_rank + 3'd1;
-              scan_chan <= '0;
-            end else begin
-              scan_chan <= scan_chan + 3'd1;
-            end
+          if (!scanning) begin
+            scan_rank  <= '0;
+            scan_chan  <= '0;
+            best_valid <= 1'b0;
+          end else if (scan_last) begin
+            phase     <= FINISH;
+            scan_rank <= '0;
+            scan_chan <= '0;
+          end else if (scan_chan == 3'(CHANNELS - 1)) begin
+            scan_rank <= scan_rank + 3'd1;
+            scan_chan <= '0;
+          end else begin
+            scan_chan <= scan_chan + 3'd1;
           end
         end
+        // after a check the next round waits for its outcome, because its first
+        // reads would otherwise see the picked slot still pending and count a
+        // miss twice
         FINISH: begin
-          if (cand_last) begin
+          if (cand_check) begin
+            phase      <= SCAN;
+            best_valid <= 1'b0;
+          end else if (cand_last) begin
             if ((best_valid || better) && engine_free && !round_dirty && !(|win_ready)) begin
               phase <= CHECK;
             end else begin
-              phase       <= SCAN;
-              best_valid  <= 1'b0;
-              round_dirty <= |win_ready;
+              phase      <= SCAN;
+              best_valid <= 1'b0;
             end
           end
         end
         default: begin
-          phase       <= SCAN;
-          best_valid  <= 1'b0;
-          round_dirty <= |win_ready;
+          phase <= FINISH;
         end
       endcase
     end
@@ -480,26 +535,28 @@ module sched #(parameter int CHANNELS = 4) (
     end
   end
 
-  // frames until the next SF12 window of an enabled channel, which ends at a
-  // frame count of 256 c modulo 2,048. A distance of 0 blocks every other
-  // window for that frame, because the last channel's window becomes ready
-  // just after the tick.
+  // frames until the next SF12 window that can open, which ends at a frame
+  // count of 256 c modulo 2,048. The window of the present frame counts as
+  // 2,048 frames away, because it is ready and waiting in its slot before
+  // this estimate lands, and a waiting SF12 window holds back every other.
   logic [10:0] frames_back;
   logic [3:0]  nearest;
-  logic        any_enabled;
+  logic        any_reserved;
 
   assign frames_back = 11'd0 - frame_count[10:0];
 
   always_comb begin
-    nearest     = 4'd8;
-    any_enabled = 1'b0;
+    nearest      = 4'd8;
+    any_reserved = 1'b0;
     for (int c = 0; c < CHANNELS; c++) begin
       logic [2:0] high;
-      high = frames_back[10:8] + 3'(c);
-      if (chan_en[c]) begin
-        any_enabled = 1'b1;
-        if ({1'b0, high} < nearest) begin
-          nearest = {1'b0, high};
+      logic [3:0] distance;
+      high     = frames_back[10:8] + 3'(c);
+      distance = ((high == 3'd0) && (frames_back[7:0] == 8'd0)) ? 4'd8 : {1'b0, high};
+      if (chan_en[c] && sf12_en) begin
+        any_reserved = 1'b1;
+        if (distance < nearest) begin
+          nearest = distance;
         end
       end
     end
@@ -513,13 +570,17 @@ module sched #(parameter int CHANNELS = 4) (
   assign frames_raw  = {nearest, frames_back[7:0]};
   assign frames_left = (frames_raw < 12'd2) ? 12'd0 : frames_raw - 12'd2;
 
-  // shift-and-add multiply, started the cycle after each frame tick
+  // multiply two bits a step, started the cycle after each frame tick. A
+  // tick restarts it, so it must end within the shortest frame (about nine
+  // cycles with three channels). It ends eight cycles after the tick.
   logic        tick_q;
-  logic [3:0]  mult_step;
+  logic [2:0]  mult_step;
   logic        mult_busy;
   logic [11:0] mult_a;
   logic [23:0] mult_acc;
   logic [23:0] mult_b;
+  logic [23:0] mult_add;
+  logic [23:0] mult_sum;
   logic        mult_free;
   logic        mult_clk;
 
@@ -538,6 +599,9 @@ module sched #(parameter int CHANNELS = 4) (
     .gclk       (mult_clk)
   );
 
+  assign mult_add = (mult_a[0] ? mult_b : 24'd0) + (mult_a[1] ? {mult_b[22:0], 1'b0} : 24'd0);
+  assign mult_sum = mult_acc + mult_add;
+
   always_ff @(posedge mult_clk or negedge rst_n) begin
     if (!rst_n) begin
       mult_busy   <= 1'b0;
@@ -553,17 +617,15 @@ module sched #(parameter int CHANNELS = 4) (
       mult_a    <= frames_left;
       mult_b    <= {12'b0, period};
       mult_acc  <= '0;
-      mult_free <= ~any_enabled;
+      mult_free <= ~any_reserved;
     end else if (mult_busy) begin
-      if (mult_a[0]) begin
-        mult_acc <= mult_acc + mult_b;
-      end
-      mult_a    <= mult_a >> 1;
-      mult_b    <= mult_b << 1;
-      mult_step <= mult_step + 4'd1;
-      if (mult_step == 4'd12) begin
+      mult_acc  <= mult_sum;
+      mult_a    <= mult_a >> 2;
+      mult_b    <= mult_b << 2;
+      mult_step <= mult_step + 3'd1;
+      if (mult_step == 3'd5) begin
         mult_busy   <= 1'b0;
-        sf12_cycles <= (mult_free || mult_acc[23:16] != 8'd0) ? 16'hffff : mult_acc[15:0];
+        sf12_cycles <= (mult_free || mult_sum[23:16] != 8'd0) ? 16'hffff : mult_sum[15:0];
       end
     end
   end

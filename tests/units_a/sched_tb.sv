@@ -10,9 +10,12 @@ module sched_tb;
   logic rst_n = 1'b0;
   logic test_mode = 1'b0;
   logic core_srst = 1'b0;
+  logic restart = 1'b0;
   logic [15:0] frame_count = '0;
   logic frame_tick = 1'b0;
   logic [CHANNELS-1:0] chan_en = '0;
+  logic [5:0] sf_en = '1;
+  logic sf12_en;
   logic [SLOTS-1:0] win_ready = '0;
   logic [CHANNELS*16-1:0] win_end_frame = '0;
   logic [SLOTS-1:0] det_down = '0;
@@ -31,6 +34,8 @@ module sched_tb;
   logic done_pulse;
 
   always #5 clk = ~clk;
+
+  assign sf12_en = sf_en[5];
 
   sched #(.CHANNELS(CHANNELS)) dut (.*);
 
@@ -57,8 +62,8 @@ module sched_tb;
   endfunction
 
   // frames at a fixed period; channel c's word lands 10 + 5 c cycles into
-  // the frame, and every channel raises its ready flags two cycles after the
-  // frame count step that completes a ring word
+  // the frame (2 cycles when frames are short), and every channel raises its
+  // ready flags two cycles after the frame count step that completes a ring word
   int      period = 800;
   longint  frame_base = 0;
   int      frame = 0;
@@ -73,15 +78,19 @@ module sched_tb;
   int      done_count = 0;
   int      missed_sf12 = 0;
 
+  function automatic int tick_offset();
+    return (period > 40) ? 10 + 5 * (CHANNELS - 1) : 2;
+  endfunction
+
   function automatic longint ready_cycle(int c, int end_frame);
-    return frame_base + longint'(end_frame - 1) * period + 10 + 5 * (CHANNELS - 1) + 3;
+    return frame_base + longint'(end_frame - 1) * period + tick_offset() + 3;
   endfunction
 
   // the first SF12 window of an enabled channel that becomes ready after now
   function automatic longint next_sf12(longint now);
     longint best = 64'h7fffffffffffffff;
     for (int c = 0; c < CHANNELS; c++) begin
-      if (chan_en[c]) begin
+      if (chan_en[c] && sf_en[5]) begin
         int end_frame = ((frame + 1) / 2048) * 2048 + 256 * c;
         while (ready_cycle(c, end_frame) <= now) begin
           end_frame += 2048;
@@ -110,12 +119,12 @@ module sched_tb;
         frame_tick = 1'b0;
         win_ready = '0;
         for (int c = 0; c < CHANNELS; c++) begin
-          if (offset == 10 + 5 * (CHANNELS - 1) + 3 && frame % 4 == 0 && chan_en[c]) begin
+          if (offset == tick_offset() + 3 && frame % 4 == 0 && chan_en[c]) begin
             automatic int end_frame = frame;
             win_end_frame[c*16 +: 16] = 16'(end_frame);
             for (int s = 0; s < 6; s++) begin
               automatic int half = size_of(s) / 2;
-              if (((end_frame - 256 * c) % half + half) % half == 0) begin
+              if (sf_en[s] && ((end_frame - 256 * c) % half + half) % half == 0) begin
                 automatic int k = c * 6 + s;
                 win_ready[k] = 1'b1;
                 ready_count++;
@@ -130,10 +139,10 @@ module sched_tb;
             end
           end
         end
-        if (offset == 10 + 5 * (CHANNELS - 1)) begin
+        if (offset == tick_offset()) begin
           frame_tick = 1'b1;
         end
-        if (offset == 10 + 5 * (CHANNELS - 1) + 1) begin
+        if (offset == tick_offset() + 1) begin
           frame++;
           frame_count = 16'(frame);
         end
@@ -231,16 +240,32 @@ module sched_tb;
 
   task automatic check_books(string what);
     int waiting = 0;
+    repeat (40) @(negedge clk);
     for (int k = 0; k < SLOTS; k++) begin
       waiting += dut.slot_valid[k];
     end
-    repeat (40) @(negedge clk);
     if (ready_count != start_count + dut_missed + waiting + drop_count) begin
       fail($sformatf("%s: %0d ready, %0d started, %0d missed, %0d waiting, %0d dropped", what, ready_count,
                      start_count, dut_missed, waiting, drop_count));
     end
     $display("sched_tb %s: %0d ready, %0d started, %0d missed (bench %0d, SF12 %0d), %0d done", what,
              ready_count, start_count, dut_missed, miss_count, missed_sf12, done_count);
+  endtask
+
+  task automatic quiesce();
+    chan_en = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      if (pending[k]) drop_count++;
+      pending[k] = 1'b0;
+    end
+    wait (!eng_busy);
+    repeat (50) @(negedge clk);
+  endtask
+
+  task automatic jump_to(int next_frame);
+    frame = next_frame;
+    frame_count = 16'(frame);
+    frame_base = cycle - longint'(frame) * period + 1;
   endtask
 
   // gated clocks that must stay still when idle
@@ -321,6 +346,71 @@ module sched_tb;
     if (missed_sf12 != 0) begin
       $display("sched_tb overload: %0d SF12 windows missed", missed_sf12);
     end
+
+    // SF7 only on every channel: the windows that end together at frame
+    // 4,096 and the groups around it start in channel order
+    quiesce();
+    period = 800;
+    sf_en = 6'b000001;
+    chan_en = '1;
+    jump_to(4000);
+    order.delete();
+    run_frames(110);
+    if (order.size() != 2 * CHANNELS) begin
+      fail($sformatf("%0d SF7 windows started around frame 4096, expected %0d", order.size(), 2 * CHANNELS));
+    end
+    foreach (order[i]) begin
+      if (order[i] != (i % CHANNELS) * 6) begin
+        fail($sformatf("start %0d of the SF7 groups was channel %0d sf %0d", i, order[i] / 6, order[i] % 6 + 7));
+      end
+    end
+    check_books("equal deadlines");
+
+    // with SF12 disabled, the stream stops on channel 1's SF12 frame and
+    // the SF7 windows of that frame still run
+    run_frames(4352 - frame);
+    repeat (4 * CHANNELS * 1000) @(negedge clk);
+    for (int k = 0; k < SLOTS; k++) begin
+      if (pending[k]) begin
+        fail($sformatf("channel %0d sf %0d of frame %0d still waits with SF12 disabled", k / 6, k % 6 + 7,
+                       pending_frame[k]));
+      end
+    end
+    check_books("stream stopped");
+
+    // one channel with SF12 alone, five sample clocks a frame: every SF12
+    // window starts in its deadline of four frames
+    quiesce();
+    period = 16;
+    sf_en = 6'b100000;
+    chan_en = 1;
+    jump_to(4000);
+    first = start_count;
+    begin
+      automatic int missed_before = dut_missed;
+      run_frames(2200);
+      check_books("fast SF12");
+      if (start_count - first != 2 || dut_missed != missed_before) begin
+        fail($sformatf("fast SF12: %0d started, %0d missed, expected 2 and 0", start_count - first,
+                       dut_missed - missed_before));
+      end
+    end
+
+    // the SF12 estimate follows frames of ten cycles
+    jump_to(4200);
+    period = 10;
+    run_frames(20);
+    begin
+      automatic int estimate_before = dut.sf12_cycles;
+      run_frames(10);
+      if (estimate_before - int'(dut.sf12_cycles) != 10 * period) begin
+        fail($sformatf("SF12 estimate went from %0d to %0d in 10 frames of %0d cycles", estimate_before,
+                       dut.sf12_cycles, period));
+      end
+    end
+    period = 800;
+    jump_to(frame);
+    sf_en = '1;
 
     // idle: every gated clock stops
     chan_en = '0;
