@@ -633,7 +633,7 @@ each channel it reaches:
        reset value, queue empty, counters 0, running test stopped at once, ``res_clk`` low,
        ``irq`` low. TAP not affected.
      - Released through a synchronizer in each domain. Every channel is disabled (CTRL 0x0000).
-       The first SPI frame whose ``spi_cs_n`` falls after ``rst_n`` rises is received.
+       An SPI frame whose ``spi_cs_n`` falls 40 ns or more after ``rst_n`` rises is received.
    * - Core soft reset
      - CTRL.core_srst 1, or a MBIST test
      - Scheduler, engine, every channel's writer and detectors idle. Pending and running windows
@@ -686,9 +686,11 @@ while the logic behind it is in reset:
   during every soft reset, because the register file is reset only by ``rst_n``.
 * The TAP ignores ``tms`` and ``tdi`` while ``trst_n`` is low.
 
-An access in the first cycle after a reset ends behaves as follows. After ``rst_n`` the first
-complete SPI frame is received, and the TAP runs from its first ``tck`` edge after ``trst_n``
-rises. A ``smp_first`` that arrives after the sample handshake has ended starts frame numbering.
+An access in the first cycle after a reset ends behaves as follows. After ``rst_n`` the host must
+keep ``spi_cs_n`` high for at least 40 ns (four ``clk`` periods), because the slave accepts a frame
+only after its ``clk`` domain has seen ``spi_cs_n`` high out of reset. A frame whose ``spi_cs_n``
+falls earlier is either received whole or ignored whole, and an ignored frame neither writes nor
+reads. The TAP runs from its first ``tck`` edge after ``trst_n`` rises. A ``smp_first`` that arrives after the sample handshake has ended starts frame numbering.
 An event that arrives in the first cycle after the result soft reset ends is sent.
 
 Requests on one resource

@@ -399,6 +399,25 @@ module tb_spi_regs;
     spi_write(7'h07, 16'h0013);
     check_read(7'h07, 16'h0013, "DET_TIMEOUT");
 
+    // after rst_n, spi_cs_n held high for 40 ns: the frame is received at
+    // every phase of clk, and a frame that starts within 10 ns writes nothing
+    for (int phase = 0; phase < 4; phase++) begin
+      logic [15:0] unused;
+      #(3.7 + 2.5 * phase);
+      rst_n_pad = 1'b0;
+      #50;
+      rst_n_pad = 1'b1;
+      #(40 - 3.3);
+      check_read(7'h00, 16'h4D43, $sformatf("ID in the first frame 40 ns after rst_n, phase %0d", phase));
+
+      rst_n_pad = 1'b0;
+      #50;
+      rst_n_pad = 1'b1;
+      #(2.5 * phase);
+      spi_frame({1'b0, 7'h07, 8'h00, 16'h0011}, 32, unused);
+      check_read(7'h07, 16'h0028, $sformatf("DET_TIMEOUT after a frame %0.1f ns after rst_n", 3.3 + 2.5 * phase));
+    end
+
     if (errors != 0) begin
       $error("spi and register test failed with %0d errors", errors);
     end else begin
