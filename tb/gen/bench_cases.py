@@ -2,6 +2,7 @@
 """Write the testbench's case files: stimulus parameters and the events that the model expects."""
 
 import argparse
+import math
 import os
 import sys
 
@@ -30,6 +31,10 @@ SF_SELECT = 11
 # frame pace in eighths of a smp_clk cycle
 FAST = 8 * CHANNELS
 RATED = 8 * 256
+CLK_PER_EIGHTH = 3.125 / 8
+
+# window cost with the overhead budget, as the scheduler counts it
+WINDOW_CYCLES = {7: 960, 8: 1600, 9: 3392, 10: 6464, 11: 14656, 12: 28992}
 
 
 class Case:
@@ -162,6 +167,22 @@ def result_frame(case, channel, sf):
     return found[-1]
 
 
+def settle(case, switch, old_sf, new_sf, channels, pace):
+    """Slow the frames after a switch until the old SF's last windows have ended.
+
+    Those windows end just before the switch. A stage fed close to the engine's capacity that starts
+    behind them never catches up, and misses a window where its last deadline meets the next stage's.
+    """
+    ready = min(first_window(switch + 1, c, new_sf) for c in range(channels))
+    frames = ready - 2 - (switch + 2)
+    slow = math.ceil((channels * WINDOW_CYCLES[old_sf] + 64) / frames / CLK_PER_EIGHTH)
+    if slow > pace:
+        case.action(switch + 2, PERIOD, slow)
+        case.action(ready - 2, PERIOD, pace)
+    else:
+        case.action(switch + 2, PERIOD, pace)
+
+
 def detect_sequence(name, chan_en, stages, noise, config, setup=None):
     """One SF after another on the same rings, each with one packet per carrier offset.
 
@@ -184,14 +205,15 @@ def detect_sequence(name, chan_en, stages, noise, config, setup=None):
         if switch is None:
             case.action(4096 - 8, PERIOD, pace)
         else:
-            case.action(switch + 2, PERIOD, pace)
+            settle(case, switch, previous, sf, len(offsets), pace)
         for k in range(cuts):
             case.action(min(starts) + 37 * k + 5, CUT)
         case.frames = max(starts) + (preamble + 5) * size
         last = max(result_frame(case, c, sf) for c in range(len(offsets)))
-        # at these paces the engine finishes a stage's last windows within N/2 frames
+        # at these paces the engine finishes the result window within N/2 frames
         switch = last + size // 2
         switch += (16 - switch) % 64
+        previous = sf
     case.frames = last + 8
     return case
 
