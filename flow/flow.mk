@@ -112,3 +112,12 @@ $(RESULTS_DIR)/views/$(DESIGN_NAME)_%.lib: $(RESULTS_DIR)/8_route.odb flow/views
 
 .PHONY: flow-views
 flow-views: $(foreach corner,$(VIEW_CORNERS),$(RESULTS_DIR)/views/$(DESIGN_NAME)_$(corner).lib)
+
+$(RESULTS_DIR)/8_route.png: $(RESULTS_DIR)/8_route.odb flow/picture.tcl
+	@echo "flow: routed picture"
+	@PICTURE_DEF=$(RESULTS_DIR)/8_route.def PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+	  $(LAYOUT_VIEWER) flow/picture.tcl > $(FLOW_LOGS)/route_picture.log 2>&1 || { tail -20 $(FLOW_LOGS)/route_picture.log; exit 1; }
+	@test -s $@ || { echo "flow: no picture written"; exit 1; }
+
+.PHONY: flow-route-picture
+flow-route-picture: $(RESULTS_DIR)/8_route.png

@@ -5,7 +5,9 @@ Every run that decided something, newest last. WNS and TNS are setup slack
 of the func mode at the slow corner (1.08 V, 125 C) with 5% derates and
 0.3 ns setup uncertainty, estimated at global placement after the repair of
 long and wide nets. Hold, overflow and DRC columns stay empty until a run
-reaches the clock tree and routing. Cells are those of synthesis, pads and
+reaches the clock tree and routing. Routes give the figures of the last
+stage reached, in both modes at both corners, after detailed routing on the
+router's own extraction. Cells are those of synthesis, pads and
 SRAMs included; placed instances add the flow's scan-out muxes, buffers and
 the pad ring's fillers, corners and bond pads.
 
@@ -62,3 +64,43 @@ the pad ring's fillers, corners and bond pads.
      - 7.24
      - 30,552
      - `placement 3 <placement_3.rst>`_
+   * - route 1, stock global route adjustments
+     - global route
+     - -9.35
+     - -51.0
+     - +0.10
+     - 12,891
+     - 
+     - 7.08
+     - 30,641
+     - `routes 1 and 2 <route_1_2.rst>`_
+   * - route 2, every track to the router
+     - detailed route
+     - +1.65
+     - 0.0
+     - -0.57
+     - 0
+     - 0
+     - 7.24
+     - 30,552
+     - `routes 1 and 2 <route_1_2.rst>`_
+   * - route 3, hold on extracted routes
+     - detailed route
+     - +1.16
+     - 0.0
+     - +0.10
+     - 0
+     - 0
+     - 7.24
+     - 30,552
+     - `routes 3 to 5 <route_3_5.rst>`_
+   * - route 5, scan mode beside func
+     - GDS
+     - +0.49
+     - 0.0
+     - +0.10
+     - 0
+     - 0
+     - 7.24
+     - 30,722
+     - `routes 3 to 5 <route_3_5.rst>`_, `clock tree <clock_tree.rst>`_
