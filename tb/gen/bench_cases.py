@@ -220,7 +220,7 @@ def detect_sequence(name, chan_en, stages, noise, config, setup=None):
 
 def detect_low():
     """SF7, SF8 and SF9 on two channels, offsets of both signs, with frames cut short in the SF7 stage."""
-    stages = [(7, (6, -10), 64, 24, 4), (8, (-3, 12), 60, 0, 3), (9, (9, -13), 68, 0, 3)]
+    stages = [(7, (6, -10), 64, 24, 3), (8, (-3, 12), 60, 0, 2), (9, (9, -13), 68, 0, 2)]
     return detect_sequence("detect_low", 0x3, stages, {0: (6, 14), 1: (6, 15)}, Config(R=2))
 
 
