@@ -64,19 +64,27 @@ module eng_addr (
   assign slot_sum = base[1:0] + base[3:2] + base[5:4] + base[7:6] + base[9:8] + base[11:10];
 
   // butterfly operands, one bank each
+  logic [3:0]  rd_men_next;
+  logic [39:0] rd_addr_next;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [1:0]  operand;
+      logic [11:0] point;
+      operand = 2'(bank) - slot_sum;
+      point = base | ({10'd0, operand} << position);
+      rd_men_next[bank] = slot_valid && bank_read && !clear && (digit == 2'd0) && !(radix2 && operand[1]);
+      rd_addr_next[10 * bank +: 10] = point[11:2];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_men <= '0;
       rd_addr <= '0;
     end else begin
-      for (int bank = 0; bank < 4; bank++) begin
-        logic [1:0]  operand;
-        logic [11:0] point;
-        operand = 2'(bank) - slot_sum;
-        point = base | ({10'd0, operand} << position);
-        rd_men[bank] <= slot_valid && bank_read && !clear && (digit == 2'd0) && !(radix2 && operand[1]);
-        rd_addr[10 * bank +: 10] <= point[11:2];
-      end
+      rd_men <= rd_men_next;
+      rd_addr <= rd_addr_next;
     end
   end
 

@@ -21,6 +21,17 @@ module eng_bfly (
   logic [3:0] enable;
   logic [7:0] quarter;
   logic [1:0] mode;
+  logic [3:0] enable_next;
+  logic [7:0] quarter_next;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [1:0] operand;
+      operand = 2'(bank) - sum;
+      enable_next[bank] = !(radix2 && operand[1]);
+      quarter_next[2 * bank +: 2] = radix2 ? {digit[0] && operand[0], 1'b0} : 2'(digit * operand);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -28,12 +39,8 @@ module eng_bfly (
       quarter <= '0;
       mode <= HALVE;
     end else begin
-      for (int bank = 0; bank < 4; bank++) begin
-        logic [1:0] operand;
-        operand = 2'(bank) - sum;
-        enable[bank] <= !(radix2 && operand[1]);
-        quarter[2 * bank +: 2] <= radix2 ? {digit[0] && operand[0], 1'b0} : 2'(digit * operand);
-      end
+      enable <= enable_next;
+      quarter <= quarter_next;
       if (load) begin
         mode <= SAMPLE;
       end else if (!radix2) begin
