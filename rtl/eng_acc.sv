@@ -105,8 +105,12 @@ module eng_acc #(
       value_valid <= mag_valid && !clear;
       value_q <= value;
       value_point <= mag_point;
-      if (mag_valid) begin
-        acc_wdata[8 * mag_point[2:0] +: 8] <= value;
+      // one constant select per byte lane: Yosys writes a store at a variable offset
+      // as a select that starts below bit 0, which Verilator then reads as all zeros
+      for (int b = 0; b < 8; b++) begin
+        if (mag_valid && (mag_point[2:0] == 3'(b))) begin
+          acc_wdata[8 * b +: 8] <= value;
+        end
       end
     end
   end
