@@ -295,12 +295,15 @@ module mazzano_tb;
     source.period_frame.delete();
     source.period_value.delete();
     source.cut_frame.delete();
+    source.hold_frame.delete();
     for (int a = 0; a < actions; a++) begin
       case_actions.push_back(case_words[position + a]);
       if (case_words[position + a][31:24] == 8'd3)
         source.schedule_period(longint'(case_words[position + a][63:32]), int'(case_words[position + a][15:0]));
       if (case_words[position + a][31:24] == 8'd10)
         source.cut_frame.push_back(longint'(case_words[position + a][63:32]));
+      if (case_words[position + a][31:24] == 8'd12)
+        source.hold_frame.push_back(longint'(case_words[position + a][63:32]));
     end
     source.restart_stream();
   endtask
@@ -433,6 +436,13 @@ module mazzano_tb;
       8'd9: spi_frame_reset();
       8'd10: ;
       8'd11: reg_write(REG_SF_EN, value);
+      8'd12: begin
+        source.wait_hold();
+        case_chan_en = value & ALL_CHANNELS;
+        reg_write(REG_CTRL, case_chan_en | consumers);
+        #1us;
+        source.holding = 1'b0;
+      end
       default: fail($sformatf("unknown case action %h", word));
     endcase
   endtask
@@ -598,9 +608,11 @@ module mazzano_tb;
     reg_write(REG_CTRL, 16'h0001);
     source.clear_scene();
     source.restart_stream();
-    source.send_loose(1'b0, 16'h1111);
-    source.send_loose(1'b0, 16'h2222);
-    clocks(20);
+    #1us;
+    for (int k = 0; k <= CHANNELS; k++)
+      source.send_loose(1'b0, 16'h1111 * 16'(k + 1));
+    clocks(40);
+    reg_expect(REG_FRAME, 16'd0, "after words with no smp_first since the sample handshake");
     source.extra_words = 2;
     source.stop_at = 40;
     source.start(8 * (CHANNELS + 3));
@@ -610,6 +622,20 @@ module mazzano_tb;
     source.extra_words = 0;
     clocks(50);
     reg_expect(REG_FRAME, 16'd40, "frames counted");
+
+    // every channel disabled inside a frame: enabling one resets the sample side, so the rest of
+    // that frame is dropped and numbering restarts at the next smp_first
+    source.send_loose(1'b1, 16'h0101);
+    source.send_loose(1'b0, 16'h0202);
+    clocks(20);
+    reg_write(REG_CTRL, 16'h0000);
+    #1us;
+    reg_write(REG_CTRL, 16'h0001);
+    #1us;
+    for (int k = 2; k < CHANNELS; k++)
+      source.send_loose(1'b0, 16'h0303);
+    clocks(40);
+    reg_expect(REG_FRAME, 16'd40, "after the rest of a frame cut by disabling every channel");
 
     // windows done and missed: four channels of SF7 fed faster than the engine can serve them
     reg_write(REG_SF_EN, 16'h0001);
@@ -1044,6 +1070,13 @@ module mazzano_tb;
     reg_expect(REG_FRAME, 16'd100, "frames counted after rst_n");
   endtask
 
+  task automatic test_timeout();
+    watchdog_us = 3000;
+    start_case("timeout");
+    run_case();
+    finish_case("timeout", 80);
+  endtask
+
   task automatic test_mbist();
     watchdog_us = 6000;
     start_case("mbist");
@@ -1113,12 +1146,16 @@ module mazzano_tb;
       test_mbist();
       finish_run();
     end
+    if (test == "timeout") begin
+      test_timeout();
+      finish_run();
+    end
   end
 
   initial begin
     #2ns;
     if (!(test inside {"regs", "idle", "workload", "detect_low", "detect_high", "overflow", "result", "resets",
-                       "mbist"})) begin
+                       "mbist", "timeout"})) begin
       fail({"unknown test ", test});
       finish_run();
     end

@@ -82,6 +82,8 @@ module sample_source #(
   bit loose_first[$];
   longint cut_frame[$];
   int cut_left;
+  longint hold_frame[$];
+  bit holding;
 
   initial begin
     build_table();
@@ -99,6 +101,7 @@ module sample_source #(
     pace = 8 * CHANNELS;
     pace_carry = 0;
     cut_left = 0;
+    holding = 1'b0;
     extra_words = 0;
     frame_index = 0;
     frames_sent = 0;
@@ -243,7 +246,11 @@ module sample_source #(
       void'(period_frame.pop_front());
       set_pace(period_value.pop_front());
     end
-    if (slot == 0 && cut_left == 0 && (!running || stop_request || (stop_at >= 0 && frame_index >= stop_at))) begin
+    if (slot == 0 && cut_left == 0 && hold_frame.size() > 0 && frame_index >= hold_frame[0]) begin
+      void'(hold_frame.pop_front());
+      holding = 1'b1;
+    end
+    if (slot == 0 && cut_left == 0 && (!running || holding || stop_request || (stop_at >= 0 && frame_index >= stop_at))) begin
       running <= running && !stop_request && !(stop_at >= 0 && frame_index >= stop_at);
       stop_request <= 1'b0;
       if (loose_words.size() > 0) begin
@@ -312,6 +319,12 @@ module sample_source #(
   task automatic stop();
     stop_request = 1'b1;
     while (running)
+      @(posedge smp_clk);
+  endtask
+
+  // the source idles before the frame until the bench releases it
+  task automatic wait_hold();
+    while (!holding)
       @(posedge smp_clk);
   endtask
 

@@ -27,6 +27,7 @@ MBIST = 8
 SPI_RESET = 9
 CUT = 10
 SF_SELECT = 11
+HELD_ENABLE = 12
 
 # frame pace in eighths of a smp_clk cycle
 FAST = 8 * CHANNELS
@@ -61,6 +62,12 @@ class Case:
 
     def enable(self, frame, mask):
         self.action(frame, CHAN_EN, mask)
+        for c in range(CHANNELS):
+            self.channel_events.append((frame, c, bool(mask >> c & 1)))
+
+    def enable_held(self, frame, mask):
+        """CTRL written while the source holds before this frame, so that the restart frame is exact."""
+        self.action(frame, HELD_ENABLE, mask)
         for c in range(CHANNELS):
             self.channel_events.append((frame, c, bool(mask >> c & 1)))
 
@@ -167,15 +174,17 @@ def result_frame(case, channel, sf):
     return found[-1]
 
 
-def settle(case, switch, old_sf, new_sf, channels, pace):
+def settle(case, switch, old_sf, new_sf, channels, pace, old_pace):
     """Slow the frames after a switch until the old SF's last windows have ended.
 
     Those windows end just before the switch. A stage fed close to the engine's capacity that starts
     behind them never catches up, and misses a window where its last deadline meets the next stage's.
+    Frames never come faster than in the old stage while its windows run.
     """
     ready = min(first_window(switch + 1, c, new_sf) for c in range(channels))
     frames = ready - 2 - (switch + 2)
     slow = math.ceil((channels * WINDOW_CYCLES[old_sf] + 64) / frames / CLK_PER_EIGHTH)
+    slow = max(slow, old_pace)
     if slow > pace:
         case.action(switch + 2, PERIOD, slow)
         case.action(ready - 2, PERIOD, pace)
@@ -199,13 +208,17 @@ def detect_sequence(name, chan_en, stages, noise, config, setup=None):
         begin = 4096 if switch is None else switch + size // 2
         if switch is not None:
             case.select_sf(switch, 1 << (sf - 7))
+            if len(offsets) < previous_channels:
+                # after the last window of the old SF has started, and before the first of the new one
+                ready = min(first_window(switch + 1, c, sf) for c in range(len(offsets)))
+                case.enable(ready - 32, (1 << len(offsets)) - 1)
         starts = [odd_start(first_window(begin, c, sf), sf, 13 + 7 * c - 26 * (sf >= 10)) for c in range(len(offsets))]
         for c, two_f in enumerate(offsets):
             case.packet(c, sf, starts[c], two_f, preamble)
         if switch is None:
             case.action(4096 - 8, PERIOD, pace)
         else:
-            settle(case, switch, previous, sf, len(offsets), pace)
+            settle(case, switch, previous, sf, previous_channels, pace, previous_pace)
         for k in range(cuts):
             case.action(min(starts) + 37 * k + 5, CUT)
         case.frames = max(starts) + (preamble + 5) * size
@@ -214,14 +227,20 @@ def detect_sequence(name, chan_en, stages, noise, config, setup=None):
         switch = last + size // 2
         switch += (16 - switch) % 64
         previous = sf
+        previous_channels = len(offsets)
+        previous_pace = pace
     case.frames = last + 8
     return case
 
 
 def detect_low():
-    """SF7, SF8 and SF9 on two channels, offsets of both signs, with frames cut short in the SF7 stage."""
-    stages = [(7, (6, -10), 64, 24, 3), (8, (-3, 12), 60, 0, 2), (9, (9, -13), 68, 0, 2)]
-    return detect_sequence("detect_low", 0x3, stages, {0: (6, 14), 1: (6, 15)}, Config(R=2))
+    """SF7 and SF8 on four channels and SF9 on two, offsets of both signs, with frames cut short in the SF7 stage.
+
+    Channels 2 and 3 are disabled between the switch to SF9 and its first window.
+    """
+    stages = [(7, (6, -10, 9, -5), 128, 24, 3), (8, (-3, 12, 7, -9), 120, 0, 2), (9, (9, -13), 68, 0, 2)]
+    noise = {c: (6, 14 + c) for c in range(CHANNELS)}
+    return detect_sequence("detect_low", 0xF, stages, noise, Config(R=2))
 
 
 def detect_high():
@@ -245,12 +264,18 @@ def detect_high():
     return detect_sequence("detect_high", 0x3, stages, {0: (6, 19), 1: (8, 6)}, Config(R=2), setup)
 
 
-def overflow(name, phases):
-    """Every window raises an event: T = 0 makes every up window a candidate, and timeout 1 ends it."""
+def overflow(name, phases, late=0):
+    """Every window raises an event: T = 0 makes every up window a candidate, and timeout 1 ends it.
+
+    Channels in late are enabled at frame 65, a frame count of 1 modulo 4. They write from frame 68,
+    so their first window ends at 4224 and not at 4160.
+    """
     config = Config(L=3, R=1, T=0, TD=0, timeout=1)
     frames = 4096 + sum(phases)
-    case = Case(name, frames, 0xF, 0x01, config, noise={c: (20, 31 + c) for c in range(CHANNELS)})
+    case = Case(name, frames, 0xF & ~late, 0x01, config, noise={c: (20, 31 + c) for c in range(CHANNELS)})
     case.action(0, PERIOD, FAST)
+    if late:
+        case.enable_held(65, 0xF)
     case.action(4096 - 8, PERIOD, 8 * 16)
     end = 4096
     for length in phases:
@@ -329,14 +354,23 @@ def mbist():
     return case
 
 
+def timeout():
+    """DET_TIMEOUT 128 on a silent channel: T = 0 raises a candidate at once, and no down window reaches TD."""
+    case = Case("timeout", 4096 + 128 * 64 + 8, 0x2, 0x01, Config(R=1, T=0, timeout=128))
+    case.action(0, PERIOD, FAST)
+    case.action(4096 - 64, PERIOD, 8 * 5)
+    return case
+
+
 def cases():
     yield workload()
     yield detect_low()
     yield detect_high()
     yield overflow("overflow", (320, 128, 320))
-    yield overflow("result", (192, 128, 192))
+    yield overflow("result", (192, 128, 192), late=0xA)
     yield resets()
     yield mbist()
+    yield timeout()
 
 
 def main(argv=None):
