@@ -212,6 +212,9 @@ def detect_sequence(name, chan_en, stages, noise, config, setup=None):
                 # after the last window of the old SF has started, and before the first of the new one
                 ready = min(first_window(switch + 1, c, sf) for c in range(len(offsets)))
                 case.enable(ready - 32, (1 << len(offsets)) - 1)
+            elif len(offsets) > previous_channels:
+                # the added channels fill their rings during the previous stage and open no window of its SF
+                case.enable(switch - 4096 + 64, (1 << len(offsets)) - 1)
         starts = [odd_start(first_window(begin, c, sf), sf, 13 + 7 * c - 26 * (sf >= 10)) for c in range(len(offsets))]
         for c, two_f in enumerate(offsets):
             case.packet(c, sf, starts[c], two_f, preamble)
@@ -234,13 +237,14 @@ def detect_sequence(name, chan_en, stages, noise, config, setup=None):
 
 
 def detect_low():
-    """SF7 and SF8 on four channels and SF9 on two, offsets of both signs, with frames cut short in the SF7 stage.
+    """SF7 and SF9 on two channels and SF8 on four, offsets of both signs, with frames cut short in the SF7 stage.
 
-    Channels 2 and 3 are disabled between the switch to SF9 and its first window.
+    Channels 2 and 3 are enabled 4,032 frames before the switch to SF8, and disabled between the switch
+    to SF9 and its first window.
     """
-    stages = [(7, (6, -10, 9, -5), 128, 24, 3), (8, (-3, 12, 7, -9), 120, 0, 2), (9, (9, -13), 68, 0, 2)]
+    stages = [(7, (6, -10), 64, 24, 3), (8, (-3, 12, 7, -9), 120, 0, 2), (9, (9, -13), 68, 0, 2)]
     noise = {c: (6, 14 + c) for c in range(CHANNELS)}
-    return detect_sequence("detect_low", 0xF, stages, noise, Config(R=2))
+    return detect_sequence("detect_low", 0x3, stages, noise, Config(R=2))
 
 
 def detect_high():
