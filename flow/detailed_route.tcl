@@ -12,6 +12,35 @@ read_modes
 set reports $::env(RESULTS_DIR)/reports
 file mkdir $reports
 
+# one pin a signal port
+# Each pad's port has a pin on the pad cell's bond edge and one on the bond
+# pad. Only the bond pad's is kept, since the router's checker stops on a
+# port with two pins. Supply ports keep a pin at every supply pad.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set pins [$bterm getBPins]
+  if {[llength $pins] < 2 || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set keep ""
+  set largest -1
+  foreach pin $pins {
+    set area 0.0
+    foreach box [$pin getBoxes] {
+      set area [expr {$area + double([$box getDX]) * [$box getDY]}]
+    }
+    if {$area > $largest} {
+      set largest $area
+      set keep $pin
+    }
+  }
+  foreach pin $pins {
+    if {$pin ne $keep} {
+      odb::dbBPin_destroy $pin
+    }
+  }
+}
+
 # fillers before routing, so that the router sees their rails
 filler_placement $::env(FILL_CELLS)
 global_connect

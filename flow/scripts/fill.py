@@ -7,13 +7,16 @@ import klayout.db as db
 
 EDGE_SEAL = (39, 0)
 
-# layer, fill datatype, space to drawn shapes of the layer, fill square, pitch (um)
+# layer, fill datatype, space to drawn shapes of the layer, fill square,
+# pitch (um), and whether fill may cross the SRAMs, which draw nothing on
+# Metal5. Squares of 2.5 um at 3.2 um fill 61% of the free area, which
+# brings Metal2 over 35% of the die and every window over the SRAMs over 25%.
 METALS = {
-    "Metal1": (8, 22, 0.5, 2.0, 3.0),
-    "Metal2": (10, 22, 0.5, 2.0, 3.0),
-    "Metal3": (30, 22, 0.5, 2.0, 3.0),
-    "Metal4": (50, 22, 0.5, 2.0, 3.0),
-    "Metal5": (67, 22, 0.5, 2.0, 3.0),
+    "Metal1": (8, 22, 0.5, 2.5, 3.2, False),
+    "Metal2": (10, 22, 0.5, 2.5, 3.2, False),
+    "Metal3": (30, 22, 0.5, 2.5, 3.2, False),
+    "Metal4": (50, 22, 0.5, 2.5, 3.2, False),
+    "Metal5": (67, 22, 0.5, 2.5, 3.2, True),
 }
 
 # Activ and GatPoly fill keep the kit's shapes and pitches; overlaps of the
@@ -48,8 +51,9 @@ def main():
     parser.add_argument("gds")
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--blocks", default="RM_IHPSG13_*,sg13g2_IOPad*,sg13g2_Corner,sg13g2_Filler*,bondpad_*",
+    parser.add_argument("--blocks", default="sg13g2_IOPad*,sg13g2_Corner,sg13g2_Filler*,bondpad_*",
                         help="cells whose outline no metal fill enters")
+    parser.add_argument("--srams", default="RM_IHPSG13_*", help="cells whose outline only Metal5 fill enters")
     parser.add_argument("--tile", type=float, default=500.0, help="side of the square tiles that metal is filled in, um")
     parser.add_argument("--keep_out", type=float, default=1.1, help="space of Activ and GatPoly fill to any cell, um")
     args = parser.parse_args()
@@ -70,19 +74,27 @@ def main():
 
     # outlines of the cells
     blocks = db.Region()
+    srams = db.Region()
     cells = db.Region()
     block_names = [pattern.strip() for pattern in args.blocks.split(",") if pattern.strip()]
+    sram_names = [pattern.strip() for pattern in args.srams.split(",") if pattern.strip()]
     block_indices = set()
+    sram_indices = set()
     for cell in layout.each_cell():
         if any(fnmatch.fnmatchcase(cell.name, pattern) for pattern in block_names):
             block_indices.add(cell.cell_index())
+        if any(fnmatch.fnmatchcase(cell.name, pattern) for pattern in sram_names):
+            sram_indices.add(cell.cell_index())
     for instance in top.each_inst():
         if instance.cell.name.startswith("sealring"):
             continue
         cells.insert(instance.bbox())
         if instance.cell_index in block_indices:
             blocks.insert(instance.bbox())
+        if instance.cell_index in sram_indices:
+            srams.insert(instance.bbox())
     blocks.merge()
+    srams.merge()
     cells.merge()
 
     # Activ and GatPoly go only where no cell is, pads and fillers included
@@ -97,7 +109,7 @@ def main():
     tile = int(round(args.tile / dbu))
     reach = int(round(5.0 / dbu))
     box = inside.bbox()
-    for name, (number, datatype, space, square, pitch) in METALS.items():
+    for name, (number, datatype, space, square, pitch, over_srams) in METALS.items():
         drawn_layer = layout.find_layer(number, 0)
         cell = layout.create_cell(f"{top.name}_{name.lower()}_fill")
         shape = db.Box(0, 0, int(round(square / dbu)), int(round(square / dbu)))
@@ -108,11 +120,13 @@ def main():
             for bottom in range(box.bottom, box.top, tile):
                 window = db.Box(left, bottom, min(left + tile, box.right), min(bottom + tile, box.top))
                 region = (inside & db.Region(window)) - blocks
+                if not over_srams:
+                    region -= srams
                 if region.is_empty():
                     continue
                 if drawn_layer is not None:
                     shapes = top.begin_shapes_rec_touching(drawn_layer, window.enlarged(reach, reach))
-                    shapes.unselect_cells(list(block_indices))
+                    shapes.unselect_cells(list(block_indices) + ([] if over_srams else list(sram_indices)))
                     drawn = db.Region(shapes)
                     region -= drawn.sized(gap)
                 top.fill_region(region, cell.cell_index(), shape, db.Vector(step, 0), db.Vector(0, step), origin)
