@@ -7,16 +7,24 @@ import klayout.db as db
 
 EDGE_SEAL = (39, 0)
 
-# layer, fill datatype, space to drawn shapes of the layer, fill square,
-# pitch (um), and whether fill may cross the SRAMs, which draw nothing on
-# Metal5. Squares of 2.5 um at 3.2 um fill 61% of the free area, which
-# brings Metal2 over 35% of the die and every window over the SRAMs over 25%.
+# Squares of 2.5 um at 3.2 um fill 61% of the open area. What they leave,
+# such as the 2.3 um between the rails of a row of filler cells, takes
+# squares of 1.2 um at 1.8 um.
+LARGE = (2.5, 3.2)
+SMALL = (1.2, 1.8)
+
+# layer, fill datatype, space to drawn shapes, whether fill may cross the
+# SRAMs (which draw nothing on Metal5) and the pads, and the squares.
+# Metal1 and Metal2 are thin in the rows of filler cells and in the pad
+# ring, so they take both squares there, which keeps every window over
+# 25%. Metal3 to Metal5 are already near a third of the die, and the same
+# fill would take them over the 60% limit.
 METALS = {
-    "Metal1": (8, 22, 0.5, 2.5, 3.2, False),
-    "Metal2": (10, 22, 0.5, 2.5, 3.2, False),
-    "Metal3": (30, 22, 0.5, 2.5, 3.2, False),
-    "Metal4": (50, 22, 0.5, 2.5, 3.2, False),
-    "Metal5": (67, 22, 0.5, 2.5, 3.2, True),
+    "Metal1": (8, 22, 0.5, False, True, (LARGE, SMALL)),
+    "Metal2": (10, 22, 0.5, False, True, (LARGE, SMALL)),
+    "Metal3": (30, 22, 0.5, False, False, (LARGE,)),
+    "Metal4": (50, 22, 0.5, False, False, (LARGE,)),
+    "Metal5": (67, 22, 0.5, True, False, (LARGE,)),
 }
 
 # Activ and GatPoly fill keep the kit's shapes and pitches; overlaps of the
@@ -51,8 +59,9 @@ def main():
     parser.add_argument("gds")
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--blocks", default="sg13g2_IOPad*,sg13g2_Corner,sg13g2_Filler*,bondpad_*",
-                        help="cells whose outline no metal fill enters")
+    parser.add_argument("--blocks", default="bondpad_*", help="cells whose outline no metal fill enters")
+    parser.add_argument("--pads", default="sg13g2_IOPad*,sg13g2_Corner,sg13g2_Filler*",
+                        help="pad ring cells whose outline only some metals' fill enters")
     parser.add_argument("--srams", default="RM_IHPSG13_*", help="cells whose outline only Metal5 fill enters")
     parser.add_argument("--tile", type=float, default=500.0, help="side of the square tiles that metal is filled in, um")
     parser.add_argument("--keep_out", type=float, default=1.1, help="space of Activ and GatPoly fill to any cell, um")
@@ -75,16 +84,21 @@ def main():
     # outlines of the cells
     blocks = db.Region()
     srams = db.Region()
+    pads = db.Region()
     cells = db.Region()
     block_names = [pattern.strip() for pattern in args.blocks.split(",") if pattern.strip()]
     sram_names = [pattern.strip() for pattern in args.srams.split(",") if pattern.strip()]
+    pad_names = [pattern.strip() for pattern in args.pads.split(",") if pattern.strip()]
     block_indices = set()
     sram_indices = set()
+    pad_indices = set()
     for cell in layout.each_cell():
         if any(fnmatch.fnmatchcase(cell.name, pattern) for pattern in block_names):
             block_indices.add(cell.cell_index())
         if any(fnmatch.fnmatchcase(cell.name, pattern) for pattern in sram_names):
             sram_indices.add(cell.cell_index())
+        if any(fnmatch.fnmatchcase(cell.name, pattern) for pattern in pad_names):
+            pad_indices.add(cell.cell_index())
     for instance in top.each_inst():
         if instance.cell.name.startswith("sealring"):
             continue
@@ -93,8 +107,11 @@ def main():
             blocks.insert(instance.bbox())
         if instance.cell_index in sram_indices:
             srams.insert(instance.bbox())
+        if instance.cell_index in pad_indices:
+            pads.insert(instance.bbox())
     blocks.merge()
     srams.merge()
+    pads.merge()
     cells.merge()
 
     # Activ and GatPoly go only where no cell is, pads and fillers included
@@ -105,16 +122,20 @@ def main():
         print(f"fill: {name} {added / 1e6:.3f} mm2, {100.0 * added / area:.1f}% of the die inside the seal ring")
 
     # Metal fill is worked out tile by tile from the flat shapes of the
-    # layer around each tile, with the blocks' outlines kept clear.
+    # layer around each tile, clear of the bond pads and of the SRAMs and
+    # pads where the layer's entry says so.
     tile = int(round(args.tile / dbu))
     reach = int(round(5.0 / dbu))
     box = inside.bbox()
-    for name, (number, datatype, space, square, pitch, over_srams) in METALS.items():
+    for name, (number, datatype, space, over_srams, over_pads, squares) in METALS.items():
         drawn_layer = layout.find_layer(number, 0)
-        cell = layout.create_cell(f"{top.name}_{name.lower()}_fill")
-        shape = db.Box(0, 0, int(round(square / dbu)), int(round(square / dbu)))
-        cell.shapes(layout.layer(number, datatype)).insert(shape)
-        step = int(round(pitch / dbu))
+        fill_layer = layout.layer(number, datatype)
+        patterns = []
+        for square, pitch in squares:
+            cell = layout.create_cell(f"{top.name}_{name.lower()}_fill_{square:g}")
+            shape = db.Box(0, 0, int(round(square / dbu)), int(round(square / dbu)))
+            cell.shapes(fill_layer).insert(shape)
+            patterns.append((cell, shape, int(round(pitch / dbu)), square))
         gap = int(round(space / dbu))
         for left in range(box.left, box.right, tile):
             for bottom in range(box.bottom, box.top, tile):
@@ -122,16 +143,24 @@ def main():
                 region = (inside & db.Region(window)) - blocks
                 if not over_srams:
                     region -= srams
+                if not over_pads:
+                    region -= pads
                 if region.is_empty():
                     continue
                 if drawn_layer is not None:
                     shapes = top.begin_shapes_rec_touching(drawn_layer, window.enlarged(reach, reach))
-                    shapes.unselect_cells(list(block_indices) + ([] if over_srams else list(sram_indices)))
-                    drawn = db.Region(shapes)
-                    region -= drawn.sized(gap)
-                top.fill_region(region, cell.cell_index(), shape, db.Vector(step, 0), db.Vector(0, step), origin)
-        count = sum(instance.size() for instance in top.each_inst() if instance.cell_index == cell.cell_index())
-        added = count * square * square
+                    shapes.unselect_cells(list(block_indices) + ([] if over_srams else list(sram_indices))
+                                          + ([] if over_pads else list(pad_indices)))
+                    region -= db.Region(shapes).sized(gap)
+                for cell, shape, step, square in patterns:
+                    left_over = db.Region()
+                    top.fill_region(region, cell.cell_index(), shape, db.Vector(step, 0), db.Vector(0, step), origin,
+                                    left_over, db.Vector(step - shape.width(), step - shape.height()))
+                    region = left_over
+        added = 0.0
+        for cell, shape, step, square in patterns:
+            count = sum(instance.size() for instance in top.each_inst() if instance.cell_index == cell.cell_index())
+            added += count * square * square
         print(f"fill: {name} {added / 1e6:.3f} mm2, {100.0 * added / area:.1f}% of the die inside the seal ring")
 
     save = db.SaveLayoutOptions()
