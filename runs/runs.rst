@@ -103,4 +103,4 @@ the pad ring's fillers, corners and bond pads.
      - 0
      - 7.24
      - 30,722
-     - `routes 3 to 5 <route_3_5.rst>`_, `clock tree <clock_tree.rst>`_
+     - `routes 3 to 5 <route_3_5.rst>`_, `clock tree <clock_tree.rst>`_, `GDS and fill <gds_fill.rst>`_, `sign-off 1 <signoff_1.rst>`_
