@@ -228,6 +228,7 @@ module sched #(parameter int CHANNELS = 4) (
   // estimate move during a round when frames come fast, and a later slot
   // would then win a tie. The check and the miss test use present values.
   logic [4:0]  round_eligible;
+  logic [7:0]  eligible_by_sf;
   logic [15:0] estimate;
   logic        sf12_waiting;
 
@@ -251,6 +252,9 @@ module sched #(parameter int CHANNELS = 4) (
       round_eligible[4] <= estimate > 16'd14656;
     end
   end
+
+  // SF12 and the unused codes read 0 here, and SF12 passes by its own term
+  assign eligible_by_sf = {3'd0, round_eligible};
 
   // a window is missed once the frame count reaches F + D - 1. The count is
   // read two cycles before eng_start, and a channel may overwrite the first
@@ -303,7 +307,7 @@ module sched #(parameter int CHANNELS = 4) (
       cand_check    <= read_check;
       cand_last     <= read_last & ~flush;
       cand_missed   <= slack[11] | (slack == 12'd0);
-      cand_eligible <= (read_sf == SF12) | (read_check ? (window_cost < estimate) : round_eligible[read_sf]);
+      cand_eligible <= (read_sf == SF12) | (read_check ? (window_cost < estimate) : eligible_by_sf[read_sf]);
       cand_deadline <= deadline;
       cand_sf       <= read_sf;
       cand_chan     <= read_chan;
@@ -359,15 +363,14 @@ module sched #(parameter int CHANNELS = 4) (
 
   // slot flags
   logic [SLOTS-1:0] refill_miss;
-
-  assign refill_miss = win_ready & slot_valid & ~slot_clear & slot_enabled;
-
-  // windows of a disabled or restarted channel leave without a count
   logic [SLOTS-1:0] slot_enabled;
 
+  // windows of a disabled or restarted channel leave without a count
   for (genvar k = 0; k < SLOTS; k++) begin : g_enabled
     assign slot_enabled[k] = chan_en[k / 6];
   end
+
+  assign refill_miss = win_ready & slot_valid & ~slot_clear & slot_enabled;
 
   always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
