@@ -49,6 +49,13 @@ module sg13g2_IOPadIOVss ();
 endmodule
 PADS
 
+# the synthesis stages that guide the search instantiate the pads too
+if [ -d "$work/in/hints" ]; then
+  for stage in "$work"/in/hints/*.v; do
+    cat "$work/in/pads.v" >> "$stage"
+  done
+fi
+
 lib_flags=""
 lib_list=""
 for lib in $libs; do
