@@ -1,5 +1,5 @@
-Placement 3
-===========
+Placements 3 and 4
+==================
 
 Fixes since placement 2:
 
@@ -59,3 +59,10 @@ the placed netlist shifted a pattern through all eight chains.
 
 Not run at this placement: clock tree, routing, hold, and the scan and
 mbist modes' timing beyond the early sign-off check.
+
+Placement 4 is the CI flow's placement at commit a503c61, after the
+scheduler's fixes (reservation, tie order, discarded windows), the
+accumulator's byte-lane write and the engine's combinational operand terms.
+It has 30,684 cells, WNS +0.59 ns and TNS 0 at global placement,
+utilization 52.4% on the same 2,691.4 um core, and chains of 784 and 783
+flops. Its placed netlist was proved equal to the RTL in the same run.

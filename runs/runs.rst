@@ -63,7 +63,17 @@ the pad ring's fillers, corners and bond pads.
      - 
      - 7.24
      - 30,552
-     - `placement 3 <placement_3.rst>`_
+     - `placement 3 and 4 <placement_3.rst>`_
+   * - placement 4, CI flow after the scheduler and accumulator fixes
+     - global placement
+     - +0.59
+     - 0.0
+     - 
+     - 
+     - 
+     - 7.24
+     - 30,684
+     - `placement 3 and 4 <placement_3.rst>`_
    * - route 1, stock global route adjustments
      - global route
      - -9.35
