@@ -144,15 +144,18 @@ later change of the architecture is reviewed in the same way and added here.
      - medium
      - A valid bit for each channel and SF, cleared by reset, channel enable, restart, MBIST and
        return to search. The first window then treats the old bins as 0.
-     - The bench runs that start from random memory contents (the gate-level starts), and the
-       channel re-enable run.
+     - The channel unit testbench, against the model's valid bits, and the re-enable of
+       channel 1 in the bench's high-SF detection run. The gate-level runs from random memory
+       contents (sign-off's gatesim) will cover power-up contents once the routed netlist is
+       judged.
    * - 16
      - A sample-side reset spliced the ring, so the detectors continued across the gap and formed
        results with a wrong offset.
      - high
      - Every channel restarts after any sample FIFO reset (write buffer, detectors and the
        4,096-new-sample rule), from a frame count that is a multiple of 4.
-     - The sample-domain reset run.
+     - The model's restart scenario, the restart sequences of the channel and sample receiver
+       unit testbenches, and the sample soft reset of the bench's resets run.
 
 The review also corrected three figures of the plan without a fault of its own:
 
