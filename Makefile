@@ -31,7 +31,7 @@ test: signoff-function flow-place equiv-flow signoff-early flow-check flow-check
 	scan-shift scan-shift-test xcheck xcheck-test current-density-test idle-power-test
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 signoff-early: $(PLACED_DEF)
 	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff/early
