@@ -114,3 +114,13 @@ the pad ring's fillers, corners and bond pads.
      - 7.24
      - 30,722
      - `routes 3 to 5 <route_3_5.rst>`_, `clock tree <clock_tree.rst>`_, `GDS and fill <gds_fill.rst>`_, `sign-off 1 <signoff_1.rst>`_
+   * - sign-off 2, whole run on route 5 with one pin a port and the third fill
+     - GDS, sign-off
+     - +0.92
+     - 0.0
+     - +0.09
+     - 0
+     - 0
+     - 7.24
+     - 30,722
+     - `sign-off 2 <signoff_2.rst>`_
