@@ -120,7 +120,7 @@ the pad ring's fillers, corners and bond pads.
      - 0.0
      - +0.09
      - 0
-     - 0
+     - 0 (router's checker)
      - 7.24
      - 30,722
      - `sign-off 2 <signoff_2.rst>`_
