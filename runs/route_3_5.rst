@@ -28,7 +28,7 @@ hold repairs on global and on extracted routes.
 
 Route 5 is the same flow on the netlist synthesized from the RTL of that
 hour (30,722 cells, 6,313 registers). Its figures are the flow's own
-(laypnr's estimates and extraction, both modes, both corners):
+(the router's own estimates and extraction, both modes, both corners):
 
 .. list-table::
    :header-rows: 1
