@@ -61,5 +61,8 @@ items are the port budgets of the constraints, counted from the mean
 arrival at the registers where sign-off times pads from the pin edge.
 
 The DRC decks (the kit's main deck in tiles, its extra rules in six parts
-and the density deck) had not all ended when this record was written; the
-first extra part ended with no marker.
+and the density deck) had not all ended 85 minutes into the run, when this
+record was written: extra parts 1, 2 and 3 ended with no marker, parts 0, 4
+and 5, the main deck and the density deck were still running. Their
+verdict, and those of ir, gatesim, rtl, mutants and goals, are in the run's
+report.json.
