@@ -17,9 +17,19 @@ include tools/checks_sim.mk
 SCAN_NETLIST ?= $(FLOW_NETLIST)
 SCAN_REPORT ?= $(dir $(SCAN_NETLIST))reports/scan_chains.txt
 
+# Flops and latches take a clock-to-output delay in a run-time copy of the
+# kit's models, because with zero-delay clock buffers a routed netlist
+# shifts two bits in one clock behind the deeper branches.
+SCAN_CELL_MODELS = $(CHECKS_DIR)/models/sg13g2_stdcell_delayed.v
+SCAN_MODELS = $(SCAN_CELL_MODELS) $(filter-out %/sg13g2_stdcell.v,$(KIT_MODELS))
+
+$(SCAN_CELL_MODELS): tests/scan/delay_cells.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) tests/scan/delay_cells.py $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v --out $@
+
 # $(1) netlist, $(2) chain report, $(3) work folder
 scan_shift_run = mkdir -p $(3) && rm -f $(3)/lengths.f $(3)/sim.log && \
-	printf '%s\n' $(KIT_MODELS) $(1) tests/scan/scan_shift_tb.sv > $(3)/files.f && \
+	printf '%s\n' $(SCAN_MODELS) $(1) tests/scan/scan_shift_tb.sv > $(3)/files.f && \
 	{ $(PYTHON) tests/scan/scan_chains.py --netlist $(1) --report $(2) --chains $(SCAN_CHAINS) \
 	  --in-pads $(SCAN_IN_PADS) --out-pads $(SCAN_OUT_PADS) --plusargs $(3)/lengths.f; traced=$$?; \
 	  test -s $(3)/lengths.f || exit 1; \
@@ -27,11 +37,11 @@ scan_shift_run = mkdir -p $(3) && rm -f $(3)/lengths.f $(3)/sim.log && \
 	  grep -iE "^SCAN|error|timeout" $(3)/sim.log | tail -24; \
 	  [ $$simulated -eq 0 ] && grep -q "^SCAN PASS" $(3)/sim.log && [ $$traced -eq 0 ]; }
 
-scan-shift: $(SCAN_NETLIST)
+scan-shift: $(SCAN_NETLIST) $(SCAN_CELL_MODELS)
 	@$(call scan_shift_run,$(SCAN_NETLIST),$(SCAN_REPORT),$(CHECKS_DIR)/scan)
 
 # chain 3 loses one flop, which the check must catch
-scan-shift-test: $(SCAN_NETLIST)
+scan-shift-test: $(SCAN_NETLIST) $(SCAN_CELL_MODELS)
 	@mkdir -p $(CHECKS_DIR)/scan_broken
 	@$(PYTHON) tests/scan/break_chain.py --netlist $(SCAN_NETLIST) --chain 3 --position 100 \
 	  --in-pads $(SCAN_IN_PADS) --out-pads $(SCAN_OUT_PADS) --out $(CHECKS_DIR)/scan_broken/broken.v
