@@ -21,7 +21,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_rtl -top mazzano $sources
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc constraints/func.sdc
 
 synthesize -stages $out/stages
 write_hints $out/hints
