@@ -37,9 +37,11 @@ signoff-early: $(PLACED_DEF)
 	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff/early
 
 # full sign-off, outside CI; the project's own checks run on the routed netlist even where sign-off fails
+# (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+SIGNOFF_FLAGS ?=
 signoff: flow-final
 	status=0; \
-	$(SIGNOFF) || status=1; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k scan-shift xcheck current-density idle-power FLOW_NETLIST=$(RESULTS_DIR)/8_route.v || status=1; \
 	exit $$status
 

@@ -1,9 +1,8 @@
 set jtag_inputs [get_ports {tms tdi}]
-set jtag_clock [at_mean_arrival tck]
-set_input_delay {*}$jtag_clock -max 10.0 $jtag_inputs
-set_input_delay {*}$jtag_clock -min 0.0 $jtag_inputs
-set_output_delay {*}$jtag_clock -max 10.0 [get_ports tdo]
-set_output_delay {*}$jtag_clock -min 0.0 [get_ports tdo]
+set_input_delay -clock tck -max 10.0 $jtag_inputs
+set_input_delay -clock tck -min 0.0 $jtag_inputs
+set_output_delay -clock tck -max 10.0 [get_ports tdo]
+set_output_delay -clock tck -min 0.0 [get_ports tdo]
 
 # trst_n is asynchronous to every clock, so it gets a bound on its way to the TAP clears and the MBIST synchroniser, and the zero delay on clk only gives that bound a launch
 set_input_delay -clock clk 0.0 [get_ports trst_n]

@@ -11,7 +11,6 @@ set_case_analysis 0 [get_ports scan_en]
 source $constraints/margins.sdc
 source $constraints/board.sdc
 
-source /opt/signoff/sdc.tcl
 source $constraints/sample_port.sdc
 source $constraints/result_port.sdc
 source $constraints/spi.sdc

@@ -1,7 +1,6 @@
 set sample_inputs [get_ports {smp_valid smp_first smp_i[*] smp_q[*]}]
-set sample_clock [at_mean_arrival smp_clk]
-set_input_delay {*}$sample_clock -max 14.0 $sample_inputs
-set_input_delay {*}$sample_clock -min 2.0 $sample_inputs
+set_input_delay -clock smp_clk -max 14.0 $sample_inputs
+set_input_delay -clock smp_clk -min 2.0 $sample_inputs
 
 # the sample FIFO crosses to clk by Gray pointers and held words, so each crossing gets a bound instead of a cut
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks clk]

@@ -12,6 +12,5 @@ set_case_analysis 1 [get_ports test_mode]
 source $constraints/margins.sdc
 source $constraints/board.sdc
 
-source /opt/signoff/sdc.tcl
 source $constraints/test.sdc
 source $constraints/jtag.sdc

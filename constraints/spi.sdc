@@ -1,8 +1,7 @@
-set spi_clock [at_mean_arrival spi_sclk]
-set_input_delay {*}$spi_clock -max 40.0 [get_ports spi_mosi]
-set_input_delay {*}$spi_clock -min 0.0 [get_ports spi_mosi]
-set_output_delay {*}$spi_clock -max 40.0 [get_ports spi_miso]
-set_output_delay {*}$spi_clock -min 0.0 [get_ports spi_miso]
+set_input_delay -clock spi_sclk -max 40.0 [get_ports spi_mosi]
+set_input_delay -clock spi_sclk -min 0.0 [get_ports spi_mosi]
+set_output_delay -clock spi_sclk -max 40.0 [get_ports spi_miso]
+set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
 # spi_cs_n only clears the frame logic and enters a clk synchroniser, so it is bounded as an asynchronous input, and the zero delay on clk only gives that bound a launch
 set_input_delay -clock clk 0.0 [get_ports spi_cs_n]
@@ -10,9 +9,8 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_ports spi_cs_n]
 set_false_path -hold -from [get_ports spi_cs_n]
 
 # interrupt
-set core_clock [at_mean_arrival clk]
-set_output_delay {*}$core_clock -max 0.0 [get_ports irq]
-set_output_delay {*}$core_clock -min 0.0 [get_ports irq]
+set_output_delay -clock clk -max 0.0 [get_ports irq]
+set_output_delay -clock clk -min 0.0 [get_ports irq]
 
 # register writes cross to clk by a synchronised handshake with held data, so the crossing gets a bound instead of a cut
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks clk]

@@ -649,6 +649,13 @@ Clocks, resets and modes
 crossing goes through ``sync2`` or a Gray-coded pointer. ``clk_res`` is synchronous to ``clk``.
 The clock uncertainty is 0.3 ns for setup and 50 ps for hold.
 
+Port budgets count from the clock's edge at its pad, as the board sees it. An output pad takes
+about 4.5 ns into the 10 pF board load at the slow corner, so the registers of ``irq`` and
+``spi_miso`` are clocked from points of their clock trees ahead of the leaves (about 2.5 ns for
+``irq``), and the register of ``irq`` is listed as offset for the sign-off's clock check. The
+SPI registers and the SPI clock muxes are placed below the SPI pads at the north edge, which
+keeps the SPI clock from crossing the die on its way from its pad to them.
+
 The core clock has a gate for the engine (its registers and the four banks together), one for
 each channel's ring side and one for its accumulator side, and one for MBIST. Below these, every
 register group with a load enable (each event slot, the register file, the scheduler state) has

@@ -197,14 +197,90 @@ foreach entry $srams {
     $name [llength $capture] $capture_mean [$source_net getName] [lindex $best 1]]
 }
 close $sram_record
+
+# early clocks for output registers
+# The irq and spi_miso pads take about 4.5 ns into the board's 10 pF at the
+# slow corner, which leaves their registers no room for the tree's insertion
+# delay. Each such register is clocked by a buffer of its own from the net
+# of its own branch whose arrival comes closest to EARLY_CLOCK_ADVANCE ahead
+# of the leaf. The walk up passes only buffers and inverters, so that no
+# clock gate or mux is bypassed, and takes only nets that rise with the
+# register's clock pin.
+proc edge_arrival {pin scene edge} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+  foreach line [split $text "\n"] {
+    if {[regexp {^\((\S+ [v^])\) r (-?[0-9][0-9.]*):(-?[0-9][0-9.]*)} $line -> label early late]} {
+      if {$edge eq "" || $label eq $edge} {
+        return [list $label [expr {($early + $late) / 2.0}]]
+      }
+    }
+  }
+  return ""
+}
+
+set early_master [[ord::get_db] findMaster $::env(EARLY_CLOCK_BUFFER)]
+set early_record [open $reports/cts_early_clocks.txt w]
+foreach pattern $::env(EARLY_CLOCK_REGISTERS) {
+  set flops [get_cells $pattern]
+  if {[llength $flops] == 0} {
+    error "cts: no register matches $pattern"
+  }
+  foreach flop $flops {
+    set inst [sta::sta_to_db_inst $flop]
+    set name [$inst getName]
+    set clock_iterm [$inst findITerm CLK]
+    set leaf [edge_arrival [get_pins [$clock_iterm getName]] func_slow ""]
+    if {$leaf eq ""} {
+      error "cts: no rising clock arrival at $name"
+    }
+    lassign $leaf edge leaf_arrival
+    set target [expr {$leaf_arrival - $::env(EARLY_CLOCK_ADVANCE)}]
+
+    set best ""
+    set net [$clock_iterm getNet]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set arrival [edge_arrival [get_pins [$driver getName]] func_slow $edge]
+      if {$arrival ne ""} {
+        set arrival [lindex $arrival 1]
+        if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+          set best [list $net $arrival $driver]
+        }
+      }
+      if {![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$best eq ""} {
+      error "cts: no net on the clock branch of $name"
+    }
+    lassign $best source_net source_arrival source_driver
+
+    # buffer beside the tapped driver, driving the long wire to the register
+    set buffer [odb::dbInst_create $block $early_master "${name}_early_clock_buffer"]
+    set buffer_net [odb::dbNet_create $block "${name}_early_clock"]
+    $buffer_net setSigType CLOCK
+    $clock_iterm disconnect
+    [$buffer findITerm A] connect $source_net
+    [$buffer findITerm X] connect $buffer_net
+    $clock_iterm connect $buffer_net
+    set box [[$source_driver getInst] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    puts $early_record [format "%s on %s: clocked from %s at %.3f ns, leaf at %.3f ns" \
+      $name $edge [$source_net getName] $source_arrival $leaf_arrival]
+  }
+}
+close $early_record
 global_connect
 detailed_placement
 estimate_parasitics -placement
 
 # constraints behind the tree
-# Port budgets count from the mean arrival at the registers, which the
-# constraints take once the tree is marked as built.
-set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
 

@@ -6,7 +6,6 @@ if {[info exists ::env(ROUTER_SETTINGS)]} {
   source $::env(ROUTER_SETTINGS)
 }
 source $::env(SET_RC_TCL)
-set ::clock_tree_built 1
 read_modes
 
 set reports $::env(RESULTS_DIR)/reports

@@ -172,6 +172,24 @@ place_bondpad -bond $::env(IO_BONDPAD_NAME) -offset [list $bond_offset [expr {-1
 place_io_terminals u_pad_*/pad
 remove_io_rows
 
+# Port pins go down to the pad pin's shape on the top signal layer, because
+# the pads reach TopMetal2 and no signal may be pinned above Metal5.
+set pin_layer [[$db getTech] findLayer $::env(MAX_ROUTING_LAYER)]
+foreach bterm [$block getBTerms] {
+  set rects {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    odb::dbBPin_destroy $bpin
+  }
+  foreach rect $rects {
+    set bpin [odb::dbBPin_create $bterm]
+    $bpin setPlacementStatus FIRM
+    odb::dbBox_create $bpin $pin_layer {*}$rect
+  }
+}
+
 global_connect
 
 file mkdir $::env(RESULTS_DIR)

@@ -57,6 +57,43 @@ foreach inst [$block getInsts] {
 puts "scan: [llength $scan_flops] flops swapped"
 global_connect
 
+# SPI below its pads
+# The SPI registers, its reset synchroniser and its clock muxes are fenced in
+# below the SPI pads at the north edge. Placed freely they drift south
+# toward the register file, and the SPI clock then crosses the die twice
+# between its pad and the registers, which costs spi_miso its budget.
+set dbu [$block getDbUnitsPerMicron]
+set fence_x0 ""
+set fence_x1 ""
+foreach name $::env(SPI_PADS) {
+  set box [[$block findInst $name] getBBox]
+  if {$fence_x0 eq "" || [$box xMin] < $fence_x0} {
+    set fence_x0 [$box xMin]
+  }
+  if {$fence_x1 eq "" || [$box xMax] > $fence_x1} {
+    set fence_x1 [$box xMax]
+  }
+}
+set core [$block getCoreArea]
+set fence_y1 [$core yMax]
+set fence_y0 [expr {$fence_y1 - round($::env(SPI_FENCE_DEPTH) * $dbu)}]
+set region [odb::dbRegion_create $block spi_fence]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region $fence_x0 $fence_y0 $fence_x1 $fence_y1
+set group [odb::dbGroup_create $region spi_group]
+set fenced 0
+foreach inst [$block getInsts] {
+  foreach pattern $::env(SPI_CELLS) {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr fenced
+      break
+    }
+  }
+}
+puts [format "scan: %d SPI cells fenced in %.0f x %.0f um" $fenced \
+  [expr {($fence_x1 - $fence_x0) / double($dbu)}] [expr {($fence_y1 - $fence_y0) / double($dbu)}]]
+
 # first placement, for stitching by location
 global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(GPL_SEED) -skip_io
 

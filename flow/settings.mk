@@ -75,6 +75,12 @@ export SCAN_COLUMN = 120
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_SEED = 1
+
+# SPI fence below the SPI pads, made before the first placement
+export SPI_PADS = u_pad_spi_sclk u_pad_spi_cs_n u_pad_spi_mosi u_pad_spi_miso
+export SPI_CELLS = u_core.u_spi.* u_core.u_clk_rst.u_spi_mux.* u_core.u_clk_rst.u_rst_spi_*
+export SPI_FENCE_DEPTH = 60
+
 export TIMING_DERATE = 0.05
 export SETUP_UNCERTAINTY = 0.3
 export REPORT_PATHS = 20
@@ -89,6 +95,10 @@ export CTS_MAX_SKEW = 0.15
 export SRAM_CLOCK_LEAD = 0.5
 export SRAM_CLOCK_BUFFER = sg13g2_buf_4
 export SCAN_DATA_BUFFER = sg13g2_buf_1
+# registers of the irq and spi_miso pads, clocked ahead of the leaves
+export EARLY_CLOCK_REGISTERS = u_core.u_regs.irq?_DFF* u_core.u_spi.shift_out*15*_DFF*
+export EARLY_CLOCK_ADVANCE = 2.6
+export EARLY_CLOCK_BUFFER = sg13g2_buf_8
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.1
 

@@ -8,7 +8,6 @@ if {[info exists ::env(ROUTER_SETTINGS)]} {
   source $::env(ROUTER_SETTINGS)
 }
 read_spef $::env(RESULTS_DIR)/8_route.spef
-set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 

@@ -143,3 +143,11 @@ hold = { scan_en = 0 }
 ports = ["smp_i[0]", "smp_i[1]", "smp_i[2]", "smp_i[3]", "smp_i[4]", "smp_i[5]", "smp_i[6]", "smp_i[7]", "res_data[0]", "res_data[1]", "res_data[2]", "res_data[3]", "res_data[4]", "res_data[5]", "res_data[6]", "res_data[7]"]
 stage = "layout"
 reason = "eight scan chains are stitched after the floorplan, with scan inputs on the sample pads and scan outputs muxed onto the result pads"
+
+[[timing.offset]]
+name = ["u_core.u_clk_rst.res_div_q*"]
+reason = "the result clock's divider register is clocked about 1.7 ns ahead of the leaves, so that the divided clock reaches the result port registers with the core clock's leaves; it is a port register only through scan_en and rst_n in scan mode"
+
+[[timing.offset]]
+name = ["u_core.u_regs.irq*"]
+reason = "the irq register is clocked about 2.5 ns ahead of the leaves, because its pad takes 4.5 ns into the board's 10 pF and the output must settle within one clk period"
