@@ -125,5 +125,5 @@ flow-route-picture: $(RESULTS_DIR)/8_route.png
 # skew and insertion delay of each clock, after the tree and after routing
 .PHONY: flow-clocks
 flow-clocks: $(RESULTS_DIR)/8_route.odb
-	$(PYTHON) flow/scripts/clock_tree.py $(RESULTS_DIR)/reports/cts_clock_arrivals.txt
-	$(PYTHON) flow/scripts/clock_tree.py $(RESULTS_DIR)/reports/route_clock_arrivals.txt
+	$(PYTHON) flow/scripts/clock_tree.py $(RESULTS_DIR)/reports/cts_clock_arrivals.txt --early $(EARLY_CLOCK_REGISTERS)
+	$(PYTHON) flow/scripts/clock_tree.py $(RESULTS_DIR)/reports/route_clock_arrivals.txt --early $(EARLY_CLOCK_REGISTERS)

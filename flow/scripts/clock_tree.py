@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import fnmatch
 import statistics
 import sys
 
@@ -9,10 +10,12 @@ def main():
     parser = argparse.ArgumentParser(description="skew and insertion delay of each clock from the clock pin arrivals")
     parser.add_argument("arrivals", help="lines of clock, corner, pin, kind, early and late arrival in ns")
     parser.add_argument("--sram-lead", type=float, default=None, help="aimed lead of the SRAM clock pins, ns")
+    parser.add_argument("--early", nargs="*", default=[], help="patterns of registers clocked ahead on purpose")
     args = parser.parse_args()
 
     registers = collections.defaultdict(list)
     macros = collections.defaultdict(list)
+    offset = collections.defaultdict(list)
     try:
         with open(args.arrivals) as file:
             for line in file:
@@ -21,7 +24,9 @@ def main():
                     continue
                 clock, corner, pin, kind, early, late = fields
                 middle = (float(early) + float(late)) / 2.0
-                if kind == "register":
+                if kind == "register" and any(fnmatch.fnmatchcase(pin, f"{pattern}/*") for pattern in args.early):
+                    offset[(clock, corner)].append((pin, middle))
+                elif kind == "register":
                     registers[(clock, corner)].append(middle)
                 elif kind == "macro":
                     macros[(clock, corner)].append((pin, middle))
@@ -43,6 +48,10 @@ def main():
         leads = [mean - time for _, time in pins]
         print(f"{clock:10} {corner:6} SRAM clock pins {len(pins)}: ahead of the register mean by "
               f"{min(leads):.3f} to {max(leads):.3f} ns")
+    for (clock, corner), pins in sorted(offset.items()):
+        mean = statistics.mean(registers[(clock, corner)]) if registers[(clock, corner)] else 0.0
+        for pin, time in pins:
+            print(f"{clock:10} {corner:6} clocked early: {pin} ahead of the register mean by {mean - time:.3f} ns")
     return 0
 
 
