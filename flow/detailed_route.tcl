@@ -55,16 +55,20 @@ detailed_route \
   -verbose 1
 
 
-# hold on the extracted routes
+# setup and hold on the extracted routes
 # The routed clock arrives at the SRAM pins later against the engine's
 # registers than the estimates said, and the SRAMs ask for up to 1.4 ns of
 # hold, so hold is repaired once more on extracted wires and the touched
-# nets are routed again.
+# nets are routed again. Sign-off's slow corner takes 1.12 times the
+# nominal capacitance extracted here, which cost one engine path 0.58 ns,
+# so setup and slew are repaired here with a margin for it.
 extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
+report_worst_slack -max -digits 3 > $reports/route_first_wns.txt
 report_worst_slack -min -digits 3 > $reports/route_first_whs.txt
 global_route -start_incremental
 remove_fillers
-repair_design -case_ports
+repair_design -case_ports -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 filler_placement $::env(FILL_CELLS)

@@ -118,6 +118,10 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export DRT_END_ITERATION = 64
 export DRT_TIME_LIMIT = 5400
 export RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+# repair on the extracted routes, with room for sign-off's 12% more capacitance at the slow corner
+export ROUTE_SETUP_MARGIN = 0.4
+export ROUTE_SLEW_MARGIN = 20
+export ROUTE_CAP_MARGIN = 20
 
 # GDS
 export STREAM_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_2P_1024x32_c2_bm_bist.gds
