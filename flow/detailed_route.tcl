@@ -60,9 +60,11 @@ detailed_route \
 # registers than the estimates said, and the SRAMs ask for up to 1.4 ns of
 # hold, so hold is repaired once more on extracted wires and the touched
 # nets are routed again. Sign-off's slow corner takes 1.12 times the
-# nominal capacitance extracted here, which cost one engine path 0.58 ns,
-# so setup and slew are repaired here with a margin for it.
+# nominal capacitance extracted here, so setup and slew are repaired with a
+# margin for it. The timer takes the extraction only through a SPEF.
 extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
+write_spef $::env(RESULTS_DIR)/8_route_first.spef
+read_spef $::env(RESULTS_DIR)/8_route_first.spef
 report_worst_slack -max -digits 3 > $reports/route_first_wns.txt
 report_worst_slack -min -digits 3 > $reports/route_first_whs.txt
 global_route -start_incremental
@@ -92,6 +94,7 @@ write_verilog $::env(RESULTS_DIR)/8_route.v
 # extracted timing
 extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
 write_spef $::env(RESULTS_DIR)/8_route.spef
+read_spef $::env(RESULTS_DIR)/8_route.spef
 report_worst_slack -max -digits 3 > $reports/route_wns.txt
 report_worst_slack -min -digits 3 > $reports/route_whs.txt
 report_tns -digits 3 > $reports/route_tns.txt
