@@ -15,12 +15,16 @@ proc read_mode {mode sdc} {
 }
 
 # Scan shifts at 40 ns with every clock taken from clk, so its hold is
-# repaired beside the functional mode's.
+# repaired beside the functional mode's. Repair holds slews to
+# REPAIR_MAX_SLEW, well inside the library's limit, because a small driver on
+# a long wire reads far slower with sign-off's extraction than with the
+# estimates that the flow times.
 proc read_modes {} {
   read_mode func $::env(SDC_FILE)
   read_mode scan $::env(SCAN_SDC_FILE)
   foreach mode {scan func} {
     set_mode $mode
     set_propagated_clock [all_clocks]
+    set_max_transition $::env(REPAIR_MAX_SLEW) [current_design]
   }
 }

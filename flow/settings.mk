@@ -99,7 +99,8 @@ export SCAN_DATA_BUFFER = sg13g2_buf_1
 export EARLY_CLOCK_REGISTERS = u_core.u_regs.irq?_DFF* u_core.u_spi.shift_out*15*_DFF*
 export EARLY_CLOCK_ADVANCE = 2.6
 export EARLY_CLOCK_BUFFER = sg13g2_buf_8
-export SETUP_SLACK_MARGIN = 0.0
+export SETUP_SLACK_MARGIN = 0.3
+export REPAIR_MAX_SLEW = 1.0
 export HOLD_SLACK_MARGIN = 0.1
 
 # global route
@@ -118,7 +119,7 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export DRT_END_ITERATION = 64
 export DRT_TIME_LIMIT = 5400
 export RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
-# repair on the extracted routes, with room for sign-off's 12% more capacitance at the slow corner
+# repair on the routed layout
 export ROUTE_SETUP_MARGIN = 0.4
 export ROUTE_SLEW_MARGIN = 20
 export ROUTE_CAP_MARGIN = 20
