@@ -55,11 +55,19 @@ detailed_route \
   -verbose 1
 
 
-# setup and hold on the routed layout
-# Timing stays on the global route's estimates. The router's own extraction
-# counts each pad net's bond pad as wire (1.6 to 1.8 pF), which sign-off's
-# does not, so its SPEF is written for the hand-off only. The touched nets
-# are routed again.
+# setup and hold on the extracted routes
+# The extraction reaches the timer only through a SPEF. It counts each pad
+# net's bond pad as wire (1.6 to 1.8 pF), which sign-off's does not, so the
+# port nets are left out of the copy that is read and keep their estimates.
+# Sign-off reads 1.12 times this nominal capacitance at the slow corner,
+# which the setup margin allows for. The touched nets are routed again.
+proc read_extraction {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
+  write_spef $spef
+  exec python3 $::env(FLOW_DIR)/scripts/spef_drop_nets.py $spef --out [file rootname $spef]_timing.spef
+  read_spef [file rootname $spef]_timing.spef
+}
+read_extraction $::env(RESULTS_DIR)/8_route_first.spef
 report_worst_slack -max -digits 3 > $reports/route_first_wns.txt
 report_worst_slack -min -digits 3 > $reports/route_first_whs.txt
 global_route -start_incremental
@@ -86,9 +94,8 @@ write_db $::env(RESULTS_DIR)/8_route.odb
 write_def $::env(RESULTS_DIR)/8_route.def
 write_verilog $::env(RESULTS_DIR)/8_route.v
 
-# timing on the estimates, and the hand-off SPEF
-extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
-write_spef $::env(RESULTS_DIR)/8_route.spef
+# extracted timing, and the hand-off SPEF
+read_extraction $::env(RESULTS_DIR)/8_route.spef
 report_worst_slack -max -digits 3 > $reports/route_wns.txt
 report_worst_slack -min -digits 3 > $reports/route_whs.txt
 report_tns -digits 3 > $reports/route_tns.txt
