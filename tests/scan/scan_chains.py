@@ -104,20 +104,23 @@ def next_flops(cells, pins, loads, net):
 
 
 def reaches_pad(cells, pins, loads, net, pad):
-    stack = [net]
+    """Inversions on the way from the chain's last flop to its pad, or None."""
+    stack = [(net, 0)]
     seen = set()
     while stack:
-        current = stack.pop()
+        current, inversions = stack.pop()
         if current in seen:
             continue
         seen.add(current)
         for instance, pin in loads.get(current, []):
             cell = cells[instance]
             if instance == pad and pin == "c2p":
-                return True
+                return inversions
             if (pin == "A1" and cell.startswith("sg13g2_mux2")) or (pin == "A" and PASS_THROUGH.match(cell)):
-                stack.append(output_net(cells, pins, instance))
-    return False
+                stack.append((output_net(cells, pins, instance), inversions))
+            elif pin == "A" and INVERTER.match(cell):
+                stack.append((output_net(cells, pins, instance), inversions + 1))
+    return None
 
 
 def trace(cells, pins, loads, chain, in_pad, out_pad):
@@ -148,9 +151,10 @@ def trace(cells, pins, loads, chain, in_pad, out_pad):
             raise NetlistError(f"chain {chain}: {flop} has no Q net")
     if not flops:
         raise NetlistError(f"chain {chain}: {in_pad} reaches no scan flop")
-    if not reaches_pad(cells, pins, loads, net, out_pad):
+    tail = reaches_pad(cells, pins, loads, net, out_pad)
+    if tail is None:
         raise NetlistError(f"chain {chain}: ends at {flops[-1]} after {len(flops)} flops without reaching {out_pad}")
-    return flops, inversions
+    return flops, inversions + tail
 
 
 def main():
