@@ -58,20 +58,63 @@ detailed_route \
 # setup and hold on the extracted routes
 # The extraction reaches the timer only through a SPEF. It counts each pad
 # net's bond pad as wire (1.6 to 1.8 pF), which sign-off's does not, so the
-# port nets are left out of the copy that is read and keep their estimates.
-# Sign-off reads 1.12 times this nominal capacitance at the slow corner,
-# which the setup margin allows for. The touched nets are routed again.
+# port nets are left out of the copies that are read and keep their
+# estimates. The slow scenes read 1.12 times the nominal capacitance and the
+# fast ones 0.88 times, as sign-off does. The touched nets are routed again.
 proc read_extraction {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
   write_spef $spef
-  exec python3 $::env(FLOW_DIR)/scripts/spef_drop_nets.py $spef --out [file rootname $spef]_timing.spef
-  read_spef [file rootname $spef]_timing.spef
+  set script $::env(FLOW_DIR)/scripts/spef_drop_nets.py
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set copy [file rootname $spef]_$corner.spef
+    exec python3 $script $spef --out $copy --cap-scale $scale
+    foreach mode {func scan} {
+      read_spef -corner ${mode}_$corner $copy
+    }
+  }
 }
+
+# Case analysis holds test_mode and scan_en, so repair sees no slew on
+# their buffer trees, which sign-off judges with the case lifted. Every
+# buffer and inverter of those trees takes the size 8 of its kind.
+proc strengthen_static_trees {pads} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $pads {
+    set nets [list [[[$block findInst $name] findITerm p2c] getNet]]
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {![regexp {^sg13g2_(buf|inv)_([0-9]+)$} [[$inst getMaster] getName] -> kind size]} {
+          continue
+        }
+        if {$size < 8} {
+          $inst swapMaster [$db findMaster sg13g2_${kind}_8]
+          incr count
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  puts "route: $count buffers of the static test nets enlarged"
+}
+
 read_extraction $::env(RESULTS_DIR)/8_route_first.spef
 report_worst_slack -max -digits 3 > $reports/route_first_wns.txt
 report_worst_slack -min -digits 3 > $reports/route_first_whs.txt
 global_route -start_incremental
 remove_fillers
+strengthen_static_trees $::env(STATIC_TEST_PADS)
 repair_design -case_ports -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

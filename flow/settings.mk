@@ -120,7 +120,8 @@ export DRT_END_ITERATION = 64
 export DRT_TIME_LIMIT = 5400
 export RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 # repair on the routed layout
-export ROUTE_SETUP_MARGIN = 0.4
+export ROUTE_SETUP_MARGIN = 0.2
+export STATIC_TEST_PADS = u_pad_test_mode u_pad_scan_en
 export ROUTE_SLEW_MARGIN = 20
 export ROUTE_CAP_MARGIN = 20
 
