@@ -13,6 +13,12 @@ EDGE_SEAL = (39, 0)
 LARGE = (2.5, 3.2)
 SMALL = (1.2, 1.8)
 
+# Metal1 takes the same squares at the filler's least spacing and a little
+# more, because the rows along the south core edge left four windows at
+# 24.7% against the 25% minimum with the pitches above.
+METAL1_LARGE = (2.5, 3.0)
+METAL1_SMALL = (1.2, 1.65)
+
 # layer, fill datatype, space to drawn shapes, whether fill may cross the
 # SRAMs (which draw nothing on Metal5) and the pads, and the squares.
 # Metal1 and Metal2 are thin in the rows of filler cells and in the pad
@@ -20,7 +26,7 @@ SMALL = (1.2, 1.8)
 # 25%. Metal3 to Metal5 are already near a third of the die, and the same
 # fill would take them over the 60% limit.
 METALS = {
-    "Metal1": (8, 22, 0.5, False, True, (LARGE, SMALL)),
+    "Metal1": (8, 22, 0.5, False, True, (METAL1_LARGE, METAL1_SMALL)),
     "Metal2": (10, 22, 0.5, False, True, (LARGE, SMALL)),
     "Metal3": (30, 22, 0.5, False, False, (LARGE,)),
     "Metal4": (50, 22, 0.5, False, False, (LARGE,)),
