@@ -6,8 +6,11 @@ of the func mode at the slow corner (1.08 V, 125 C) with 5% derates and
 0.3 ns setup uncertainty, estimated at global placement after the repair of
 long and wide nets. Hold, overflow and DRC columns stay empty until a run
 reaches the clock tree and routing. Routes give the figures of the last
-stage reached, in both modes at both corners, after detailed routing on the
-router's own extraction. Cells are those of synthesis, pads and
+stage reached, in both modes at both corners, after detailed routing. Up
+to sign-off 3 those route figures rest on the global route's estimates,
+because the router's extraction was not read back into the timer (routes 6
+to 8); from route 8 on they rest on the extraction. Rows marked sign-off
+give sign-off's own extracted figures. Cells are those of synthesis, pads and
 SRAMs included; placed instances add the flow's scan-out muxes, buffers and
 the pad ring's fillers, corners and bond pads.
 
@@ -124,3 +127,57 @@ the pad ring's fillers, corners and bond pads.
      - 7.24
      - 30,722
      - `sign-off 2 <signoff_2.rst>`_
+   * - sign-off 3, pin-edge port budgets, SPI fence, early irq and spi_miso clocks
+     - GDS, sign-off (stopped in the DRC decks)
+     - -0.08 (sign-off)
+     - -0.18 (sign-off)
+     - +0.09
+     - 0
+     - 0 (router's checker); four Metal1 density windows at 24.7%
+     - 7.24
+     - 30,684
+     - `sign-off 3 <signoff_3.rst>`_
+   * - route 6, extraction read back with the port nets
+     - detailed route
+     - -1.12
+     - 
+     - +0.11
+     - 0
+     - 
+     - 7.24
+     - 30,684
+     - `routes 6 to 8 <route_6_8.rst>`_
+   * - route 7, slews held to 1.0 ns in repair
+     - detailed route (stopped)
+     - +0.03 (clock tree)
+     - 0.0
+     - 
+     - 0
+     - 
+     - 7.24
+     - 30,684
+     - `routes 6 to 8 <route_6_8.rst>`_
+   * - sign-off 4, route 8: repair on the extraction without the port nets
+     - GDS, sign-off (stopped after about an hour)
+     - -0.02 (sign-off)
+     - -0.02 (sign-off)
+     - +0.10
+     - 0
+     - 0 (router's checker)
+     - 7.24
+     - 30,684
+     - `routes 6 to 8 <route_6_8.rst>`_, `sign-off 4 <signoff_4.rst>`_
+   * - sign-off 5, slow and fast capacitance in the routed repair, static test trees, denser Metal1 fill
+     - GDS, sign-off
+     - +0.22 (sign-off)
+     - 0.0
+     - +0.14 (sign-off, fast)
+     - 0
+     - 0 (router's checker); sign-off DRC 7,648 back-end markers, 2 density windows
+     - 7.24
+     - 30,684
+     - `sign-off 5 <signoff_5.rst>`_
+
+RTL freeze. The RTL of 862c719 is frozen, tagged ``rtl-freeze`` at the commit that
+records sign-off 5, with the outline of sign-off 5: core 2,691.36 um square, die
+3,477.6 um square (12,093,701.76 um²).
