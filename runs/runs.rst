@@ -173,7 +173,7 @@ the pad ring's fillers, corners and bond pads.
      - 0.0
      - +0.14 (sign-off, fast)
      - 0
-     - 0 (router's checker); sign-off DRC 7,648 back-end markers, 2 density windows
+     - 0 (router's checker); sign-off DRC 127,206 fill markers in 5 rules, 2 density windows
      - 7.24
      - 30,684
      - `sign-off 5 <signoff_5.rst>`_

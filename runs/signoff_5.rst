@@ -6,7 +6,8 @@ checkout of f352fcb: synthesis, the flow to the GDS with seal ring and
 fill, the whole sign-off command (every check, the modes func, scan and
 mbist, the slow, typical and fast corners) and the project's own checks on
 the routed layout. The flow took 11 minutes on six threads (5 to the
-routed database, 6 for the stream, seal ring and fill).
+routed database, 6 for the stream, seal ring and fill). It recorded
+runs/signoff.csv.
 
 .. image:: signoff_5.png
    :width: 480
@@ -64,13 +65,27 @@ The sign-off command's verdicts::
     FAIL  gatesim   20 of 21 items passed
         fail pending/*: nothing fails under the pending row mazzano:gatesim: remove the row
 
-The ir, rtl and gatesim rows are removed, since every item under them
-passes. While the DRC decks held all four of the run's slots, the same
-checkout ran ``--only bench,gatesim,mutants,goals`` beside it: bench 16 of
-16, gatesim 20 of 21 (the same pending row), mutants 2 of 2 (26 of 30 and
-17 of 20 caught, the survivors as before), goals passed but for their
-pending row (sf12_window_cycles 28,713, engine_load_pct 36.43), so that row
-is removed too.
+    FAIL  goals     2 of 3 items passed
+        fail pending/*: nothing fails under the pending row mazzano:goals: remove the row
+    FAIL  record    0 of 1 items passed
+        fail pending/*: nothing fails under the pending row mazzano:record: remove the row
+        note: 19 figures were written to runs/signoff.csv, not compared
+    OPEN  drc       3 of 9 items passed
+        fail rule/GFil.j: 120531 of 'Min. GatPoly:filler extension over Activ:filler (end cap) = 0.18'
+        fail rule/M1Fil.c: 1586 of '5.18. M1Fil.c : Min. Metal1:filler space to Metal1 is 0.42 um'
+        fail rule/M1Fil.h: 2 of '5.18. M1Fil.h: Min. Metal1 and Metal1:filler coverage ratio ... 25.00'
+        fail rule/M2Fil.c: 3825, rule/M3Fil.c: 506, rule/M4Fil.c: 758 (the same on Metal2 to Metal4)
+        note: not counted: 884 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2 ... Pad.fR_TM2)
+    SIGNOFF FAIL mazzano (not signed off): 24 passed; failed: gatesim, rtl, ir, goals, record; open: drc
+
+The ir, rtl, gatesim, goals and record rows are removed, since every item
+under them passes; figures: setup_slack_ns 0.222, hold_slack_ns 0.137,
+power_mw 18.36, synth_cells 30,652, cell_area_um2 799,624, wire_length_um
+3.88 million. bench 16 of 16, gatesim 20 of 21 (the stale row), mutants 2 of
+2 (26 of 30 and 17 of 20 caught, the survivors as before) and goals
+(sf12_window_cycles 28,713, engine_load_pct 36.43). The own checks ran by
+``make signoff`` after the command; their figures match the same targets
+run by hand on this layout while the DRC decks ran.
 
 Project's own checks on the routed layout of this run:
 
@@ -105,32 +120,32 @@ registers would not help much. A gate near the root that stops the
 channels' and the engine's gates while every channel is disabled is the
 likely fix; it is an RTL change and was not tried.
 
-DRC. The kit's decks ran in parts. The front-end and well parts of the
-main deck and the extra-rule parts 1, 2, 3 and 5 ended with no marker. The
-back-end part found 7,648 markers::
+DRC. Every failing item concerns the project's own fill (flow/scripts/fill.py):
 
-    M1Fil.c  1,600  Min. Metal1:filler space to Metal1 is 0.42 um (every one on an SRAM edge)
-    M2Fil.c  3,872  the same on Metal2 (1,403 of them within 80 um of the die edge)
-    M3Fil.c    519  the same on Metal3, all outside the core
-    M4Fil.c    773  the same on Metal4
-    Pad.fR     884  Min. recommended metal exit length is 7.0 um (M2 499, M3 to TM1 71 each, TM2 101)
-
-The fill is cut from the SRAM, pad and bond pad outlines and from the seal
-ring's inside without a space, and the shapes of those cells are not read
-for spacing, so fill squares stand closer than 0.42 um to their edge metal.
-Cutting those outlines sized by the fill spacing would clear them, at some
-cost in density. The pad exit markers come from the bond pads placed
-against the pad cells, one on each metal of each pad. The density deck found
-two Metal1 windows short, after the denser Metal1 fill had lifted the other
-two of sign-off 3::
+* GFil.j (120,531): GatPoly fill squares cross Activ fill squares without
+  extending 0.18 um past them. The two patterns overlap freely.
+* M1Fil.c to M4Fil.c (6,675): metal fill is cut from the SRAM, pad and bond
+  pad outlines and from the seal ring's inside without a space, and the
+  shapes of those cells are not read for spacing, so fill stands closer than
+  0.42 um to their edge metal (every M1 marker is on an SRAM edge, most M2
+  to M4 markers in the pad ring). Cutting those outlines sized by the fill
+  spacing would clear them, at some cost in density.
+* M1Fil.h: two Metal1 windows short, after the denser Metal1 fill had lifted
+  the other two of sign-off 3::
 
     M1Fil.h  window (1600, 400) - (2400, 1200) um: 24.673% against 25% (min)
     M1Fil.h  window (2000, 400) - (2800, 1200) um: 24.489% against 25% (min)
 
-In the second window the SRAMs take 39% of the area and the fill only
-19,538 um2. The rows below the last SRAM row hold almost no logic (the
-picture above), and between the rails of filler cells only the small
-squares fit. Extra parts 0 and 4 had not ended when this record was written.
+  In the second window the SRAMs take 39% of the area and the fill only
+  19,538 um2. The rows below the last SRAM row hold almost no logic (the
+  picture above), and between the rails of filler cells only the small
+  squares fit.
+
+The 884 Pad.fR markers (recommended 7 um metal exit length), one on each
+metal of each pad, lie where a bond pad meets its I/O cell and are not
+counted. The front-end and well parts of the main deck and the extra-rule
+parts 1 to 5 found nothing else. Extra part 0, which holds GFil.j, took
+111 minutes, the whole command 2 hours 35 minutes.
 
 A flow run with the clock tree's skew limit at 0.6 ns in place of 0.15 ns
 built the same tree (2,173 buffers, 59 levels), so the depth of the tree,
