@@ -109,3 +109,14 @@ max = 28999
 [[goal]]
 figure = "bench_engine_load_pct"
 max = 45
+
+# outline fixed at RTL freeze: core 2,691.36 um square at 53% starting utilization, die 3,477.6 um square
+[[goal]]
+figure = "core_area_um2"
+min = 7243418
+max = 7243419
+
+[[goal]]
+figure = "die_area_um2"
+min = 12093701
+max = 12093702
