@@ -1,0 +1,442 @@
+Mazzano-CPD integration notes
+=============================
+
+Mazzano-CPD detects chirp spread-spectrum preambles on four receive channels.
+It takes 8-bit I/Q samples of every channel on the sample port (west), keeps
+them in one ring SRAM per channel, and runs every window of SF7 to SF12 through
+one shared transform engine at a 100 MHz core clock. Events of four 16-bit
+words are read by a host over SPI (north) and leave on the 16-bit result port
+(east). JTAG and the test pins are north, and the core clock and reset south.
+The chip is flat on IHP SG13G2, with twelve SRAMs inside a ring of 71 pads on a
+die of 3,477.6 um square. Its behaviour is specified in the Mazzano-CPD
+specification and, at the ports and registers, in the Mazzano-CPD interface
+document. The position of every pad is given in the pad map. Figures below name
+the run that made them. Sign-off 5, the whole ``make signoff`` at f352fcb, is
+the last whole run.
+
+Supplies
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 16 50
+
+   * - Supply
+     - Voltage (slow, typical, fast)
+     - Pads
+     - Feeds
+   * - VDD
+     - 1.08, 1.20, 1.32 V
+     - 6 ``sg13g2_IOPadVdd``
+     - core ring, standard cells, SRAM ``VDD!`` and ``VDDARRAY!``, core side of
+       the pad cells
+   * - VSS
+     - 0 V
+     - 6 ``sg13g2_IOPadVss``
+     - as VDD
+   * - IOVDD
+     - 3.0, 3.3, 3.6 V
+     - 4 ``sg13g2_IOPadIOVdd``
+     - pad drivers and receivers
+   * - IOVSS
+     - 0 V
+     - 4 ``sg13g2_IOPadIOVss``
+     - as IOVDD
+
+Two VDD and two VSS pads stand on the north and south sides and one of each on
+the east and west sides. Each side holds one IOVDD and IOVSS pair. The voltages
+are those of the kit's libraries that the corners use. The SRAM array supply
+has no pad of its own. The core grid is described in the specification, section
+Power grid. The I/O supply runs around the ring through the abutting pad cells.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 30 36
+
+   * - Port
+     - Frequency
+     - Source
+     - Relation
+   * - ``clk``
+     - 100 MHz, 25 MHz in scan
+     - board
+     - core clock
+   * - ``smp_clk``
+     - 32 MHz
+     - forwarded by the front end with the samples
+     - asynchronous to every other clock
+   * - ``spi_sclk``
+     - 10 MHz at most, only inside frames
+     - SPI host
+     - asynchronous to every other clock
+   * - ``tck``
+     - 20 MHz at most
+     - JTAG host or tester
+     - asynchronous to every other clock
+   * - ``res_clk`` (output)
+     - 50 MHz
+     - ``clk`` divided by two inside the chip
+     - synchronous to ``clk``, forwarded beside ``res_data``
+
+Every crossing between the asynchronous clocks goes through a two-stage
+synchronizer or a Gray-coded pointer. The constraints create every clock with a
+50% duty cycle. In test mode ``clk`` replaces ``smp_clk``, ``spi_sclk`` and the
+divided result clock, so a scan tester drives ``clk`` alone. The internal
+clocks and gates are described in the specification, section Clocks, resets and
+modes.
+
+Reset
+-----
+
+``rst_n`` clears every register except the TAP asynchronously, so no clock has
+to run while it is low. Each clock domain leaves reset on the second rising edge
+of its own clock after ``rst_n`` rises. The TAP is reset only by ``trst_n`` or
+by five ``tck`` rising edges with ``tms`` high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 54
+
+   * - Step
+     - Host action
+     - Chip response
+   * - 1
+     - Hold ``rst_n`` and ``trst_n`` low, ``test_mode`` and ``scan_en`` low and
+       ``spi_cs_n`` high, then start ``clk`` and ``smp_clk``.
+     - ``res_clk`` and ``irq`` are low, the queue is empty, and the TAP is in
+       Test-Logic-Reset.
+   * - 2
+     - Release ``rst_n``.
+     - The core leaves reset after two ``clk`` edges, the result port after two
+       edges of the divided clock, and the sample side after two ``smp_clk``
+       edges.
+   * - 3
+     - Keep ``spi_cs_n`` high for at least 40 ns, then write CTRL.
+     - A frame that starts earlier is received whole or ignored whole. CTRL is
+       0x0000 after reset, so every channel, both event consumers and ``irq``
+       are disabled.
+   * - 4
+     - Set the channel enables in CTRL.
+     - Enabling the first channel resets the sample side. Its handshake ends
+       within 12 ``smp_clk`` and 12 ``clk`` cycles, and words are taken from the
+       next ``smp_first``.
+   * - 5
+     - Wait for the first windows.
+     - A channel opens no window that ends before 4,096 frames after its start,
+       which is 32.8 ms at 125 kS/s.
+
+A board that does not use JTAG should hold ``trst_n`` low, which keeps the TAP
+in Test-Logic-Reset and no MBIST test can start. What each reset alone does is
+given in the interface document, section Resets.
+
+Port timing at the board
+------------------------
+
+Every budget counts from the clock's edge at its pad, as the board sees it. The
+constraints model every input as driven by an ``sg13g2_buf_4`` and load every
+output with 10 pF (constraints/board.sdc). An output pad takes about 4.5 ns
+into that load at the slow corner. The load is above the output pads' own
+capacitance limits (0.66 to 2.6 pF) but within their delay tables, and the
+sign-off configuration lists those pad pins for that reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 10 10 28
+
+   * - Ports
+     - Reference at the pad
+     - Min (ns)
+     - Max (ns)
+     - Constraints
+   * - ``smp_valid``, ``smp_first``, ``smp_i``, ``smp_q``
+     - input after ``smp_clk`` rise
+     - 2.0
+     - 14.0
+     - sample_port.sdc
+   * - ``res_valid``, ``res_data``
+     - output before the next ``res_clk`` rise
+     - 0.0
+     - 9.0
+     - result_port.sdc
+   * - ``spi_mosi``
+     - input after ``spi_sclk`` rise
+     - 0.0
+     - 40.0
+     - spi.sdc
+   * - ``spi_miso``
+     - output before ``spi_sclk`` rise, launched on the fall
+     - 0.0
+     - 40.0
+     - spi.sdc
+   * - ``irq``
+     - output before the next ``clk`` rise
+     - 0.0
+     - 0.0
+     - spi.sdc
+   * - ``tms``, ``tdi``
+     - input after ``tck`` rise
+     - 0.0
+     - 10.0
+     - jtag.sdc
+   * - ``tdo``
+     - output before ``tck`` rise, launched on the fall
+     - 0.0
+     - 10.0
+     - jtag.sdc
+   * - ``spi_cs_n``, ``rst_n``, ``trst_n``
+     - asynchronous, bounded to 10 ns from the pad
+     -
+     - 10.0
+     - spi.sdc, resets.sdc, jtag.sdc
+   * - ``test_mode``, ``scan_en``
+     - static, held at 0 in func and mbist
+     -
+     -
+     - func.sdc, mbist.sdc
+
+An output budget is the external delay before the receiving edge, so
+``spi_miso`` must reach its pad 40 ns before the rise that follows its launching
+fall, which leaves 10 ns at 10 MHz, and ``tdo`` leaves 15 ns at 20 MHz. The
+constraints take ``spi_cs_n`` as asynchronous, so the 40 ns SPI budget that the
+interface document lists for it is not timed. In scan mode every port except
+``clk``, ``res_clk`` and the JTAG pins is timed at 0 ns min and 10 ns max
+against ``clk`` at 40 ns (constraints/test.sdc), and the JTAG pins keep the
+budgets above.
+
+Sign-off 5 met every budget in every mode at every corner, with setup slack of
++0.22 ns in func and mbist and +0.81 ns in scan at the slow corner, and hold
+slack of +0.40, +0.23 and +0.14 ns at the slow, typical and fast corners.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk``
+     - Constraints
+   * - func
+     - 0
+     - 0
+     - 100 MHz
+     - constraints/func.sdc
+   * - scan
+     - 1
+     - 1 to shift, 0 to capture
+     - 25 MHz
+     - constraints/scan.sdc
+   * - mbist
+     - 0
+     - 0
+     - 100 MHz
+     - constraints/mbist.sdc
+
+Scan
+~~~~
+
+Eight chains hold 6,266 scan flops. Chain k shifts in on ``smp_i[k]`` and out
+on ``res_data[k]``, where a multiplexer in front of the pad selects the chain
+while ``scan_en`` is high. The TAP is not scanned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Scan in
+     - Scan out
+     - Flops
+   * - 0
+     - ``smp_i[0]``
+     - ``res_data[0]``
+     - 784
+   * - 1
+     - ``smp_i[1]``
+     - ``res_data[1]``
+     - 784
+   * - 2 to 7
+     - ``smp_i[2]`` to ``smp_i[7]``
+     - ``res_data[2]`` to ``res_data[7]``
+     - 783 each
+
+During shift and capture ``test_mode`` is high, ``clk`` runs at 40 ns,
+``trst_n`` is held low, and ``rst_n`` is held high. In test mode the reset
+synchronizers are bypassed, so ``rst_n`` acts directly on every register, and
+every clock gate is open. Scan inputs must be stable from 10 ns after a rising
+edge of ``clk`` at its pad until the next rising edge, and scan outputs are
+valid in the last 10 ns before each rising edge. Shifting 784 cycles loads every
+chain, the shorter chains taking one leading bit more. Each chain starts on a
+register of the sample clock next to its scan-in pad.
+
+The shift simulation of sign-off 5 passes a pattern through every chain of the
+routed netlist and reads it back unchanged. The chain order lives in the routed
+netlist only. The project writes no scan definition file and no test patterns.
+
+MBIST
+~~~~~
+
+MBIST runs March C- on all twelve SRAMs in parallel at the core clock, started
+and read through the TAP. ``test_mode`` and ``scan_en`` are low, ``rst_n`` is
+high, ``clk`` runs at 100 MHz and ``tck`` at up to 20 MHz. The instruction is
+MBIST (0b1000), which selects a 16-bit data register, shifted least significant
+bit first. Its fields are given in the interface document, section TAP and
+MBIST.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Step
+     - TAP action
+     - Result
+   * - 1
+     - Pulse ``trst_n`` low, or clock five ``tck`` edges with ``tms`` high.
+     - IDCODE 0x14D43001 is selected.
+   * - 2
+     - Shift-IR 0b1000.
+     - MBIST is selected.
+   * - 3
+     - Shift-DR 0x0000, then 0x0001.
+     - The test starts on the change of the start bit from 0 to 1, and STATUS[4]
+       shows the core held.
+   * - 4
+     - Wait at least 10,500 ``clk`` cycles (105 us), then Shift-DR 0x0001 until
+       bit 1 (done) is captured.
+     - Writing start as 1 again does not restart the test. At the end the core
+       is released, and every channel restarts as after a reset with its ring
+       and accumulator contents lost.
+   * - 5
+     - Read bit 2 (fail) and bits 15:4 (fail map) of the last capture, then
+       Shift-DR 0x0000.
+     - The start bit is 0 again, so a later 0x0001 starts a new test.
+
+An update with abort (0x0003), ``trst_n`` low or Test-Logic-Reset ends a running
+test, and busy, done and fail then read 0. The fail map names the SRAM:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - SRAMs
+     - Instance (bit b)
+   * - 4 to 7
+     - rings 0 to 3
+     - ``u_core.g_chan[b-4].u_chan.u_ring.u_mem``
+   * - 8 to 11
+     - accumulators 0 to 3
+     - ``u_core.g_chan[b-8].u_chan.u_acc.u_mem``
+   * - 12 to 15
+     - banks 0 to 3
+     - ``u_core.u_eng.g_bank[b-12].u_bank.u_mem``
+
+The bench's MBIST run passes on the routed netlist in sign-off 5. A stuck-at bit
+planted in each SRAM is found in its fail-map bit on the RTL (tests/mbist_fault,
+709823a).
+
+Power
+-----
+
+Peak power is the bench's workload, with preambles on every channel at every
+spreading factor. Idle is every channel disabled with every clock running. Both
+come from sign-off's power check on the extracted layout at the typical corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 36 20
+
+   * - Figure
+     - Value
+     - Run
+   * - Peak power, whole chip
+     - 18.36 mW
+     - sign-off 5
+   * - of which standard cells, SRAMs, pad cells
+     - 9.15, 1.28, 7.93 mW
+     - sign-off 5
+   * - Idle power, standard cells
+     - 3.43 mW, 37.4% of the workload's (limit 15%)
+     - sign-off 5
+   * - Static IR drop at peak power, fed at the pads
+     - VDD 0.88 mV (0.07%), VSS 0.55 mV (0.05%), limit 1.6%
+     - sign-off 5
+   * - Current density at 1.25 times the current
+     - at most 13.0% of the bound of 70% of the DC limit (VDD Metal1 rail), vias at most 1.3%
+     - sign-off 5
+
+The records of sign-off 5 give the idle run's standard-cell power only, not its
+SRAM and pad parts. The IR drop covers VDD and VSS, and leaves out the pads' own
+current and the I/O supply.
+
+Open items
+----------
+
+The chip is not signed off. Two misses stand in the pending list of the sign-off
+configuration, both from sign-off 5:
+
+* DRC: 6 of 9 items fail, all in the project's own fill. GatPoly fill crosses
+  Activ fill without its end cap (GFil.j, 120,531), metal fill stands within
+  0.42 um of drawn metal at the SRAM, pad, bond pad and seal ring outlines
+  (M1Fil.c 1,586, M2Fil.c 3,825, M3Fil.c 506, M4Fil.c 758), and two Metal1
+  windows reach 24.49% and 24.67% against 25% (M1Fil.h). The 884 Pad.fR markers
+  where bond pads meet their I/O cells are not counted.
+* Idle power: 37.4% of the workload's standard-cell power against 15%. The core
+  clock's tree up to the 114 clock gates and the 246 ungated registers takes
+  2.34 mW of the 3.43 mW.
+
+The hand-off views other than the GDS, the SPEF and the routed netlist have not
+been made by a recorded run yet (see Hand-off files).
+
+Hand-off files
+--------------
+
+``make handoff`` builds the routed chip and writes these files to build/handoff.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 22 22
+
+   * - File
+     - Content
+     - Run
+     - Use
+   * - mazzano.gds
+     - routed layout with the kit's cells and SRAMs, seal ring and fill
+     - sign-off 5, as build/flow/9_final.gds (DRC open in the fill)
+     - mask data, chip-level DRC and LVS
+   * - mazzano.lef
+     - abstract of the chip's outline, pins and blocked layers
+     - not made yet
+     - placement in a package or a higher level
+   * - mazzano_slow.lib, mazzano_typ.lib, mazzano_fast.lib
+     - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, func mode
+     - not made yet
+     - board and system timing
+   * - mazzano.v
+     - routed netlist, without supply pins
+     - not made yet, but sign-off 5 wrote the same netlist in the flow (build/flow/8_route.v)
+     - gate-level simulation, equivalence
+   * - mazzano.spef
+     - the router's extraction at nominal capacitance
+     - sign-off 5, as build/flow/8_route.spef
+     - timing with parasitics
+   * - mazzano.sdc
+     - constraints of the func mode, as the timer writes them
+     - not made yet
+     - timing of the func mode
+
+The LEF, the Liberty models, the SDC and the hand-off copy of the netlist come
+from the flow's views step, which no recorded run has executed. The SPEF counts
+each bond pad as 1.6 to 1.8 pF of wire on all 51 port nets, which sign-off's
+extraction does not (run record Routes 6 to 8). A SPEF without that bond-pad
+wire is not produced, and the Liberty models would be built on the SPEF as it
+is. Sign-off scales the nominal capacitance by 1.12 for the slow corner and
+0.88 for the fast corner. Only the func mode has a hand-off SDC, so the scan and
+mbist modes must be taken from constraints/scan.sdc and constraints/mbist.sdc.
+The IR, current density and idle power reports come from ``make signoff`` and
+are summarized in the run record Sign-off 5. ``make handoff`` does not collect
+them. The pad map is handed over as its own document.
