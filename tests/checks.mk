@@ -119,3 +119,26 @@ idle-power-test:
 	  if [ $$result != $$expected ]; then echo "idle-power-test: FAIL, case $$case gave $$result"; exit 1; fi; \
 	  echo "idle-power-test: case $$case gave $$result as expected"; \
 	done
+
+# mbist through the tap, gate level
+.PHONY: mbist-netlist mbist-netlist-test
+MBIST_NETLIST ?= $(FLOW_NETLIST)
+
+# $(1) netlist, $(2) work folder, $(3) plusargs
+mbist_netlist_run = mkdir -p $(2) && rm -f $(2)/sim.log && \
+	printf '%s\n' $(SCAN_MODELS) $(1) +incdir+tests/units_b tests/mbist_fault/tb_mbist_netlist.sv > $(2)/files.f && \
+	{ $(call gate_sim,$(2)/files.f,tb_mbist_netlist,$(2)/sim.log,$(3)); simulated=$$?; \
+	  grep -iE "^MBIST|error|timeout" $(2)/sim.log | tail -20; \
+	  [ $$simulated -eq 0 ] && grep -q "^MBIST PASS" $(2)/sim.log && ! grep -q "^MBIST ERROR" $(2)/sim.log; }
+
+mbist-netlist: $(MBIST_NETLIST) $(SCAN_CELL_MODELS)
+	@$(call mbist_netlist_run,$(MBIST_NETLIST),$(CHECKS_DIR)/mbist)
+
+# the fail-map bit of accumulator 1 loses its input, so its planted fault goes unreported
+mbist-netlist-test: $(MBIST_NETLIST) $(SCAN_CELL_MODELS)
+	@mkdir -p $(CHECKS_DIR)/mbist_broken
+	@$(PYTHON) tests/xcheck/tie_pin.py --netlist $(MBIST_NETLIST) --instance 'u_core.u_mbist.fail_map?5?$$*' \
+	  --pin D --value "1'b0" --out $(CHECKS_DIR)/mbist_broken/broken.v
+	@if ( $(call mbist_netlist_run,$(CHECKS_DIR)/mbist_broken/broken.v,$(CHECKS_DIR)/mbist_broken,+clean=0 +fault_mask=020) ); then \
+	  echo "mbist-netlist-test: FAIL, an unreported fault passed"; exit 1; \
+	else echo "mbist-netlist-test: PASS, the unreported fault failed"; fi
