@@ -30,6 +30,36 @@ proc mean_arrival {pins scene} {
   return [expr {$sum / $count}]
 }
 
+# registers whose D pins an SRAM's outputs reach, through buffers and
+# inverters that placement may have put on the way
+proc capture_registers {inst} {
+  set capture {}
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set master [[$load getInst] getMaster]
+      if {[[$load getMTerm] getName] eq "D" && [$master isSequential]} {
+        lappend capture [$load getInst]
+      } elseif {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+        set output [[$load getInst] findITerm [expr {[string match sg13g2_buf_* [$master getName]] ? "X" : "Y"}]]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return [lsort -unique $capture]
+}
+
 # SRAM clock pins off the tree
 # The tree builder would balance the SRAMs with the registers. Their clock
 # pins are taken off their gated nets here and hung on the finished tree
@@ -112,17 +142,7 @@ foreach entry $srams {
   lassign $entry inst gated_net clock_pins
   set name [$inst getName]
 
-  set capture {}
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      if {[[$load getMTerm] getName] eq "D" && [[[$load getInst] getMaster] isSequential]} {
-        lappend capture [$load getInst]
-      }
-    }
-  }
+  set capture [capture_registers $inst]
   if {[llength $capture] == 0} {
     error "cts: no register captures the outputs of $name"
   }
@@ -301,15 +321,8 @@ set sram_record [open $reports/cts_sram_clocks.txt a]
 foreach entry $srams {
   lassign $entry inst gated_net clock_pins
   set capture_pins {}
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$iterm getNet] getITerms] {
-      if {[[$load getMTerm] getName] eq "D" && [[[$load getInst] getMaster] isSequential]} {
-        lappend capture_pins [get_pins [[[$load getInst] findITerm CLK] getName]]
-      }
-    }
+  foreach flop [capture_registers $inst] {
+    lappend capture_pins [get_pins [[$flop findITerm CLK] getName]]
   }
   set sram_pin [get_pins [[$inst findITerm [lindex $clock_pins 0]] getName]]
   foreach scene {func_slow func_fast} {

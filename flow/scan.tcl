@@ -131,6 +131,26 @@ proc falling {flop} {
   }
   return 0
 }
+# clock group
+# The nearest clock gate or clock source above a flop. Neighbours in a chain
+# that hang on different gates share little of the tree, so the derates on
+# the rest give their shift paths hold misses.
+proc clock_group {flop} {
+  set net [pin_net $flop CLK]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [pin_net $driver A]
+  }
+  return ""
+}
 set seconds [dict values $partner]
 set units {}
 foreach flop $scan_flops {
@@ -142,7 +162,7 @@ foreach flop $scan_flops {
     lappend members [dict get $partner [$flop getName]]
   }
   lassign [$flop getLocation] x y
-  lappend units [list $x $y [falling $flop] $members]
+  lappend units [list $x $y [falling $flop] $members [clock_group $flop]]
 }
 
 # chain heads
@@ -237,16 +257,32 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend band $unit
     incr count $length
   }
+  # each clock group's flops of the band together, groups west to east
+  set sums [dict create]
+  foreach unit $band {
+    lassign $unit x y falling members group
+    dict lappend sums $group $x
+  }
+  set ranked {}
+  dict for {group xs} $sums {
+    lappend ranked [list $group [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
+  }
+  set rank [dict create]
+  set index 0
+  foreach item [lsort -integer -index 1 $ranked] {
+    dict set rank [lindex $item 0] $index
+    incr index
+  }
   set keyed {}
   foreach unit $band {
-    lassign $unit x y
+    lassign $unit x y falling members group
     set slot [expr {$x / $column}]
     set height [expr {$slot % 2 ? -$y : $y}]
-    lappend keyed [list [expr {1 - [lindex $unit 2]}] $slot $height $unit]
+    lappend keyed [list [expr {1 - $falling}] [dict get $rank $group] $slot $height $unit]
   }
   set order {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
-    lappend order {*}[lindex $item 3 3]
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 [lsort -integer -index 3 $keyed]]]] {
+    lappend order {*}[lindex $item 4 3]
   }
   set chain_flops($chain) [linsert $order 0 [lindex $heads $chain]]
 }
