@@ -45,16 +45,14 @@ signoff: flow-final
 	$(MAKE) -k scan-shift xcheck current-density idle-power mbist-netlist FLOW_NETLIST=$(RESULTS_DIR)/8_route.v || status=1; \
 	exit $$status
 
-# hand-off views of the routed chip: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
-HANDOFF_DIR = build/handoff
+# hand-off views of the routed chip: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of each mode
+HANDOFF_DIR ?= build/handoff
 
 .PHONY: handoff
-handoff: flow-final flow-views
+handoff: flow-final flow-views-check
 	@mkdir -p $(HANDOFF_DIR)
 	cp $(RESULTS_DIR)/9_final.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
-	cp $(RESULTS_DIR)/8_route.spef $(HANDOFF_DIR)/$(DESIGN_NAME).spef
-	cp $(RESULTS_DIR)/views/$(DESIGN_NAME).lef $(RESULTS_DIR)/views/$(DESIGN_NAME).v $(RESULTS_DIR)/views/$(DESIGN_NAME).sdc $(HANDOFF_DIR)/
-	cp $(foreach corner,$(VIEW_CORNERS),$(RESULTS_DIR)/views/$(DESIGN_NAME)_$(corner).lib) $(HANDOFF_DIR)/
+	cp $(VIEW_FILES) $(HANDOFF_DIR)/
 
 clean:
 	rm -rf $(SYNTH_DIR) $(RESULTS_DIR) build/signoff

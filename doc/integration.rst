@@ -394,49 +394,122 @@ been made by a recorded run yet (see Hand-off files).
 Hand-off files
 --------------
 
-``make handoff`` builds the routed chip and writes these files to build/handoff.
+``make handoff`` builds the routed chip, writes these files to build/handoff
+and checks them. The views other than the GDS come from the routed database
+(build/flow/8_route.odb) and its extraction. Sizes and figures in this section
+are from ``make handoff`` on the routed database of sign-off 5.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 34 22 22
+   :widths: 24 46 12 18
 
    * - File
      - Content
-     - Run
+     - Size
      - Use
    * - mazzano.gds
-     - routed layout with the kit's cells and SRAMs, seal ring and fill
-     - sign-off 5, as build/flow/9_final.gds (DRC open in the fill)
+     - routed layout with the kit's cells and SRAMs, seal ring and fill (DRC
+       open in the fill, see Open items)
+     - 130 MB
      - mask data, chip-level DRC and LVS
    * - mazzano.lef
-     - abstract of the chip's outline, pins and blocked layers
-     - not made yet
+     - abstract of the die (3,477.6 um square) with every layer from Metal1 to
+       TopMetal2 blocked, and 55 pins on Metal5, each shape the 70 um square of
+       one of its net's bond pads (71 shapes: 51 signal pins, and the four
+       supplies at every one of their pads)
+     - 27 kB
      - placement in a package or a higher level
    * - mazzano_slow.lib, mazzano_typ.lib, mazzano_fast.lib
-     - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, func mode
-     - not made yet
+     - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C, func mode,
+       one cell ``mazzano`` with the 51 signal ports
+     - 118 kB each
      - board and system timing
    * - mazzano.v
-     - routed netlist, without supply pins
-     - not made yet, but sign-off 5 wrote the same netlist in the flow (build/flow/8_route.v)
+     - routed netlist without supply pins, the bond pads of the supply pads
+       tied to 1'b1 or 1'b0
+     - 12 MB
      - gate-level simulation, equivalence
    * - mazzano.spef
-     - the router's extraction at nominal capacitance
-     - sign-off 5, as build/flow/8_route.spef
+     - the router's extraction at nominal capacitance, with the port nets
+       reduced to their pins
+     - 81 MB
      - timing with parasitics
-   * - mazzano.sdc
-     - constraints of the func mode, as the timer writes them
-     - not made yet
-     - timing of the func mode
+   * - mazzano_func.sdc, mazzano_scan.sdc, mazzano_mbist.sdc
+     - constraints of each mode as the timer writes them from
+       constraints/func.sdc, scan.sdc and mbist.sdc, with propagated clocks
+     - 16 kB each
+     - timing of each mode with the netlist and SPEF
 
-The LEF, the Liberty models, the SDC and the hand-off copy of the netlist come
-from the flow's views step, which no recorded run has executed. The SPEF counts
-each bond pad as 1.6 to 1.8 pF of wire on all 51 port nets, which sign-off's
-extraction does not (run record Routes 6 to 8). A SPEF without that bond-pad
-wire is not produced, and the Liberty models would be built on the SPEF as it
-is. Sign-off scales the nominal capacitance by 1.12 for the slow corner and
-0.88 for the fast corner. Only the func mode has a hand-off SDC, so the scan and
-mbist modes must be taken from constraints/scan.sdc and constraints/mbist.sdc.
+The router's extraction counts the metal of each bond pad as wire, 1.62 pF on
+every one of the 51 signal port nets, which sign-off's extraction does not
+(run record Routes 6 to 8). A port net has no routed wire, since the pad cell's
+pad pin abuts the bond pad that carries the port's pin. In mazzano.spef each
+port net therefore keeps its three connections (port, pad cell and bond pad)
+joined by zero-ohm links, without capacitance, and the pad cell's pin
+capacitance comes from its Liberty view. The port nets ``clk`` and
+``res_data[0]`` carry 1.620 pF each in the router's extraction and 0 fF in
+mazzano.spef.
+
+Each timing model is written in a session with only its own corner loaded,
+because with several corners loaded the fast model gets the slow corner's
+clock-to-output delays. The sessions read mazzano.spef with the capacitance
+scaled by 1.12 at the slow corner and 0.88 at the fast corner, as sign-off does,
+and the func SDC without its ``set_driving_cell`` lines, so that no arc counts
+the board's driver. The models hold no OCV derate, which the user applies. The
+model writer leaves out the SDC's clock-to-clock exceptions, which bound paths
+inside the chip only. Arcs are taken from ``clk`` for ``irq``, ``res_valid``
+and ``res_data`` (the result clock is divided from it), from the falling edge
+of ``spi_sclk`` for ``spi_miso`` and from the falling edge of ``tck`` for
+``tdo``. The output ``res_clk`` has no arc, so the result port is timed
+against it only with the netlist and SPEF. The output pins keep the pad cells'
+capacitance limits, which the 10 pF board load exceeds (see Port timing at the
+board).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Figure (ns)
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk`` to ``irq``, model at 10 pF
+     - 7.92
+     - 4.82
+     - 3.26
+   * - ``clk`` to ``res_data[0]``, model at 10 pF
+     - 12.45
+     - 7.58
+     - 5.07
+   * - ``clk`` to ``res_valid``, model at 10 pF
+     - 12.72
+     - 7.72
+     - 5.12
+   * - ``res_data`` setup slack against ``res_clk``, netlist and SPEF
+     - +6.53
+     - +8.14
+     - +9.02
+   * - ``res_data`` hold slack against ``res_clk``, netlist and SPEF
+     - +1.66
+     - +0.77
+     - +0.31
+
+The model delays are the late arcs at zero clock slew. The slack figures come
+from the model sessions (views/ports_CORNER.txt in the flow's results), with
+the func constraints and 5% OCV.
+
+``make handoff`` fails unless every view passes these checks: the Liberty
+files read back in the open timer (sta), and every clock-to-output arc grows
+from fast to typical to slow; the LEF reads back and each pin's shapes are
+exactly the bond pads of its net in the routed DEF; each mode's SDC reads back
+with the netlist and SPEF without a warning or error, so every name matches,
+and creates only propagated clocks; every port net of the SPEF keeps the
+connections of the router's extraction and carries at most 5 fF.
+``make flow-views-check-test`` shows that the checks refuse the router's SPEF
+with its bond pads, a LEF pin moved by 1 um, models with the fast and slow
+corners swapped, and an SDC that names an unknown port. After
+``make flow-final``, ``make handoff`` took 44 s on four threads.
+
 The IR, current density and idle power reports come from ``make signoff`` and
 are summarized in the run record Sign-off 5. ``make handoff`` does not collect
 them. The pad map is handed over as its own document.

@@ -98,20 +98,79 @@ $(RESULTS_DIR)/9_final.def: $(RESULTS_DIR)/9_final.gds
 flow-gds: $(RESULTS_DIR)/9_final.gds
 flow-final: $(RESULTS_DIR)/9_final.gds $(RESULTS_DIR)/9_final.def
 
-# hand-off views, one run for each corner
+# hand-off views
+export VIEWS_DIR = $(RESULTS_DIR)/views
+export MBIST_SDC_FILE = constraints/mbist.sdc
+VIEW_MODES = func scan mbist
 VIEW_CORNERS = slow typ fast
 VIEW_LIBS_slow = $(SLOW_LIB_FILES)
 VIEW_LIBS_typ = $(TYP_LIB_FILES)
 VIEW_LIBS_fast = $(FAST_LIB_FILES)
+# sign-off's capacitance factors
+VIEW_CAP_SCALE_slow = 1.12
+VIEW_CAP_SCALE_typ = 1
+VIEW_CAP_SCALE_fast = 0.88
+# the open timer reads the models back
+MODEL_READER ?= sta -no_init -exit
 
-$(RESULTS_DIR)/views/$(DESIGN_NAME)_%.lib: $(RESULTS_DIR)/8_route.odb flow/views.tcl
+VIEW_DESIGN_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.lef .v $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+VIEW_MODELS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
+VIEW_FILES = $(VIEW_DESIGN_FILES) $(VIEW_MODELS) $(VIEWS_DIR)/$(DESIGN_NAME).spef
+
+$(VIEW_DESIGN_FILES) &: $(RESULTS_DIR)/8_route.odb flow/views.tcl $(wildcard constraints/*.sdc)
 	@mkdir -p $(FLOW_LOGS)
-	@echo "flow: views $*"
-	@VIEW_CORNER=$* VIEW_LIB_FILES="$(VIEW_LIBS_$*)" $(PNR) flow/views.tcl > $(FLOW_LOGS)/views_$*.log 2>&1 \
-	  || { tail -20 $(FLOW_LOGS)/views_$*.log; exit 1; }
+	@echo "flow: views"
+	@$(PNR) flow/views.tcl > $(FLOW_LOGS)/views.log 2>&1 || { tail -20 $(FLOW_LOGS)/views.log; exit 1; }
 
-.PHONY: flow-views
-flow-views: $(foreach corner,$(VIEW_CORNERS),$(RESULTS_DIR)/views/$(DESIGN_NAME)_$(corner).lib)
+# The port nets keep their pins without the bond pad metal, which the
+# router's extraction counts as 1.6 to 1.8 pF of wire on each.
+$(VIEWS_DIR)/$(DESIGN_NAME).spef: $(RESULTS_DIR)/8_route.odb flow/scripts/spef_drop_nets.py
+	@mkdir -p $(VIEWS_DIR)
+	@echo "flow: views spef"
+	@$(PYTHON) flow/scripts/spef_drop_nets.py $(RESULTS_DIR)/8_route.spef --port-nets pins --out $@
+
+$(VIEWS_DIR)/parasitics_%.spef: $(VIEWS_DIR)/$(DESIGN_NAME).spef flow/scripts/spef_drop_nets.py
+	@$(PYTHON) flow/scripts/spef_drop_nets.py $< --port-nets pins --cap-scale $(VIEW_CAP_SCALE_$*) --out $@
+
+# The models read the func mode without its driving cells, which the model
+# writer could count into every arc of a clock port.
+$(VIEWS_DIR)/timing_model.sdc: $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc
+	@grep -v "^set_driving_cell" $< > $@
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(RESULTS_DIR)/8_route.odb $(VIEWS_DIR)/parasitics_%.spef $(VIEWS_DIR)/timing_model.sdc \
+  flow/scripts/timing_model.tcl
+	@echo "flow: views $*"
+	@VIEW_CORNER=$* VIEW_LIB_FILES="$(VIEW_LIBS_$*)" VIEW_SPEF=$(VIEWS_DIR)/parasitics_$*.spef VIEW_SDC=$(VIEWS_DIR)/timing_model.sdc \
+	  $(PNR) flow/scripts/timing_model.tcl > $(FLOW_LOGS)/views_$*.log 2>&1 || { tail -20 $(FLOW_LOGS)/views_$*.log; exit 1; }
+
+# $(1) the SDC to read back, $(2) its log
+read_views = VIEW_SDC=$(1) $(PNR) flow/scripts/read_views.tcl > $(2) 2>&1
+
+CHECK_VIEWS = $(PYTHON) flow/scripts/check_views.py --design $(DESIGN_NAME) \
+	--routed-spef $(RESULTS_DIR)/8_route.spef --show-nets clk 'res_data[0]' \
+	--def $(RESULTS_DIR)/9_final.def --bond-pad $(IO_BONDPAD_NAME) --bond-pad-size $(IO_BONDPAD_SIZE) \
+	--show-ports irq res_valid 'res_data[0]' spi_miso tdo
+
+.PHONY: flow-views flow-views-check flow-views-check-test
+flow-views: $(VIEW_FILES)
+
+flow-views-check: $(VIEW_FILES) $(RESULTS_DIR)/9_final.def
+	@echo "flow: views check"
+	@$(foreach mode,$(VIEW_MODES),$(call read_views,$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc,$(FLOW_LOGS)/read_views_$(mode).log) || true;)
+	@VIEW_CORNERS="$(VIEW_CORNERS)" $(MODEL_READER) flow/scripts/read_models.tcl > $(FLOW_LOGS)/read_models.log 2>&1 || true
+	@$(CHECK_VIEWS) --spef $(VIEWS_DIR)/$(DESIGN_NAME).spef --lef $(VIEWS_DIR)/$(DESIGN_NAME).lef \
+	  --liberty $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib) \
+	  --sdc $(foreach mode,$(VIEW_MODES),$(mode)=$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc) --model-sdc $(VIEWS_DIR)/timing_model.sdc \
+	  --session-log $(foreach mode,$(VIEW_MODES),$(FLOW_LOGS)/read_views_$(mode).log) $(FLOW_LOGS)/read_models.log
+
+# The check must refuse the router's SPEF with its bond pads, a LEF pin off
+# its bond pad, models of swapped corners and an SDC with an unknown port.
+flow-views-check-test: $(VIEW_FILES) $(RESULTS_DIR)/9_final.def
+	@mkdir -p $(VIEWS_DIR)/check_test
+	@sed "\$$a set_false_path -to [get_ports no_such_port]" $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc > $(VIEWS_DIR)/check_test/unknown_port.sdc
+	@$(call read_views,$(VIEWS_DIR)/check_test/unknown_port.sdc,$(VIEWS_DIR)/check_test/read_views.log) || true
+	@$(PYTHON) flow/scripts/check_views_test.py --check "$(CHECK_VIEWS)" --views $(VIEWS_DIR) --design $(DESIGN_NAME) \
+	  --session-log $(VIEWS_DIR)/check_test/read_views.log --work $(VIEWS_DIR)/check_test
 
 $(RESULTS_DIR)/8_route.png: $(RESULTS_DIR)/8_route.odb flow/picture.tcl
 	@echo "flow: routed picture"
