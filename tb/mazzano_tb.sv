@@ -1077,6 +1077,13 @@ module mazzano_tb;
     finish_case("timeout", 80);
   endtask
 
+  task automatic test_deferred();
+    watchdog_us = 2000;
+    start_case("deferred");
+    run_case();
+    finish_case("deferred", 40);
+  endtask
+
   task automatic test_mbist();
     watchdog_us = 6000;
     start_case("mbist");
@@ -1150,12 +1157,16 @@ module mazzano_tb;
       test_timeout();
       finish_run();
     end
+    if (test == "deferred") begin
+      test_deferred();
+      finish_run();
+    end
   end
 
   initial begin
     #2ns;
     if (!(test inside {"regs", "idle", "workload", "detect_low", "detect_high", "overflow", "result", "resets",
-                       "mbist", "timeout"})) begin
+                       "mbist", "timeout", "deferred"})) begin
       fail({"unknown test ", test});
       finish_run();
     end

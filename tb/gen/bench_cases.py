@@ -366,6 +366,27 @@ def timeout():
     return case
 
 
+def deferred():
+    """Channel 3 alone, with an SF10 window that waits behind the SF12 window ending at the same frame.
+
+    Frame 4864 ends channel 3's windows of both SFs. The rings fill at the fastest rate with every SF
+    disabled, and SF10 and SF12 are enabled just before it. At 100 cycles a frame the SF10 window
+    starts about 290 frames after it is ready, inside its deadline of 512 frames, so the scheduler
+    must keep its end frame while some 70 later ring words are written. T = 0 and R = 1 make each
+    window a CANDIDATE, which reports its start frame, peak bin, level and mean.
+
+    The noise seed leaves both spectra with a tie at their maximum, which a rotation whose
+    imaginary part is rounded one LSB high breaks in another bin.
+    """
+    end = 4096 + 768
+    config = Config(L=3, R=1, T=0, TD=0, timeout=1)
+    case = Case("deferred", end + 380, 0x8, 0x00, config, noise={3: (8, 219)})
+    case.action(0, PERIOD, FAST)
+    case.action(end - 48, PERIOD, 8 * 32)
+    case.select_sf(end - 40, 0x28)
+    return case
+
+
 def cases():
     yield workload()
     yield detect_low()
@@ -375,6 +396,7 @@ def cases():
     yield resets()
     yield mbist()
     yield timeout()
+    yield deferred()
 
 
 def main(argv=None):
