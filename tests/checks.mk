@@ -110,6 +110,23 @@ $(IDLE_RUN)/report.json: $(SIGNOFF_RUN)/report.json
 idle-power: $(IDLE_RUN)/report.json
 	$(PYTHON) flow/scripts/idle_power.py --workload $(SIGNOFF_RUN)/report.json --idle $(IDLE_RUN)/report.json
 
+# idle power by part of the clock structure, from both power runs' per-instance figures
+.PHONY: idle-breakdown idle-breakdown-test
+idle-breakdown: $(IDLE_RUN)/report.json
+	$(PYTHON) flow/scripts/idle_breakdown.py --netlist $(IDLE_RUN)/layout/final.v \
+	  --power workload=$(SIGNOFF_RUN)/power/instances.tsv --power idle=$(IDLE_RUN)/power/instances.tsv
+
+# a power table that lacks an instance of the netlist must fail
+idle-breakdown-test:
+	@mkdir -p $(CHECKS_DIR)/idle_breakdown
+	@if $(PYTHON) flow/scripts/idle_breakdown.py --netlist $(IDLE_CASES)/breakdown.v \
+	    --power idle=$(IDLE_CASES)/breakdown_short.tsv > $(CHECKS_DIR)/idle_breakdown/short.log 2>&1; then \
+	  echo "idle-breakdown-test: FAIL, a short power table passed"; exit 1; fi
+	@$(PYTHON) flow/scripts/idle_breakdown.py --netlist $(IDLE_CASES)/breakdown.v \
+	  --power idle=$(IDLE_CASES)/breakdown.tsv > $(CHECKS_DIR)/idle_breakdown/full.log 2>&1 \
+	  || { cat $(CHECKS_DIR)/idle_breakdown/full.log; echo "idle-breakdown-test: FAIL, the full table failed"; exit 1; }
+	@echo "idle-breakdown-test: PASS"
+
 idle-power-test:
 	@set -e; for case in pass over not_run other_layout; do \
 	  $(PYTHON) flow/scripts/idle_power.py --workload $(IDLE_CASES)/workload.json --idle $(IDLE_CASES)/idle_$$case.json \
