@@ -111,10 +111,9 @@ later change of the architecture is reviewed in the same way and added here.
        31% of full load against 15%.
      - high
      - Clock gates on every register group with a load enable, the ``smp_clk`` domain gated when
-       every channel is off, and fewer than about 800 registers left clocked, counted in the
-       specification.
-     - The idle-power script on the idle run against the workload, on every layout run, and the
-       clocked-register count from the synthesized netlist.
+       every channel is off, and a core gate that stops the channels, the scheduler and the
+       engine at idle. The registers left clocked at idle are counted in the specification.
+     - The idle-power script on the idle run against the workload, on every layout run.
    * - 12
      - A rotation needs cos and sin, two lookups in a quarter-wave table, so one table gives a
        rotation every other cycle. The SF12 window then takes at least 32,768 cycles and the load
@@ -167,3 +166,64 @@ The review also corrected three figures of the plan without a fault of its own:
 * The cell ceiling of the sign-off limits stays at 64,000, twice the 32,000 estimate, because
   synthesis settings alone move the count by half. The planned size is held to 32,000 by the
   channel count rule and the runs table.
+
+Core clock gate
+---------------
+
+The core clock gate, which stops the clock of the channels, the scheduler and the engine at idle,
+changed the architecture after sign-off 5 and was reviewed in the same way. Its findings continue
+the numbering above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - The enable-path budget of 10 - 5.28 - 0.3 = 4.4 ns left out the latest launching leaf
+       (0.3 ns of skew), 5% on-chip variation on the about 5 ns of launching clock path not shared
+       with the gate (about 0.27 ns) and the core gate's own clock-to-output in every launching
+       leaf's clock (0.2 to 0.3 ns), and did not credit the gate's own clock latency L_cg. About
+       3.6 ns + L_cg are left. An enable path closed to 4.4 ns can miss the gate's setup, and a
+       late enable removes the first edge of a wake.
+     - medium
+     - The derivation in the specification is corrected and marked as an estimate. The flow's
+       static timing analysis of the clock-gating setup check on the core gate in ``func`` and
+       ``mbist`` at the slow corner is the measure.
+     - Flow STA of the clock-gating check on the core gate.
+   * - 18
+     - The bench measured idle from 100 cycles after ``rst_n``, while the frame period counter
+       keeps the core gate open for 4,096 cycles after ``rst_n``, about a fifth of the 200 us
+       window. The idle figure then includes a running core clock.
+     - medium
+     - The idle window starts after the core gate has closed, and the run fails on any edge of
+       ``core_clk`` (``u_core.core_clk``) in the window.
+     - The bench's ``idle`` run.
+   * - 19
+     - A fault in the enable logic is not observable by scan, because ``test_mode`` holds the gate
+       open, nor by MBIST, which opens the gate through its own terms. A fault that drops a term
+       shows only in operation, for example as a window in the engine that stops when the last
+       channel is disabled.
+     - medium
+     - A bench case disables the last channel with an SF12 window running and checks DONE, BUSY,
+       that no event is raised and that ``core_clk`` has no edge after the gate has closed.
+     - The bench's ``gate_close`` run.
+   * - 20
+     - The interface stated that the sample port takes no words at idle. After a sample soft reset
+       at idle, or the handshake after ``rst_n``, a frame that starts in the 5 to 6 ``smp_clk``
+       edges before the sample gate closes again can be taken whole. FRAME counts it, and the frame
+       period term keeps the core gate open for 4,096 more cycles.
+     - low
+     - The interface document, section Idle, states this case.
+     - The interface text.
+
+The review also worked a channel enable from idle through the gate, in mid-traffic. The write
+sets CTRL.chan_en at ``clk`` edge t, and the core gate and the channel's gates both open at edge
+t+1. The sample soft reset, the restart of every channel and the first frames then follow
+exactly as without the gate, and no fault was found. The enable has no register of its own,
+because a registered enable would open the core gate only at t+2 and lose the first cycle of
+every wake. The bench's ``wake`` run covers this case.

@@ -693,6 +693,45 @@ falls earlier is either received whole or ignored whole, and an ignored frame ne
 reads. The TAP runs from its first ``tck`` edge after ``trst_n`` rises. A ``smp_first`` that arrives after the sample handshake has ended starts frame numbering.
 An event that arrives in the first cycle after the result soft reset ends is sent.
 
+Idle
+----
+
+The chip is idle while every bit of CTRL.chan_en is 0. The channels, the scheduler and the engine
+then finish their work, and their clock is stopped by the core clock gate (specification, section
+Clock gates). A window already in the engine runs to its end and counts in DONE. Once it has ended
+and 4,096 cycles have passed since the last frame or ``rst_n``, nothing behind the gate is clocked.
+The gate changes nothing that is seen at the ports or in the registers in any cycle, so every rule
+of this document holds at idle as at any other time. The cases that meet the gate behave as
+follows.
+
+* Register access at idle. Reads and writes are served as at any other time, because the
+  register file, the SPI slave and the event queue are not behind the gate. SF12_CYC keeps its
+  value and BUSY does not count, as without the gate. Queued events are still read from EV_DATA
+  and sent on the result port.
+* Sample port at idle. The sample clock is stopped, so the port takes no words, except around a
+  sample soft reset (CTRL.smp_srst) at idle and the handshake after ``rst_n``. The sample clock
+  then runs for the handshake and for 5 to 6 ``smp_clk`` edges after it, and a frame that starts
+  in those edges can be taken whole. FRAME then counts it, and because the frame restarts the
+  frame period counter, the core gate stays open for 4,096 more cycles. Its words are dropped,
+  because no channel is enabled.
+* Channel enable from idle. The write that sets a bit of chan_en opens the gate from the next
+  cycle, in which the channel leaves its disabled state. Because every channel was disabled, the
+  same write starts the sample soft reset (see Resets), and the port takes words again from the
+  first ``smp_first`` after the handshake. FRAME does not change in between. The channel writes
+  its ring from the first frame whose count is a multiple of 4 (F0) and opens no window that ends
+  before frame F0 + 4,096. Any register may be accessed in the first cycle after the write.
+* Core soft reset or MBIST at idle. Setting CTRL.core_srst, or a MBIST start through the TAP,
+  opens the gate from the cycle after the core is held, and the gate stays open while it is
+  held. The soft reset and the test then behave as in sections Resets and TAP and MBIST, and a
+  test takes the same number of cycles as at any other time. When the hold ends every channel
+  restarts, and the gate closes again if no channel is enabled.
+* Chip reset. The gate is open while ``rst_n`` is asserted and in the first ``clk`` cycle after
+  it, so every register behind it takes its reset value.
+* Scan mode. ``test_mode`` holds the gate open.
+
+Idle power is specified with CTRL.core_srst at 0, because a held core soft reset keeps the gate
+open.
+
 Requests on one resource
 ------------------------
 

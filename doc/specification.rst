@@ -656,12 +656,14 @@ about 4.5 ns into the 10 pF board load at the slow corner, so the registers of `
 SPI registers and the SPI clock muxes are placed below the SPI pads at the north edge, which
 keeps the SPI clock from crossing the die on its way from its pad to them.
 
-The core clock has a gate for the engine (its registers and the four banks together), one for
-each channel's ring side and one for its accumulator side, and one for MBIST. Below these, every
-register group with a load enable (each event slot, the register file, the scheduler state) has
-its own gate, and the ``smp_clk`` domain is gated while every channel is disabled. Enabling the
-first channel again resets the sample side, so that channel numbering cannot resume from a
-position frozen by the gate.
+The core clock is gated at three levels. A core gate near the clock root stops the clock of the
+channels, the scheduler and the engine while every channel is disabled and they have no work
+left. Below it, each of these units has a gate for each register group, and below some of those
+a gate for each load-enabled group. The other units of the core clock run on ``clk`` itself,
+with a gate for each register group that has a load enable. The ``smp_clk`` domain is gated
+while every channel is disabled. Enabling the first channel again resets the sample side, so
+that channel numbering cannot resume from a position frozen by that gate. The gates are
+described in section Clock gates.
 
 ``rst_n`` is asserted asynchronously and released through a synchronizer in each domain. The TAP
 is reset by ``trst_n`` and by ``tms``. The SPI shift logic is also held in reset while
@@ -690,62 +692,339 @@ In test mode ``smp_clk``, ``spi_sclk`` and ``clk_res`` are replaced by ``clk`` t
 enable. Eight scan chains of equal length take their inputs from ``smp_i[7:0]`` and drive
 ``res_data[7:0]``. Scan shifts at 25 MHz. The TAP is not scanned.
 
+Clock gates
+~~~~~~~~~~~
+
+Every gate is a ``clk_gate``, a latch-based kit gate whose test enable is ``test_mode``. The
+core gate ``u_clk_rst.u_core_gate`` takes ``clk`` where it enters the core and drives
+``core_clk``, which is the only clock of ``chan``, ``chan_det``, ``sched`` and ``eng_*`` and of
+the twelve SRAMs. The register counts below are register bits of the RTL with four channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 8 32 20
+
+   * - Clock in
+     - Gate
+     - Gates
+     - Enable
+     - Registers behind each
+   * - ``clk``
+     - core gate
+     - 1
+     - see section Core gate
+     - 26 directly, 4,619 through the gates below, 12 SRAMs
+   * - ``core_clk``
+     - channel ring side (``u_ring_gate``)
+     - 4
+     - ring_active or ring_active_q
+     - 117 and the ring
+   * - ring side
+     - write buffer lane
+     - 20
+     - the lane's load
+     - 16
+   * - ``core_clk``
+     - channel accumulator side (``u_acc_gate``)
+     - 4
+     - acc_active or acc_active_q
+     - 185 and the accumulator
+   * - accumulator side
+     - detector entry, one for each SF
+     - 24
+     - the entry's write
+     - 52
+   * - ``core_clk``
+     - engine (``u_eng.u_gate``)
+     - 1
+     - busy, start or bist_en
+     - 1,281 and the four banks
+   * - ``core_clk``
+     - scheduler state
+     - 1
+     - state_active or state_active_q
+     - 169
+   * - ``core_clk``
+     - scheduler slot
+     - 24
+     - win_ready of the slot
+     - 12
+   * - ``core_clk``
+     - frame period
+     - 1
+     - frame_tick, or the period counter below 4,095
+     - 24
+   * - ``core_clk``
+     - SF12 estimate
+     - 1
+     - tick_q or the multiplier busy
+     - 81
+   * - ``clk``
+     - event slot
+     - 16
+     - an event written to the slot
+     - 64
+   * - ``clk``
+     - register file
+     - 5
+     - a configuration write, an event count, BUSY, TIME, a read
+     - 44, 48, 34, 34, 48
+   * - ``clk``
+     - sample word, frame counter
+     - 2
+     - a word popped, frame_tick
+     - 19, 16
+   * - ``clk``
+     - SPI read data
+     - 1
+     - a read
+     - 16
+   * - ``clk``
+     - MBIST
+     - 1
+     - a start, or a test running
+     - 54
+   * - ``smp_clk``
+     - sample clock (``u_clk_rst.u_smp_gate``)
+     - 1
+     - a channel enabled, or the sample side busy
+     - 42
+   * - sample clock
+     - FIFO entry
+     - 8
+     - a push into the entry
+     - 19
+
+That is 115 gates, 81 of them at or below the core gate. Every gate on ``clk`` and
+``core_clk``, the core gate included, is held open from ``rst_n`` to the first ``clk`` edge after
+it by a reset flag of its unit, so that the registers behind it take their reset values also
+where a simulator sees no edge on the reset.
+
+The register file, the SPI slave's core side, the event queue, the result port, MBIST, the
+sample receiver's core side, the reset synchronizers, the result clock divider and the
+edge registers of ``mazzano_core`` stay on ``clk``. They serve the host at idle, deliver the
+queued events, run the sample reset handshake and MBIST, and raise the conditions that open the
+core gate. The SRAM clock pins are taken from the tree below the unit gates, about 0.5 ns ahead
+of the registers that capture them. The core gate lies above every one of these branch points,
+so each SRAM and its capture registers are behind the same gates and the gate's delay is common
+to both. No SRAM clock and no register of ``chan``, ``sched`` or ``eng_*`` is taken from the
+tree between ``clk`` and the core gate.
+
+Core gate
+~~~~~~~~~
+
+The core gate's enable is formed from register outputs through logic only, and is the OR of the
+terms below. Each unit forms its own terms into one output (``active`` of each channel, of the
+scheduler and of the engine), and the OR of these, CTRL.chan_en and the reset flag is formed
+beside the gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - Term
+     - Condition
+     - Covers
+   * - Reset
+     - the core gate's reset flag, set by ``rst_n`` and cleared by the first ``clk`` edge after
+       it
+     - the reset flags behind the gate, which are set and cleared together with it
+   * - Channel enabled
+     - any bit of CTRL.chan_en
+     - every cycle in which samples can reach a channel
+   * - Channel wake, each channel
+     - core_srst (CTRL.core_srst or a MBIST test holding the core), restart_all, the end of a
+       MBIST test, or chan_en[c] differing from its copy chan_en_q
+     - soft resets, restarts, the cycle after an enable or a disable, and chan_en_q
+   * - Ring side, each channel
+     - ring_active (a word for the enabled channel, a finished word held, a ring write pending,
+       an engine ring read, bist_en, or the wake) or ring_active_q
+     - the ring gate, and the register ring_active_q
+   * - Accumulator side, each channel
+     - acc_active (an accumulator request, bist_en, the detector busy, or the wake) or
+       acc_active_q. The detector is busy with a report arriving, a detection step in progress,
+       or an SF disabled in SF_EN whose entry is not yet clear
+     - the accumulator gate, and the register acc_active_q
+   * - Scheduler state
+     - state_active (a slot pending, a window ready, a flush, the read or candidate stage in
+       use, misses left to count, a start) or state_active_q
+     - the state and slot gates, and state_active_q
+   * - Frame period
+     - frame_tick, the period counter below 4,095, tick_q, or the multiplier busy
+     - the frame period and SF12 estimate gates, and tick_q
+   * - Engine handshake
+     - eng_busy, busy_q, done_pulse, or the quiet counter below 15
+     - the registers busy_q, done_pulse and quiet
+   * - Engine
+     - busy, start, or bist_en
+     - the engine gate
+
+The enable thus contains the enable of every gate directly below the core gate, and every
+condition under which a register directly below it takes a new value (the 26 registers are
+chan_en_q, ring_active_q, acc_active_q and the reset flag of each channel, busy_q, quiet,
+done_pulse, state_active_q, tick_q and the reset flag of the scheduler, and the engine's reset
+flag). An edge that the core gate removes would have reached no register behind a gate below,
+and would have left every register directly below it as it was. SRAMs are clocked only through
+the gates below. The core gate therefore changes no register and no SRAM access in any cycle,
+and nothing at the ports. A term set by ``clk`` edge t opens edge t+1 at the core gate, because
+the gate's latch is transparent while ``clk`` is low. This is the same edge that the term opens
+at the gate below.
+
+CTRL.chan_en is a term of its own, so the gate is closed only while every channel is disabled. With
+CTRL.chan_en and CTRL.core_srst at 0 and no MBIST test, the gate closes once the window in the
+engine has ended (at most about 29,000 cycles after the last disable), the scheduler has been quiet
+for 15 cycles, and the frame period counter has run 4,096 cycles past the last frame or ``rst_n``.
+These two counters count cycles without other activity, and both are terms, so that they count
+exactly as with the clock running. Holding CTRL.core_srst keeps the gate open, as it keeps the
+channel gates open.
+
+A term changes at a leaf of the tree but is captured at the core gate, whose clock arrives
+earlier by the tree below it. The enable path has one clock period plus the clock latency of the
+core gate itself (L_cg), less the latency of the latest launching leaf, the on-chip variation of
+the launching clock path that the gate's clock does not share, the clock uncertainty and the
+gate's setup. Estimated at the slow corner from the tree of sign-off 5:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part
+     - ns
+   * - clock period
+     - 10.0
+   * - insertion delay to the leaves in sign-off 5
+     - -5.28
+   * - latest launching leaf against that insertion (skew)
+     - -0.3
+   * - clock-to-output of the core gate in each launching leaf's clock (0.2 to 0.3)
+     - -0.25
+   * - 5% on-chip variation on the about 5 ns of launching clock path not shared with the gate
+     - -0.27
+   * - setup clock uncertainty
+     - -0.3
+   * - clock latency of the core gate (L_cg)
+     - +L_cg
+   * - left for the enable path and the gate's setup
+     - about 3.6 + L_cg
+
+This is an estimate. The measure is the flow's static timing analysis of the clock-gating setup
+check on ``u_clk_rst.u_core_gate`` in the ``func`` and ``mbist`` modes at the slow corner, with
+propagated clocks. The unit outputs are formed next to their registers and only the last OR sits
+beside the gate. The terms launched by the register file at the north edge cross the die to the
+gate near the clock root. In test mode the test enable holds the core gate open. Its latch is a
+kit cell and is not scanned, and its reset flag is an ordinary scan register.
+
 Idle power
 ~~~~~~~~~~
 
-Idle is every channel disabled with every clock running. Its standard-cell power must be at most
-15% of the standard-cell power of the workload. Most idle power is in registers that stay
-clocked, with their share of the clock tree. The design review counted about 1,800 such
-registers without fine gating and put their idle power at 27 to 31% of full load, about 0.016%
-per register. At that rate 800 registers give about 13%, so the design keeps fewer than about
-800 registers clocked at idle. The target for each unit is:
+Idle is every channel disabled and CTRL.core_srst at 0, with every clock running and no MBIST
+test. Its standard-cell power must be at most 15% of the standard-cell power of the workload.
+It is measured with the core gate closed, that is from at least 4,200 cycles after ``rst_n`` or
+after the last frame, with no window left in the engine.
+
+Sign-off 5, without the core gate, measured 3.43 mW at idle against 9.15 mW in the workload, or
+37.4%. Its breakdown by part of the clock structure (standard cells, typical corner, sign-off
+extraction, from the per-instance power of the sign-off power runs) is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 14 14 28
+
+   * - Part
+     - Cells
+     - Workload (mW)
+     - Idle (mW)
+     - With the core gate
+   * - clock tree above the 114 gates
+     - 378
+     - 1.968
+     - 1.911
+     - stops above 80 of the 105 gates on ``clk``
+   * - clock gates
+     - 114
+     - 0.109
+     - 0.095
+     - 27 gates keep a running clock
+   * - clock tree below the gates
+     - 1,674
+     - 1.150
+     - 0.063
+     - unchanged
+   * - gated registers
+     - 6,067
+     - 2.611
+     - 0.197
+     - unchanged
+   * - clock tree to ungated registers
+     - 155
+     - 0.550
+     - 0.550
+     - 26 of 136 registers behind the core gate
+   * - ungated registers
+     - 246
+     - 0.508
+     - 0.531
+     - 26 of 136 registers behind the core gate
+   * - other logic
+     - 39,592
+     - 2.257
+     - 0.078
+     - unchanged
+
+The clock tree takes about three quarters of the idle figure, most of it above the gates, because
+it runs in every cycle up to each gate. The registers take about a fifth. Of the ungated registers
+of the RTL, 136 are on ``clk``, ``clk_res`` and the ungated ``smp_clk`` and run at idle, and 113
+are on ``spi_sclk``, ``tck`` and the SPI output clock, which do not. Scaled by the gates (25 of 105
+on ``clk``) and the ungated registers (111 of 136) that keep a running clock, the same tree with
+the core gate gives about 0.46 + 0.02 + 0.06 + 0.20 + 0.45 + 0.43 + 0.08 = 1.70 mW, or 18.6% of the
+workload (an estimate). The rest of the way to 15% must come from the clock tree, which in sign-off
+5 has 59 levels and 5.28 ns of insertion at the slow corner. The figure that counts is that of the
+idle run of the bench with the sign-off extraction.
+
+The registers that take a clock edge at idle are, in register bits of the RTL:
 
 .. list-table::
    :header-rows: 1
    :widths: 20 12 68
 
    * - Unit
-     - Target
-     - Registers left clocked at idle
+     - Registers
+     - Content
    * - ``clk_rst``
-     - 12
-     - result clock divider, reset synchronizers, sample gate enable synchronizer
+     - 10
+     - result clock divider, reset synchronizers of ``clk``, ``clk_res`` and ``smp_clk``, sample
+       gate enable synchronizer, core gate reset flag
+   * - ``mazzano_core``
+     - 3
+     - edge registers of the sample clock enable, the channel enables and the MBIST hold
    * - ``smp_rx``
      - 30
-     - core-side pointer and handshake synchronizers, read pointer, handshake state
-   * - ``chan`` (4)
-     - 40
-     - gate enables and enable state, 10 a channel
-   * - ``sched``
-     - 30
-     - slot flags and gate enable
-   * - ``eng_*``
-     - 10
-     - start and busy state
+     - core-side pointer and handshake synchronizers, read pointer, handshake state, word and
+       frame strobes, reset flag
+   * - ``chan`` (4), ``sched``, ``eng_*``
+     - 0
+     - behind the core gate
    * - ``evq``
-     - 20
-     - write pointer and the two read pointers
+     - 18
+     - write pointer, the two read pointers, word index, reset flag
    * - ``res_tx``
-     - 25
+     - 23
      - word sequencer, ``res_valid`` and ``res_data`` registers, take handshake
    * - ``spi_slave``
-     - 10
-     - core-side synchronizers and request state
+     - 13
+     - core-side synchronizers, request state, reset flag
    * - ``regs``
-     - 40
-     - TIME counter, interrupt register
-   * - ``tap``
-     - 60
-     - state, instruction and data shift registers, while ``tck`` runs
+     - 36
+     - TIME counter until it saturates, interrupt register, reset flag
    * - ``mbist``
-     - 10
-     - start and abort synchronizers
+     - 12
+     - start, abort, ``trst_n`` and ready synchronizers, start edge, reset flag
    * - Total
-     - 287
-     - against the limit of about 800
-
-These counts are the design's targets. The measured count will come from the synthesized netlist,
-and the idle power from the idle run of the bench with the sign-off extraction.
+     - 145
+     - on ``clk``, ``clk_res`` and the ungated ``smp_clk``
+   * - ``tap``
+     - 47
+     - state, instruction and data registers, only while ``tck`` runs
 
 Floorplan
 ---------
@@ -840,6 +1119,7 @@ are a workload at 125 kS/s on every channel with preambles at every SF, which pr
 ``sf12_window_cycles`` and ``engine_load_pct`` and gives the activity for power, detection at
 each SF at both window parities and with offsets of both signs, each reset alone in mid-traffic
 with an access in the first cycle after it, SPI and the register file, queue overflow, the result
-port, MBIST through the TAP, and the idle case. Scan is checked by a shift simulation through
-every chain of the final netlist. The sign-off level is ``mazzano`` with the modes ``func``,
-``scan`` and ``mbist``.
+port, MBIST through the TAP, the idle case with the core gate closed, the core gate closing after
+the last channel is disabled with an SF12 window running, and a channel enabled from idle. Scan
+is checked by a shift simulation through every chain of the final netlist. The sign-off level is
+``mazzano`` with the modes ``func``, ``scan`` and ``mbist``.

@@ -33,6 +33,7 @@ module chan #(parameter int CH = 0) (
   input  logic [7:0]  cfg_timeout,
   output logic        ev_valid,
   output logic [63:0] ev_data,
+  output logic        active,
   input  logic        bist_en, bist_men, bist_wen, bist_ren,
   input  logic [9:0]  bist_addr,
   input  logic [63:0] bist_din,
@@ -263,6 +264,9 @@ module chan #(parameter int CH = 0) (
     .test_enable(test_mode),
     .gclk       (acc_clk)
   );
+
+  // either side clocked, for the core gate
+  assign active = ring_active | ring_active_q | acc_active | acc_active_q;
 
   // accumulator sram and its pin register
   logic [63:0] acc_dout;

@@ -5,7 +5,9 @@ module clk_rst (
   input  logic spi_sclk_pad,
   input  logic test_mode,
   input  logic smp_clk_en,
+  input  logic core_clk_en,
   output logic clk,
+  output logic core_clk,
   output logic clk_res,
   output logic smp_clk,
   output logic spi_sclk,
@@ -23,6 +25,7 @@ module clk_rst (
   logic rst_res_sync_n;
   logic rst_smp_sync_n;
   logic rst_spi_sync_n;
+  logic core_reset_open;
 
   assign clk = clk_pad;
 
@@ -40,6 +43,25 @@ module clk_rst (
     .clk_test   (rst_n_pad),
     .select_test(test_mode),
     .clk_out    (rst_n)
+  );
+
+  // core gate, open from rst_n to the first edge after it together with the
+  // reset flags of the units behind it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_reset_open <= 1'b1;
+    end else begin
+      core_reset_open <= 1'b0;
+    end
+  end
+
+  // the enable is formed from register outputs only and must not be
+  // registered here, because the gates below open one edge after their terms
+  clk_gate u_core_gate (
+    .clk        (clk),
+    .enable     (core_clk_en | core_reset_open),
+    .test_enable(test_mode),
+    .gclk       (core_clk)
   );
 
   // result clock, clk divided by two

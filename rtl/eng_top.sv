@@ -40,7 +40,8 @@ module eng_top #(
   input  logic [9:0]             bist_addr,
   input  logic [63:0]            bist_din,
   input  logic [63:0]            bist_bm,
-  output logic [4*32-1:0]        bank_q
+  output logic [4*32-1:0]        bank_q,
+  output logic                   active
 );
 
   localparam logic [1:0] LOAD = 2'd0;
@@ -80,9 +81,11 @@ module eng_top #(
   end
 
 
+  assign active = busy | start | bist_en;
+
   clk_gate u_gate (
     .clk        (clk),
-    .enable     (busy || start || bist_en || reset_open),
+    .enable     (active | reset_open),
     .test_enable(test_mode),
     .gclk       (gclk)
   );

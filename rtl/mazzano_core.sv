@@ -27,6 +27,8 @@ module mazzano_core
 
   // clocks and resets
   logic clk;
+  logic core_clk;
+  logic core_clk_en;
   logic clk_res;
   logic smp_clk;
   logic spi_sclk;
@@ -77,6 +79,7 @@ module mazzano_core
   logic [CHANNELS*64-1:0] acc_q;
   logic [CHANNELS-1:0]    chan_ev_valid;
   logic [CHANNELS*64-1:0] chan_ev_data;
+  logic [CHANNELS-1:0]    chan_active;
 
   // scheduler to engine
   logic        eng_start;
@@ -91,6 +94,7 @@ module mazzano_core
   logic        eng_busy;
   logic        missed_pulse;
   logic        done_pulse;
+  logic        sched_active;
 
   // engine to channels
   logic [CHANNELS-1:0] ring_rd;
@@ -108,6 +112,7 @@ module mazzano_core
   logic                det_conj;
   logic [15:0]         det_start_frame;
   logic [15:0]         sf12_cycles;
+  logic                eng_active;
 
   // event queue
   logic        ev_valid;
@@ -149,7 +154,9 @@ module mazzano_core
     .spi_sclk_pad(spi_sclk_pad),
     .test_mode   (test_mode),
     .smp_clk_en  (smp_clk_en_q),
+    .core_clk_en (core_clk_en),
     .clk         (clk),
+    .core_clk    (core_clk),
     .clk_res     (clk_res),
     .smp_clk     (smp_clk),
     .spi_sclk    (spi_sclk),
@@ -158,6 +165,9 @@ module mazzano_core
     .rst_smp_n   (rst_smp_n),
     .rst_spi_n   (rst_spi_n)
   );
+
+  // core clock while a channel is enabled or a unit behind the gate has work left
+  assign core_clk_en = (|chan_en) | (|chan_active) | sched_active | eng_active;
 
   assign smp_clk_en = (|chan_en) | smp_busy;
 
@@ -221,7 +231,7 @@ module mazzano_core
   // channels
   for (genvar c = 0; c < CHANNELS; c++) begin : g_chan
     chan #(.CH(c)) u_chan (
-      .clk            (clk),
+      .clk            (core_clk),
       .rst_n          (rst_n),
       .test_mode      (test_mode),
       .core_srst      (core_srst),
@@ -257,6 +267,7 @@ module mazzano_core
       .cfg_timeout    (cfg_timeout),
       .ev_valid       (chan_ev_valid[c]),
       .ev_data        (chan_ev_data[c*64 +: 64]),
+      .active         (chan_active[c]),
       .bist_en        (bist_en),
       .bist_men       (bist_men),
       .bist_wen       (bist_wen),
@@ -279,7 +290,7 @@ module mazzano_core
 
   // scheduler
   sched #(.CHANNELS(CHANNELS)) u_sched (
-    .clk            (clk),
+    .clk            (core_clk),
     .rst_n          (rst_n),
     .test_mode      (test_mode),
     .core_srst      (core_srst),
@@ -303,12 +314,13 @@ module mazzano_core
     .eng_start_frame(eng_start_frame),
     .eng_busy       (eng_busy),
     .missed_pulse   (missed_pulse),
-    .done_pulse     (done_pulse)
+    .done_pulse     (done_pulse),
+    .active         (sched_active)
   );
 
   // engine
   eng_top #(.CHANNELS(CHANNELS)) u_eng (
-    .clk             (clk),
+    .clk             (core_clk),
     .rst_n           (rst_n),
     .test_mode       (test_mode),
     .core_srst       (core_srst),
@@ -347,7 +359,8 @@ module mazzano_core
     .bist_addr       (bist_addr),
     .bist_din        (bist_din),
     .bist_bm         (bist_bm),
-    .bank_q          (bank_q)
+    .bank_q          (bank_q),
+    .active          (eng_active)
   );
 
   // event queue and result port

@@ -21,7 +21,8 @@ module sched #(parameter int CHANNELS = 4) (
   output logic [15:0]            eng_start_frame,
   input  logic                   eng_busy,
   output logic                   missed_pulse,
-  output logic                   done_pulse
+  output logic                   done_pulse,
+  output logic                   active
 );
 
   localparam int SLOTS = CHANNELS * 6;
@@ -632,5 +633,11 @@ module sched #(parameter int CHANNELS = 4) (
       end
     end
   end
+
+  // work left, for the core gate. The quiet and period counters count idle
+  // cycles, so they keep the core clock until they stop.
+  assign active = state_active | state_active_q
+                | frame_tick | ~period_full | tick_q | mult_busy
+                | eng_busy | busy_q | done_pulse | (quiet != 4'd15);
 
 endmodule

@@ -39,6 +39,7 @@ module chan_tb;
   logic [4:0] cfg_td = 5'd6;
   logic [7:0] cfg_timeout = 8'd40;
   logic ev_valid;
+  logic active;
   logic [63:0] ev_data;
   logic bist_en = 1'b0;
   logic bist_men = 1'b0;

@@ -32,6 +32,7 @@ module sched_tb;
   logic eng_busy = 1'b0;
   logic missed_pulse;
   logic done_pulse;
+  logic active;
 
   always #5 clk = ~clk;
 
