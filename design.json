@@ -46,7 +46,7 @@
     "inc": [],
     "data": ["tests/cases/bench"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=idle", "+test=regs", "+test=detect_low", "+test=detect_high", "+test=overflow", "+test=result", "+test=resets", "+test=mbist", "+test=timeout", "+test=deferred"]
+    "plusargs": ["+test=workload", "+test=idle", "+test=regs", "+test=detect_low", "+test=detect_high", "+test=overflow", "+test=result", "+test=resets", "+test=mbist", "+test=timeout", "+test=deferred", "+test=wake"]
   },
   "spec": "doc/specification.rst",
   "model": "model/engine.py",

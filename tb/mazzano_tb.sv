@@ -41,6 +41,16 @@ module mazzano_tb;
   localparam int PACE_FAST = 8 * CHANNELS;
   localparam int PACE_RATED = 8 * 256;
 
+  // a frame every 2 us at idle, so that the sample handshake after an enable ends between two frames
+  localparam int PACE_IDLE = 8 * 64;
+
+  // with every channel disabled the core gate is closed from 4,200 cycles after rst_n or the last
+  // frame, from 64 cycles after the last disable once the scheduler has nothing left (15 quiet
+  // cycles), and from 29,200 cycles after the ready frame of an SF12 window in the engine
+  localparam int GATE_CLOSE_CYCLES = 4200;
+  localparam int DISABLE_CLOSE_CYCLES = 64;
+  localparam int SF12_CLOSE_CYCLES = 29200;
+
   logic        clk;
   logic        rst_n;
   logic        smp_clk;
@@ -189,14 +199,28 @@ module mazzano_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  realtime released;
+
   task automatic chip_reset();
     armed = 1'b0;
     rst_n = 1'b0;
     clocks(20);
     rst_n = 1'b1;
+    released = $realtime;
     clocks(10);
     armed = 1'b1;
   endtask
+
+  task automatic wait_cycles_after(realtime from, int cycles);
+    realtime deadline = from + cycles * clk_period;
+    if (deadline > $realtime)
+      #(deadline - $realtime);
+  endtask
+
+  // The bench sees the ports only, and the core gate changes nothing there. This flag marks the
+  // intervals in which the specification has the gate closed, so that a probe on core_clk outside
+  // sign-off can count the edges in them.
+  bit core_gate_closed = 1'b0;
 
   // registers
   task automatic reg_write(logic [6:0] address, logic [15:0] data);
@@ -669,7 +693,7 @@ module mazzano_tb;
       fail("irq without events");
   endtask
 
-  // idle: every channel disabled while the front end keeps sending
+  // idle: every channel disabled while the front end keeps sending, measured with the core gate closed
   task automatic test_idle();
     logic [31:0] busy;
     realtime start_time;
@@ -678,8 +702,12 @@ module mazzano_tb;
     source.clear_scene();
     source.set_noise(0, 40, 32'h1234_5678);
     source.restart_stream();
+
+    // after rst_n the sample clock runs only for its handshake, so no frame is taken from a source that starts later
+    #1us;
     source.start(PACE_RATED);
-    clocks(100);
+    wait_cycles_after(released, GATE_CLOSE_CYCLES);
+    core_gate_closed = 1'b1;
     start_time = $realtime;
     $display("FIGURE idle_start_ns %0d", longint'(start_time / 1ns));
     fork
@@ -1084,6 +1112,121 @@ module mazzano_tb;
     finish_case("deferred", 40);
   endtask
 
+  // wake: channel 1 enabled from idle with an access in the first frame the bus allows after the
+  // write, then disabled while its first SF12 window runs
+  task automatic test_wake();
+    logic [63:0] rx;
+    logic [15:0] status, done_before, cycles;
+    logic [31:0] busy, busy_later;
+    longint idle_frame, ready_frame, stop_frame, elapsed, expected;
+    realtime disabled, last_frame_time, ready_time;
+    int ticket;
+    bit read_done;
+    watchdog_us = 1500;
+    start_case("wake");
+    idle_frame = phase_end(0);
+    ready_frame = phase_end(1);
+    stop_frame = phase_end(2);
+
+    // The source pauses until the scheduler's frame period counter has filled, so that the cycle
+    // after the disable is clocked only by the terms of the disable itself. It then streams on under
+    // frame numbers that hold no packet and reach no case action.
+    fork
+      begin
+        source.wait_frame(idle_frame);
+        last_frame_time = $realtime;
+      end
+    join_none
+    run_case(idle_frame);
+    wait_cycles_after(last_frame_time, GATE_CLOSE_CYCLES);
+    reg_write(REG_CTRL, consumers);
+    disabled = $realtime;
+    wait_cycles_after(disabled, DISABLE_CLOSE_CYCLES);
+    core_gate_closed = 1'b1;
+    #1us;
+    source.frame_index = -1_000_000;
+    source.start(PACE_IDLE);
+    reg_expect(REG_FRAME, 16'(idle_frame), "at idle");
+    reg_expect(REG_STATUS, 16'h0000, "at idle");
+
+    // the enabling write ends as a frame starts on the port, and the read follows 100 ns later
+    ticket = spi.issued;
+    fork
+      spi.frame(32, {32'h0, 1'b0, REG_CTRL, 8'h00, case_chan_en | consumers}, rx, 1'b1);
+    join_none
+    while (spi.served <= ticket)
+      @(spi.answered);
+    @(posedge smp_clk iff (smp_valid === 1'b1 && smp_first === 1'b1));
+    read_done = 1'b0;
+    fork
+      begin
+        spi.read(REG_STATUS, status);
+        read_done = 1'b1;
+      end
+    join_none
+    core_gate_closed = 1'b0;
+    spi.end_frame();
+
+    // that frame is dropped, and the next one, the first after the sample handshake, takes the
+    // frame count of the idle
+    source.frame_index = idle_frame;
+    wait (read_done);
+    expect_equal("STATUS read in the first frame after the enable from idle", 64'(status), 64'(case_chan_en));
+
+    // the SF7 windows end from F0 + 4,096 on, and the SF12 window is in the engine at the stop
+    fork
+      begin
+        source.wait_frame(ready_frame);
+        ready_time = $realtime;
+      end
+    join_none
+    run_case(stop_frame);
+    reg_read(REG_DONE, done_before);
+    expect_equal("windows done before the disable", 64'(done_before), 64'(case_windows));
+
+    // the last channel disabled while the SF12 window runs, and the source streams on
+    ticket = spi.issued;
+    fork
+      spi.frame(32, {32'h0, 1'b0, REG_CTRL, 8'h00, consumers}, rx, 1'b1);
+    join_none
+    while (spi.served <= ticket)
+      @(spi.answered);
+    disabled = $realtime;
+    spi.end_frame();
+    #1us;
+    source.frame_index = -1_000_000;
+    source.start(PACE_IDLE);
+    reg_expect(REG_STATUS, 16'h0000, "after the last disable");
+    reg_expect(REG_MISSED, 16'h0000, "wake missed windows");
+
+    // the window runs to its end and counts in DONE, its result is ignored, and the gate closes
+    wait_cycles_after(ready_time, SF12_CLOSE_CYCLES);
+    core_gate_closed = 1'b1;
+    spi_drain();
+    reg_expect(REG_DONE, done_before + 16'd1, "after the SF12 window of a disabled channel");
+    reg_read(REG_SF12_CYC, cycles);
+    checks++;
+    if (cycles < 16'd28672 || cycles > 16'd28992)
+      fail($sformatf("SF12_CYC %0d after the SF12 window of a disabled channel", cycles));
+
+    // the disabling write cleared BUSY, which then counts the rest of the window: its length less
+    // the cycles from its last word at the port to the write, plus the cycles before it started
+    read_counter(REG_BUSY_LO, busy);
+    elapsed = longint'((disabled - ready_time) / clk_period);
+    expected = longint'(cycles) - elapsed;
+    $display("wake: BUSY %0d after the disable, SF12_CYC %0d, %0d cycles from the ready frame to the write", busy,
+             cycles, elapsed);
+    checks++;
+    if (longint'(busy) < expected - 8 || longint'(busy) > expected + 100)
+      fail($sformatf("BUSY %0d after the disable, expected %0d and the window's start latency", busy, expected));
+    reg_expect(REG_FRAME, 16'(stop_frame), "frames at idle after the last disable");
+    read_counter(REG_BUSY_LO, busy_later);
+    expect_equal("BUSY read again at idle", 64'(busy_later), 64'(busy));
+    compare_events("wake SPI", spi_events, expected_events);
+    compare_events("wake result port", result.events, expected_events);
+    compare_consumers();
+  endtask
+
   task automatic test_mbist();
     watchdog_us = 6000;
     start_case("mbist");
@@ -1161,12 +1304,16 @@ module mazzano_tb;
       test_deferred();
       finish_run();
     end
+    if (test == "wake") begin
+      test_wake();
+      finish_run();
+    end
   end
 
   initial begin
     #2ns;
     if (!(test inside {"regs", "idle", "workload", "detect_low", "detect_high", "overflow", "result", "resets",
-                       "mbist", "timeout", "deferred"})) begin
+                       "mbist", "timeout", "deferred", "wake"})) begin
       fail({"unknown test ", test});
       finish_run();
     end

@@ -387,6 +387,33 @@ def deferred():
     return case
 
 
+def wake():
+    """Channel 1 goes idle after frame 101, is enabled again from idle, and is disabled in its first SF12 window.
+
+    The restart gives F0 = 104, so the channel opens no window that ends before 4200. Its first SF7
+    windows end at 4224 and 4288 on a preamble without noise, and T = 0 with R = 1 makes them a
+    CANDIDATE and a LOST. Its first SF12 window ends at 4352. The chip ignores that window's result
+    and drops the SF7 window that waits behind it, so the model disables the channel one frame before.
+    The ring fills at the fastest rate, and frames slow to 6 smp_clk cycles 8 frames before the first
+    SF7 window, so that the engine serves both SF7 windows before the SF12 window is ready. The source
+    also streams at idle, where the chip takes no frame, so the case carries no checksum.
+    """
+    idle = 101
+    first = first_window(-(-idle // 4) * 4 + 4096, 1, 7)
+    ready = first_window(first, 1, 12)
+    case = Case("wake", ready + 8, 0x2, 0x21, Config(R=1, T=0, TD=0, timeout=1))
+    case.checksums = False
+    case.packet(1, 7, first - 128 - 51, 6)
+    case.action(0, PERIOD, FAST)
+    case.action(idle, PHASE)
+    case.action(idle + 1, PERIOD, FAST)
+    case.action(first - 8, PERIOD, 8 * 6)
+    case.action(ready, PHASE)
+    case.action(ready + 8, PHASE)
+    case.channel_events += [(idle, 1, False), (idle, 1, True), (ready - 1, 1, False)]
+    return case
+
+
 def cases():
     yield workload()
     yield detect_low()
@@ -397,6 +424,7 @@ def cases():
     yield mbist()
     yield timeout()
     yield deferred()
+    yield wake()
 
 
 def main(argv=None):
