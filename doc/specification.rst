@@ -1057,6 +1057,22 @@ corridors at the row ends, chiefly the east one. Ring and accumulator buses are 
 the SRAM pins and again where they join the engine, so only the bank loop is held to one cycle of
 wire. Signals route on Metal1 to Metal5.
 
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+The core clock is carried from its pad in the south strip to the core centre, and from there
+through an H-tree of large buffers about 400 um apart to sixteen taps, one in the middle of each
+region of a 4 x 4 grid of the core (about 670 um square). Every register, clock gate and clock
+cell on ``clk`` hangs on the tap of its region. Every clock gate is copied, with the same enable
+and test enable, into each region that holds some of its loads, so that the tree below a tap or
+below a gate copy never spans more than one region. The tree builder then builds and balances the
+trees below the taps. The copies are the same gate in logic, so the counts in section Clock gates
+hold for the RTL, while the layout holds about 180 gate cells more.
+
+Each SRAM clock pin has a buffer of its own, fed from the point of its gate's branch whose arrival
+leads the SRAM's capture registers by about 0.5 ns, or from a copy of its gate of its own beside
+the SRAM when that point comes closer.
+
 Power grid
 ~~~~~~~~~~
 

@@ -121,6 +121,164 @@ foreach clock [all_clocks] {
   }
 }
 
+# clock spine
+# The tree builder reaches the far side of the core only through chains of
+# small cells, about 1.9 ps a micron, and delays every branch to the latest
+# (sign-off 5: 5.3 ns of insertion at the slow corner, 60 levels). The core
+# clock is therefore carried from its pad to the core centre and on through
+# an H-tree of large buffers to CLOCK_SPINE_TAPS taps, one in each region of
+# the core. Each register, clock gate and clock cell on the root net hangs
+# on its region's tap, and every clock gate is copied, with the same inputs,
+# into each region that holds some of its loads, so that no gate's own tree
+# spans more than a region. The tree builder then builds and balances the
+# trees below the taps.
+set pad [$block findInst $::env(CLOCK_ROOT_PAD)]
+set root_net [[$pad findITerm p2c] getNet]
+set spine_master [[ord::get_db] findMaster $::env(CLOCK_SPINE_BUFFER)]
+set spine_step [expr {int($::env(CLOCK_SPINE_STEP) * $dbu)}]
+set spine_cells {}
+set spine_nets {}
+
+proc spine_wire {from x0 y0 x1 y1 name} {
+  set count [expr {max(1, int(ceil(double(abs($x1 - $x0) + abs($y1 - $y0)) / $::spine_step)))}]
+  set net $from
+  for {set index 1} {$index <= $count} {incr index} {
+    set fraction [expr {double($index) / $count}]
+    set buffer [odb::dbInst_create $::block $::spine_master "${name}_$index"]
+    set out [odb::dbNet_create $::block "${name}_${index}_clock"]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    $buffer setLocation [expr {int($x0 + ($x1 - $x0) * $fraction)}] [expr {int($y0 + ($y1 - $y0) * $fraction)}]
+    $buffer setPlacementStatus PLACED
+    lappend ::spine_cells $buffer
+    lappend ::spine_nets $out
+    set net $out
+  }
+  return $net
+}
+
+# taps as {net xmin ymin xmax ymax}
+proc spine_node {net xmin ymin xmax ymax levels name} {
+  if {$levels == 0} {
+    return [list [list $net $xmin $ymin $xmax $ymax]]
+  }
+  set x [expr {($xmin + $xmax) / 2}]
+  set y [expr {($ymin + $ymax) / 2}]
+  if {$xmax - $xmin >= $ymax - $ymin} {
+    set halves [list [list $xmin $ymin $x $ymax] [list $x $ymin $xmax $ymax]]
+  } else {
+    set halves [list [list $xmin $ymin $xmax $y] [list $xmin $y $xmax $ymax]]
+  }
+  set taps {}
+  set side 0
+  foreach half $halves {
+    lassign $half x0 y0 x1 y1
+    set child [spine_wire $net $x $y [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] ${name}_$side]
+    lappend taps {*}[spine_node $child $x0 $y0 $x1 $y1 [expr {$levels - 1}] ${name}_$side]
+    incr side
+  }
+  return $taps
+}
+
+set root_loads {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend root_loads $iterm
+  }
+}
+set core [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set pad_box [[$pad findITerm p2c] getBBox]
+set start_x [expr {min(max(([$pad_box xMin] + [$pad_box xMax]) / 2, [$core xMin]), [$core xMax])}]
+set start_y [expr {min(max(([$pad_box yMin] + [$pad_box yMax]) / 2, [$core yMin]), [$core yMax])}]
+set centre_net [spine_wire $root_net $start_x $start_y $centre_x $centre_y clock_spine]
+set taps [spine_node $centre_net [$core xMin] [$core yMin] [$core xMax] [$core yMax] \
+  [expr {int(round(log($::env(CLOCK_SPINE_TAPS)) / log(2)))}] clock_spine]
+
+proc region_of {iterm} {
+  set box [[$iterm getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best 0
+  set best_distance ""
+  set index 0
+  foreach tap $::taps {
+    lassign $tap net xmin ymin xmax ymax
+    set distance [expr {abs($x - ($xmin + $xmax) / 2) + abs($y - ($ymin + $ymax) / 2)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
+# the net of a region that carries what net carries: a tap for the root,
+# the region's copy of the gate that drives any other net
+set region_copies [dict create]
+proc region_net {net region} {
+  if {$net eq $::root_net || [lsearch -exact -index 0 $::taps $net] >= 0} {
+    return [lindex $::taps $region 0]
+  }
+  set gate [[$net getFirstOutput] getInst]
+  set key [list [$gate getName] $region]
+  if {![dict exists $::region_copies $key] && [region_of [$gate findITerm CLK]] == $region} {
+    dict set ::region_copies $key $gate
+  }
+  if {![dict exists $::region_copies $key]} {
+    set parent [region_net [[$gate findITerm CLK] getNet] $region]
+    lassign [lindex $::taps $region] tap xmin ymin xmax ymax
+    set copy [odb::dbInst_create $::block [$gate getMaster] "[$gate getName]_region$region"]
+    set copy_net [odb::dbNet_create $::block "[$net getName]_region$region"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm CLK] connect $parent
+    foreach pin {GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$copy findITerm GCLK] connect $copy_net
+    $copy setLocation [expr {($xmin + $xmax) / 2}] [expr {($ymin + $ymax) / 2}]
+    $copy setPlacementStatus PLACED
+    dict set ::region_copies $key $copy
+  }
+  return [[[dict get $::region_copies $key] findITerm GCLK] getNet]
+}
+
+# loads of the root and of every gate below it go to their region's net
+set pending [list $root_net]
+set moved 0
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net]
+  set loads [expr {$net eq $root_net ? $root_loads : [$net getITerms]}]
+  foreach iterm $loads {
+    if {![$iterm isInputSignal] || [$iterm getNet] ne $net} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match $::env(CLOCK_GATE_CELL) [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend pending [[$inst findITerm GCLK] getNet]
+    }
+    set target [region_net $net [region_of $iterm]]
+    if {$target ne $net} {
+      $iterm disconnect
+      $iterm connect $target
+      incr moved
+    }
+  }
+}
+puts "cts: clock spine of [llength $spine_cells] buffers to [llength $taps] taps, [dict size $region_copies] gate copies, $moved loads moved"
+detailed_placement
+foreach cell $spine_cells {
+  set_dont_touch [get_cells [$cell getName]]
+}
+foreach net $spine_nets {
+  if {[lsearch -exact -index 0 $taps $net] < 0} {
+    set_dont_touch [get_nets [$net getName]]
+  }
+}
+
 # tree
 # IHP's Liberty limits every pin to a fanout of 8, clock nets included, so
 # the leaf clusters hold 8 sinks at most.
@@ -155,14 +313,17 @@ foreach entry $srams {
 
   set candidates {}
   set reached 0
+  set gate_name [[[$gated_net getFirstOutput] getInst] getName]
   set net [[[lindex $capture 0] findITerm CLK] getNet]
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       break
     }
-    lappend candidates [list $net [mean_arrival [list [get_pins [$driver getName]]] func_slow]]
-    if {$net eq $gated_net} {
+    if {![$net isDoNotTouch]} {
+      lappend candidates [list $net [mean_arrival [list [get_pins [$driver getName]]] func_slow]]
+    }
+    if {$net eq $gated_net || [string first "${gate_name}_region" [[$driver getInst] getName]] == 0} {
       set reached 1
       break
     }
@@ -178,6 +339,31 @@ foreach entry $srams {
   if {!$reached} {
     set candidates [list [list $gated_net [mean_arrival [list [get_pins [[$gated_net getFirstOutput] getName]]] func_slow]]]
   }
+  # a gate copy of the SRAM's own, fed from the clock of the gate's copy
+  # nearest to it, is one more candidate
+  set gate [[$gated_net getFirstOutput] getInst]
+  if {[string match $::env(CLOCK_GATE_CELL) [[$gate getMaster] getName]]} {
+    set pin_box [[$inst findITerm [lindex $clock_pins 0]] getBBox]
+    set nearest $gate
+    set box [$gate getBBox]
+    set nearest_distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
+    dict for {key copy} $region_copies {
+      if {[lindex $key 0] ne [$gate getName]} {
+        continue
+      }
+      set box [$copy getBBox]
+      set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
+      if {$nearest_distance eq "" || $distance < $nearest_distance} {
+        set nearest $copy
+        set nearest_distance $distance
+      }
+    }
+    set parent [[$nearest findITerm CLK] getNet]
+    set parent_arrival [mean_arrival [list [get_pins [[$parent getFirstOutput] getName]]] func_slow]
+    if {$parent_arrival ne ""} {
+      lappend candidates [list $parent [expr {$parent_arrival + $::env(SRAM_GATE_DELAY)}] copy]
+    }
+  }
   set best ""
   foreach candidate $candidates {
     lassign $candidate net arrival
@@ -189,6 +375,17 @@ foreach entry $srams {
     }
   }
   set source_net [lindex $best 0]
+  if {[lindex $best 2] eq "copy"} {
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$name"]
+    set copy_net [odb::dbNet_create $block "${name}_gated_clock"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm CLK] connect $source_net
+    foreach pin {GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$copy findITerm GCLK] connect $copy_net
+    set source_net $copy_net
+  }
 
   set x 0
   set y 0
@@ -213,6 +410,10 @@ foreach entry $srams {
   }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  if {[lindex $best 2] eq "copy"} {
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+  }
   puts $sram_record [format "%s capture %d registers at %.3f ns, fed from %s at %.3f ns" \
     $name [llength $capture] $capture_mean [$source_net getName] [lindex $best 1]]
 }
@@ -224,8 +425,10 @@ close $sram_record
 # delay. Each such register is clocked by a buffer of its own from the net
 # of its own branch whose arrival comes closest to EARLY_CLOCK_ADVANCE ahead
 # of the leaf. The walk up passes only buffers and inverters, so that no
-# clock gate or mux is bypassed, and takes only nets that rise with the
-# register's clock pin.
+# clock gate or mux is bypassed, takes only nets that rise with the
+# register's clock pin, and ends at the region's tap of the spine, since a
+# buffer fed from further up drives a wire across the core (575 ps of slew
+# at the irq register in a trial).
 proc edge_arrival {pin scene edge} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
   foreach line [split $text "\n"] {
@@ -264,13 +467,17 @@ foreach pattern $::env(EARLY_CLOCK_REGISTERS) {
         break
       }
       set arrival [edge_arrival [get_pins [$driver getName]] func_slow $edge]
-      if {$arrival ne ""} {
+      if {$arrival ne "" && ![$net isDoNotTouch]} {
         set arrival [lindex $arrival 1]
         if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
           set best [list $net $arrival $driver]
         }
       }
       if {![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      # a tap of the spine is the earliest point of the register's region
+      if {[string match clock_spine* [[$driver getInst] getName]]} {
         break
       }
       set net [[[$driver getInst] findITerm A] getNet]
