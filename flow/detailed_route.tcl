@@ -40,7 +40,13 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# fillers before routing, so that the router sees their rails
+# decoupling cells where the grid's drop is largest, then fillers, before
+# routing, so that the router sees their rails
+proc place_decaps {} {
+  analyze_power_grid -net $::env(DECAP_NET)
+  insert_decap -target_cap $::env(DECAP_TARGET_CAP) -cells $::env(DECAP_CELLS) -net $::env(DECAP_NET)
+}
+place_decaps
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose -report_file_name $reports/route_check_placement.txt
@@ -119,6 +125,7 @@ repair_design -case_ports -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
+place_decaps
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose -report_file_name $reports/route_check_placement.txt

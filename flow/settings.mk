@@ -89,11 +89,21 @@ export REPORT_PATHS = 20
 export FAST_LIB_FILES = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT_REF)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_fast_1p32V_m55C.lib
 
 # clock tree
+# The spine's buffers stand about CLOCK_SPINE_STEP apart on the way from the
+# pad to the core centre and through the H-tree to its taps, one in each of
+# CLOCK_SPINE_TAPS regions of the core, about 670 um square.
+export CLOCK_ROOT_PAD = u_pad_clk
+export CLOCK_SPINE_TAPS = 16
+export CLOCK_SPINE_STEP = 400
+export CLOCK_SPINE_BUFFER = sg13g2_buf_16
+export CLOCK_GATE_CELL = sg13g2_slgcp*
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
 export CTS_MAX_SKEW = 0.15
 export SRAM_CLOCK_LEAD = 0.5
 export SRAM_CLOCK_BUFFER = sg13g2_buf_4
+# a gate copy's delay into one SRAM clock pin and its buffer, slow corner
+export SRAM_GATE_DELAY = 0.35
 export SCAN_DATA_BUFFER = sg13g2_buf_1
 # registers of the irq and spi_miso pads, clocked ahead of the leaves
 export EARLY_CLOCK_REGISTERS = u_core.u_regs.irq?_DFF* u_core.u_spi.shift_out*15*_DFF*
@@ -113,8 +123,16 @@ export DIODE_CELL = sg13g2_antennanp
 export ANTENNA_RATIO_MARGIN = 30
 
 # detailed route
-# Decap cells break the Metal1 spacing rule beside some cells, so the rows
-# are filled with plain fillers only.
+# Decoupling cells are placed before detailed routing. A layout with every
+# gap filled with them passed the kit's Metal1 rules, M1.b included. The
+# workload switches about 64 pF a cycle (9.15 mW at 1.2 V and 100 MHz), and
+# ten times that is placed. Each cell's capacitance is estimated from its
+# gate area (2.84 and 1.42 um2) at about 13 fF/um2. Filling every gap with
+# them instead would leak about 0.14 mW at the typical corner, a tenth of
+# the idle power budget.
+export DECAP_NET = VDD
+export DECAP_TARGET_CAP = 600
+export DECAP_CELLS = sg13g2_decap_8 0.037 sg13g2_decap_4 0.018
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export DRT_END_ITERATION = 64
 export DRT_TIME_LIMIT = 5400
