@@ -3,6 +3,9 @@ design = "design.json"
 
 [vars]
 workload = "test=workload"
+# power is averaged over the run's measured window, which each run prints
+power_from = "workload_start_ns"
+power_to = "workload_end_ns"
 
 [files]
 synth = "build/synth/mazzano.v"
@@ -16,6 +19,8 @@ netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME
 
 [power]
 workload = "$workload"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 [[mode]]
 name = "func"

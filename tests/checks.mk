@@ -105,7 +105,7 @@ IDLE_RUN = $(CHECKS_DIR)/signoff_idle
 IDLE_CASES = tests/cases/idle_power
 
 $(IDLE_RUN)/report.json: $(SIGNOFF_RUN)/report.json
-	$(SIGNOFF) --only power -D workload=$(IDLE_WORKLOAD) --out $(IDLE_RUN)
+	$(SIGNOFF) --only power -D workload=$(IDLE_WORKLOAD) -D power_from=idle_start_ns -D power_to=idle_end_ns --out $(IDLE_RUN)
 
 idle-power: $(IDLE_RUN)/report.json
 	$(PYTHON) flow/scripts/idle_power.py --workload $(SIGNOFF_RUN)/report.json --idle $(IDLE_RUN)/report.json
