@@ -294,7 +294,8 @@ estimate_parasitics -placement
 # down to its DOUT capture registers whose arrival comes closest to leading
 # them by SRAM_CLOCK_LEAD. The walk up stops at the SRAM's own gated net.
 set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
-set buffer_delay 0.25
+set buffer_delay $::env(SRAM_CLOCK_PATH_DELAY)
+set driver_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_DRIVER)]
 set sram_record [open $reports/cts_sram_clocks.txt w]
 foreach entry $srams {
   lassign $entry inst gated_net clock_pins
@@ -400,10 +401,36 @@ foreach entry $srams {
   set inside [expr {$orient eq "R0" ? -1 : 1}]
   set y [expr {$y + $inside * round(($::env(MACRO_HALO) + 4.0) * $dbu)}]
 
+  # a strong driver where the branch is tapped carries the clock to the
+  # SRAM's own buffer, because a tapped leaf driving the wire alone left two
+  # ring SRAMs 0.55 ns behind their capture registers
+  set tap_driver [[$source_net getFirstOutput] getInst]
+  if {[lindex $best 2] eq "copy"} {
+    set tap_driver [[[$copy findITerm CLK] getNet] getFirstOutput]
+    set tap_driver [$tap_driver getInst]
+  }
+  set driver [odb::dbInst_create $block $driver_master "${name}_clock_driver"]
+  set driver_net [odb::dbNet_create $block "${name}_clock_wire"]
+  $driver_net setSigType CLOCK
+  if {[lindex $best 2] eq "copy"} {
+    set copy_clock [[$copy findITerm CLK] getNet]
+    [$copy findITerm CLK] disconnect
+    [$driver findITerm A] connect $copy_clock
+    [$copy findITerm CLK] connect $driver_net
+    set buffer_input $source_net
+  } else {
+    [$driver findITerm A] connect $source_net
+    set buffer_input $driver_net
+  }
+  [$driver findITerm X] connect $driver_net
+  set driver_box [$tap_driver getBBox]
+  $driver setLocation [$driver_box xMin] [$driver_box yMin]
+  $driver setPlacementStatus PLACED
+
   set buffer [odb::dbInst_create $block $buffer_master "${name}_clock_buffer"]
   set buffer_net [odb::dbNet_create $block "${name}_clock"]
   $buffer_net setSigType CLOCK
-  [$buffer findITerm A] connect $source_net
+  [$buffer findITerm A] connect $buffer_input
   [$buffer findITerm X] connect $buffer_net
   foreach pin $clock_pins {
     [$inst findITerm $pin] connect $buffer_net

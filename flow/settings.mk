@@ -102,6 +102,9 @@ export CTS_BUF_DISTANCE = 200
 export CTS_MAX_SKEW = 0.15
 export SRAM_CLOCK_LEAD = 0.5
 export SRAM_CLOCK_BUFFER = sg13g2_buf_4
+export SRAM_CLOCK_DRIVER = sg13g2_buf_8
+# the driver, the wire to the SRAM and its buffer, slow corner
+export SRAM_CLOCK_PATH_DELAY = 0.45
 # a gate copy's delay into one SRAM clock pin and its buffer, slow corner
 export SRAM_GATE_DELAY = 0.35
 export SCAN_DATA_BUFFER = sg13g2_buf_1
