@@ -159,3 +159,15 @@ mbist-netlist-test: $(MBIST_NETLIST) $(SCAN_CELL_MODELS)
 	@if ( $(call mbist_netlist_run,$(CHECKS_DIR)/mbist_broken/broken.v,$(CHECKS_DIR)/mbist_broken,+clean=0 +fault_mask=020) ); then \
 	  echo "mbist-netlist-test: FAIL, an unreported fault passed"; exit 1; \
 	else echo "mbist-netlist-test: PASS, the unreported fault failed"; fi
+
+# hold cells by the kind of pin they delay; a netlist without them must fail
+.PHONY: hold-cells hold-cells-test
+hold-cells: $(FLOW_NETLIST)
+	$(PYTHON) flow/scripts/hold_cells.py $(FLOW_NETLIST)
+
+hold-cells-test:
+	@$(PYTHON) flow/scripts/hold_cells.py tests/cases/hold_cells/routed.v | grep -q "^register data *1$$" \
+	  || { echo "hold-cells-test: FAIL, the hold cell before a D pin was not counted"; exit 1; }
+	@if $(PYTHON) flow/scripts/hold_cells.py tests/cases/hold_cells/no_hold.v > /dev/null; then \
+	  echo "hold-cells-test: FAIL, a netlist without hold cells passed"; exit 1; fi
+	@echo "hold-cells-test: PASS"
