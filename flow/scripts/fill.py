@@ -13,12 +13,6 @@ EDGE_SEAL = (39, 0)
 LARGE = (2.5, 3.2)
 SMALL = (1.2, 1.8)
 
-# Metal1 takes the same squares at the filler's least spacing and a little
-# more, because the rows along the south core edge left four windows at
-# 24.7% against the 25% minimum with the pitches above.
-METAL1_LARGE = (2.5, 3.0)
-METAL1_SMALL = (1.2, 1.65)
-
 # layer, fill datatype, space to drawn shapes, whether fill may cross the
 # SRAMs (which draw nothing on Metal5) and the pads, and the squares.
 # Metal1 and Metal2 are thin in the rows of filler cells and in the pad
@@ -26,17 +20,20 @@ METAL1_SMALL = (1.2, 1.65)
 # 25%. Metal3 to Metal5 are already near a third of the die, and the same
 # fill would take them over the 60% limit.
 METALS = {
-    "Metal1": (8, 22, 0.5, False, True, (METAL1_LARGE, METAL1_SMALL)),
+    "Metal1": (8, 22, 0.5, False, True, (LARGE, SMALL)),
     "Metal2": (10, 22, 0.5, False, True, (LARGE, SMALL)),
     "Metal3": (30, 22, 0.5, False, False, (LARGE,)),
     "Metal4": (50, 22, 0.5, False, False, (LARGE,)),
     "Metal5": (67, 22, 0.5, True, False, (LARGE,)),
 }
 
-# Activ and GatPoly fill keep the kit's shapes and pitches; overlaps of the
-# two are allowed, spacing to drawn shapes is kept by the cell keep-out
-ACTIV_FILL = (1, 22, 3.4, 3.4, 5.0, 5.0)
-GATPOLY_FILL = (5, 22, 5.0, 1.4, 6.0, 2.5)
+# Every Activ fill square lies under a GatPoly fill square that overlaps
+# it by 0.2 um on each side, because GatPoly fill that crosses Activ fill
+# needs an end cap of 0.18 um and a full cover has no crossing edge. The
+# pair is kept clear of every cell by the GatPoly fill's 1.1 um.
+ACTIV_FILL = (1, 22, 3.4)
+GATPOLY_FILL = (5, 22, 3.8)
+PAIR_PITCH = 5.0
 
 
 def seal_inside(top, layout):
@@ -49,15 +46,17 @@ def seal_inside(top, layout):
     return pieces.interacting(db.Region(db.Box(middle.x - 1, middle.y - 1, middle.x + 1, middle.y + 1)))
 
 
-def fill(top, layout, region, name, layer, width, height, step_x, step_y, origin):
+def fill_pairs(top, layout, region, origin):
     dbu = layout.dbu
-    cell = layout.create_cell(f"{top.name}_{name}_fill")
-    box = db.Box(0, 0, int(round(width / dbu)), int(round(height / dbu)))
-    cell.shapes(layout.layer(*layer)).insert(box)
-    top.fill_region(region, cell.cell_index(), box,
-                    db.Vector(int(round(step_x / dbu)), 0), db.Vector(0, int(round(step_y / dbu))), origin)
+    cell = layout.create_cell(f"{top.name}_activ_gatpoly_fill")
+    cover = db.Box(0, 0, int(round(GATPOLY_FILL[2] / dbu)), int(round(GATPOLY_FILL[2] / dbu)))
+    inset = int(round((GATPOLY_FILL[2] - ACTIV_FILL[2]) / 2 / dbu))
+    cell.shapes(layout.layer(*GATPOLY_FILL[:2])).insert(cover)
+    cell.shapes(layout.layer(*ACTIV_FILL[:2])).insert(cover.enlarged(-inset, -inset))
+    step = int(round(PAIR_PITCH / dbu))
+    top.fill_region(region, cell.cell_index(), cover, db.Vector(step, 0), db.Vector(0, step), origin)
     count = sum(instance.size() for instance in top.each_inst() if instance.cell_index == cell.cell_index())
-    return count * width * height
+    return count * ACTIV_FILL[2] ** 2, count * GATPOLY_FILL[2] ** 2
 
 
 def main():
@@ -123,13 +122,14 @@ def main():
     # Activ and GatPoly go only where no cell is, pads and fillers included
     margin = int(round(args.keep_out / dbu))
     free = (inside.sized(-margin) - cells.sized(margin)).merged()
-    for name, (number, datatype, width, height, step_x, step_y) in (("activ", ACTIV_FILL), ("gatpoly", GATPOLY_FILL)):
-        added = fill(top, layout, free, name, (number, datatype), width, height, step_x, step_y, origin)
+    activ, gatpoly = fill_pairs(top, layout, free, origin)
+    for name, added in (("activ", activ), ("gatpoly", gatpoly)):
         print(f"fill: {name} {added / 1e6:.3f} mm2, {100.0 * added / area:.1f}% of the die inside the seal ring")
 
     # Metal fill is worked out tile by tile from the flat shapes of the
-    # layer around each tile, clear of the bond pads and of the SRAMs and
-    # pads where the layer's entry says so.
+    # layer around each tile. The bond pads, and the SRAMs and pads where
+    # the layer's entry says so, are not read but cut out with the fill's
+    # space around their outlines.
     tile = int(round(args.tile / dbu))
     reach = int(round(5.0 / dbu))
     box = inside.bbox()
@@ -143,26 +143,38 @@ def main():
             cell.shapes(fill_layer).insert(shape)
             patterns.append((cell, shape, int(round(pitch / dbu)), square))
         gap = int(round(space / dbu))
+        closed = blocks + (db.Region() if over_srams else srams) + (db.Region() if over_pads else pads)
+        closed = closed.merged().sized(gap)
+        skipped = list(block_indices) + ([] if over_srams else list(sram_indices)) + ([] if over_pads else list(pad_indices))
         for left in range(box.left, box.right, tile):
             for bottom in range(box.bottom, box.top, tile):
                 window = db.Box(left, bottom, min(left + tile, box.right), min(bottom + tile, box.top))
-                region = (inside & db.Region(window)) - blocks
-                if not over_srams:
-                    region -= srams
-                if not over_pads:
-                    region -= pads
+                region = (inside & db.Region(window)) - closed
                 if region.is_empty():
                     continue
                 if drawn_layer is not None:
                     shapes = top.begin_shapes_rec_touching(drawn_layer, window.enlarged(reach, reach))
-                    shapes.unselect_cells(list(block_indices) + ([] if over_srams else list(sram_indices))
-                                          + ([] if over_pads else list(pad_indices)))
+                    shapes.unselect_cells(skipped)
                     region -= db.Region(shapes).sized(gap)
-                for cell, shape, step, square in patterns:
-                    left_over = db.Region()
-                    top.fill_region(region, cell.cell_index(), shape, db.Vector(step, 0), db.Vector(0, step), origin,
-                                    left_over, db.Vector(step - shape.width(), step - shape.height()))
-                    region = left_over
+
+                # The large squares keep one pitch over the die. The small
+                # squares take what is left, whole polygons included, in
+                # three passes at origins a third of the pitch apart, so that
+                # strips too narrow for one pitch still get a row. Each pass
+                # leaves its space around its squares, and the small squares
+                # keep it inside the tile to stay clear of the next one.
+                for index, (cell, shape, step, square) in enumerate(patterns):
+                    margin = step - shape.width()
+                    shifts = [0]
+                    if index > 0:
+                        shifts = [0, step // 3, 2 * step // 3]
+                        region &= db.Region(window.enlarged(-margin, -margin))
+                    for shift in shifts:
+                        parts = db.Region()
+                        polygons = db.Region()
+                        top.fill_region(region, cell.cell_index(), shape, db.Vector(step, 0), db.Vector(0, step),
+                                        origin + db.Vector(shift, shift), parts, db.Vector(margin, margin), polygons)
+                        region = parts + polygons
         added = 0.0
         for cell, shape, step, square in patterns:
             count = sum(instance.size() for instance in top.each_inst() if instance.cell_index == cell.cell_index())
