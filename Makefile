@@ -28,7 +28,7 @@ $(FLOW_NETLIST) $(PLACED_DEF): $(RESULTS_DIR)/5_place.odb ;
 
 # checks of every landing
 test: signoff-function flow-place equiv-flow signoff-early flow-check flow-check-test \
-	scan-shift scan-shift-test xcheck xcheck-test mbist-netlist mbist-netlist-test current-density-test idle-power-test idle-breakdown-test hold-cells-test
+	scan-shift scan-shift-test xcheck xcheck-test mbist-netlist mbist-netlist-test current-density-test idle-power-test idle-breakdown-test hold-cells-test ir-map-test
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/function
@@ -42,7 +42,7 @@ SIGNOFF_FLAGS ?=
 signoff: flow-final
 	status=0; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k scan-shift xcheck current-density idle-power idle-breakdown mbist-netlist hold-cells FLOW_NETLIST=$(RESULTS_DIR)/8_route.v || status=1; \
+	$(MAKE) -k scan-shift xcheck current-density reports idle-power idle-breakdown mbist-netlist hold-cells FLOW_NETLIST=$(RESULTS_DIR)/8_route.v || status=1; \
 	exit $$status
 
 # hand-off views of the routed chip: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of each mode

@@ -87,6 +87,7 @@ current-density:
 	  --nets $(DENSITY_NETS)
 
 current-density-test:
+	@mkdir -p $(CHECKS_DIR)
 	@set -e; for case in pass over unparsed missing; do \
 	  $(PYTHON) flow/scripts/current_density.py --ir $(DENSITY_CASES)/$$case --def $(DENSITY_CASES)/grid.def \
 	    --lef $(TECH_LEF) --nets VDD > $(CHECKS_DIR)/current_density_$$case.log 2>&1 && result=pass || result=fail; \
@@ -95,6 +96,37 @@ current-density-test:
 	  if [ $$result != $$expected ]; then echo "current-density-test: FAIL, case $$case gave $$result"; exit 1; fi; \
 	  echo "current-density-test: case $$case gave $$result as expected"; \
 	done
+
+# hand-over reports of static drop and current density from a whole sign-off run
+.PHONY: reports ir-map-test
+REPORTS_DIR = $(CHECKS_DIR)/reports
+REPORTS_DEF ?= $(SIGNOFF_RUN)/layout/final.def
+IR_SUPPLY ?= 1.2
+IR_LIMIT ?= $(shell $(PYTHON) -c 'import tomllib; print(tomllib.load(open("signoff/mazzano.limits.toml", "rb"))["limits"]["ir_drop_pct"])')
+IR_CASES = tests/cases/ir_map
+
+reports:
+	@mkdir -p $(REPORTS_DIR)
+	@rm -f $(REPORTS_DIR)/ir_drop.txt $(REPORTS_DIR)/ir_drop_*.png $(REPORTS_DIR)/current_density.txt
+	@set -o pipefail; status=0; \
+	$(PYTHON) flow/scripts/ir_map.py --ir $(SIGNOFF_RUN)/ir --def $(REPORTS_DEF) --power VDD --ground VSS \
+	  --supply $(IR_SUPPLY) --limit $(IR_LIMIT) --out $(REPORTS_DIR) 2>&1 | tee $(REPORTS_DIR)/ir_drop.txt || status=1; \
+	$(PYTHON) flow/scripts/current_density.py --ir $(SIGNOFF_RUN)/ir --def $(REPORTS_DEF) --lef $(TECH_LEF) \
+	  --nets $(DENSITY_NETS) 2>&1 | tee $(REPORTS_DIR)/current_density.txt || status=1; \
+	exit $$status
+
+ir-map-test:
+	@rm -rf $(CHECKS_DIR)/ir_map && mkdir -p $(CHECKS_DIR)/ir_map
+	@set -e; for case in pass over truncated unparsed missing; do \
+	  $(PYTHON) flow/scripts/ir_map.py --ir $(IR_CASES)/$$case --def $(IR_CASES)/die.def --supply 1.2 --limit 1.6 \
+	    --out $(CHECKS_DIR)/ir_map/$$case > $(CHECKS_DIR)/ir_map/$$case.log 2>&1 && result=pass || result=fail; \
+	  grep -E "^(VDD|VSS) |^ir drop" $(CHECKS_DIR)/ir_map/$$case.log || tail -5 $(CHECKS_DIR)/ir_map/$$case.log; \
+	  expected=fail; [ $$case = pass ] && expected=pass; \
+	  if [ $$result != $$expected ]; then echo "ir-map-test: FAIL, case $$case gave $$result"; exit 1; fi; \
+	  echo "ir-map-test: case $$case gave $$result as expected"; \
+	done
+	@test -s $(CHECKS_DIR)/ir_map/pass/ir_drop_VDD.png -a -s $(CHECKS_DIR)/ir_map/pass/ir_drop_VSS.png \
+	  || { echo "ir-map-test: FAIL, the passing case wrote no map"; exit 1; }
 
 # idle power against the workload's
 # The idle figure comes from a second sign-off run of the power check alone,

@@ -336,7 +336,7 @@ def check_net(net, rows, wires, cuts, order, kind, limit, scale, share):
     worst = {}
     over = []
     links = 0
-    off_grid = defaultdict(lambda: [0, 0.0])
+    off_grid = defaultdict(lambda: [0, 0.0, ""])
     judged_layers = set()
 
     def judge(layer, density, allowed, text):
@@ -357,7 +357,8 @@ def check_net(net, rows, wires, cuts, order, kind, limit, scale, share):
             width = wire_width(wire_buckets[layer0], x0, y0, x1, y1) if layer0 in wire_buckets else None
             if width is None:
                 off_grid[layer0][0] += 1
-                off_grid[layer0][1] = max(off_grid[layer0][1], amps)
+                if amps > off_grid[layer0][1]:
+                    off_grid[layer0][1:] = [amps, f"({x0:g}, {y0:g}) to ({x1:g}, {y1:g})"]
                 continue
             if layer0 not in limit:
                 raise CheckError(f"{net}: {layer0} carries current but the LEF gives it no DC current limit")
@@ -415,7 +416,13 @@ def main():
         return 1
 
     print(f"current density: currents times {args.scale:g} against {args.share:.0%} of the LEF's DC limits")
+    print("Covers every segment of the DEF's special wiring (rails, stripes, straps and rings) and every via")
+    print("array on it, with the static currents of the sign-off run. A via array's current is taken as")
+    print("shared evenly by its cuts. Leaves out the metal and vias inside cell, macro and pad pins (listed")
+    print("below as off the special wiring, with their largest current), signal nets, and AC limits.")
+    print()
     print(f"{'net':6} {'layer':10} {'worst':>9} {'allowed':>9} {'use':>6}  where")
+    chip = {}
     for net in args.nets:
         try:
             rows = read_currents(os.path.join(args.ir, f"{net}.current.csv"))
@@ -432,17 +439,32 @@ def main():
             ratio, density, allowed, text = worst[layer]
             unit = "mA/cut" if kind[layer] == "CUT" else "mA/um"
             print(f"{net:6} {layer:10} {density:9.4f} {allowed:9.4f} {ratio:6.1%}  {unit}, {text}")
+            if layer not in chip or ratio > chip[layer][1][0]:
+                chip[layer] = (net, worst[layer])
         print(f"{net:6} {len(rows)} segments, {links} links into cells, {pins} pins at {lowest:.4f} to {highest:.4f} V")
         # cell and pad pin metal and via enclosures carry no width in the
         # DEF's special wiring, so their currents are shown but not judged
         for layer in sorted(off_grid, key=order.index):
-            count, amps = off_grid[layer]
-            print(f"{net:6} {layer:10} {count} segments off the special wiring, at most {amps * 1e3:.4f} mA, not judged")
+            count, amps, text = off_grid[layer]
+            print(f"{net:6} {layer:10} {count} segments off the special wiring, not judged, "
+                  f"at most {amps * 1e3:.4f} mA from {text}")
         for ratio, layer, text in sorted(over, reverse=True)[:20]:
             print(f"{net:6} OVER {layer} at {ratio:.1%} of the allowed density: {text}")
         if over:
             print(f"{net:6} {len(over)} segments or arrays over the limit")
             failed = True
+
+    if chip:
+        print()
+        print("worst of each layer over all nets")
+        print(f"{'layer':10} {'net':6} {'worst':>9} {'allowed':>9} {'use':>6}  where")
+        for layer in sorted(chip, key=order.index):
+            net, (ratio, density, allowed, text) = chip[layer]
+            unit = "mA/cut" if kind[layer] == "CUT" else "mA/um"
+            print(f"{layer:10} {net:6} {density:9.4f} {allowed:9.4f} {ratio:6.1%}  {unit}, {text}")
+        bare = [layer for layer in order if layer in limit and layer not in chip]
+        if bare:
+            print(f"no special wiring or via array on {', '.join(bare)}")
 
     print(f"current density: {'FAIL' if failed else 'PASS'}")
     return 1 if failed else 0
