@@ -181,21 +181,63 @@ proc spine_node {net xmin ymin xmax ymax levels name} {
   return $taps
 }
 
-set root_loads {}
-foreach iterm [$root_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend root_loads $iterm
+# regions of the H-tree, in the order of its taps
+proc spine_regions {xmin ymin xmax ymax levels} {
+  if {$levels == 0} {
+    return [list [list {} $xmin $ymin $xmax $ymax]]
   }
+  set x [expr {($xmin + $xmax) / 2}]
+  set y [expr {($ymin + $ymax) / 2}]
+  if {$xmax - $xmin >= $ymax - $ymin} {
+    return [concat [spine_regions $xmin $ymin $x $ymax [expr {$levels - 1}]] [spine_regions $x $ymin $xmax $ymax [expr {$levels - 1}]]]
+  }
+  return [concat [spine_regions $xmin $ymin $xmax $y [expr {$levels - 1}]] [spine_regions $xmin $y $xmax $ymax [expr {$levels - 1}]]]
 }
-set core [$block getCoreArea]
-set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
-set pad_box [[$pad findITerm p2c] getBBox]
-set start_x [expr {min(max(([$pad_box xMin] + [$pad_box xMax]) / 2, [$core xMin]), [$core xMax])}]
-set start_y [expr {min(max(([$pad_box yMin] + [$pad_box yMax]) / 2, [$core yMin]), [$core yMax])}]
-set centre_net [spine_wire $root_net $start_x $start_y $centre_x $centre_y clock_spine]
-set taps [spine_node $centre_net [$core xMin] [$core yMin] [$core xMax] [$core yMax] \
-  [expr {int(round(log($::env(CLOCK_SPINE_TAPS)) / log(2)))}] clock_spine]
+
+# the free spine's H-tree, with the branches to regions of no load left out;
+# the taps of the full tree give the regions, in the same order
+proc free_node {net xmin ymin xmax ymax levels name needed {first 0}} {
+  set count [expr {1 << $levels}]
+  set wanted 0
+  foreach region $needed {
+    if {$region >= $first && $region < $first + $count} {
+      set wanted 1
+    }
+  }
+  if {!$wanted} {
+    return [lrepeat $count {}]
+  }
+  if {$levels == 0} {
+    return [list $net]
+  }
+  set x [expr {($xmin + $xmax) / 2}]
+  set y [expr {($ymin + $ymax) / 2}]
+  if {$xmax - $xmin >= $ymax - $ymin} {
+    set halves [list [list $xmin $ymin $x $ymax] [list $x $ymin $xmax $ymax]]
+  } else {
+    set halves [list [list $xmin $ymin $xmax $y] [list $xmin $y $xmax $ymax]]
+  }
+  set taps {}
+  set side 0
+  foreach half $halves {
+    lassign $half x0 y0 x1 y1
+    set half_first [expr {$first + $side * $count / 2}]
+    set half_wanted 0
+    foreach region $needed {
+      if {$region >= $half_first && $region < $half_first + $count / 2} {
+        set half_wanted 1
+      }
+    }
+    if {$half_wanted} {
+      set child [spine_wire $net $x $y [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] ${name}_$side]
+      lappend taps {*}[free_node $child $x0 $y0 $x1 $y1 [expr {$levels - 1}] ${name}_$side $needed $half_first]
+    } else {
+      lappend taps {*}[lrepeat [expr {$count / 2}] {}]
+    }
+    incr side
+  }
+  return $taps
+}
 
 proc region_of {iterm} {
   set box [[$iterm getInst] getBBox]
@@ -216,11 +258,73 @@ proc region_of {iterm} {
   return $best
 }
 
+set root_loads {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend root_loads $iterm
+  }
+}
+set core [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set pad_box [[$pad findITerm p2c] getBBox]
+set start_x [expr {min(max(([$pad_box xMin] + [$pad_box xMax]) / 2, [$core xMin]), [$core xMax])}]
+set start_y [expr {min(max(([$pad_box yMin] + [$pad_box yMax]) / 2, [$core yMin]), [$core yMax])}]
+set levels [expr {int(round(log($::env(CLOCK_SPINE_TAPS)) / log(2)))}]
+set taps [spine_regions [$core xMin] [$core yMin] [$core xMax] [$core yMax] $levels]
+set root_gate ""
+set gate_net ""
+set free_taps {}
+if {$::env(CLOCK_ROOT_GATE) ne ""} {
+  # the core gate at the root of the spine, and the free-running loads on a
+  # second spine of smaller buffers, pruned to the regions that hold them
+  set root_gate [$block findInst $::env(CLOCK_ROOT_GATE)]
+  set gate_net [[$root_gate findITerm GCLK] getNet]
+  $root_gate setLocation $start_x $start_y
+  $root_gate setPlacementStatus PLACED
+  set root_loads [lsearch -all -inline -not -exact $root_loads [$root_gate findITerm CLK]]
+  set gate_loads {}
+  foreach iterm [$gate_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend gate_loads $iterm
+    }
+  }
+  set centre_net [spine_wire $gate_net $start_x $start_y $centre_x $centre_y clock_spine]
+  set taps [spine_node $centre_net [$core xMin] [$core yMin] [$core xMax] [$core yMax] $levels clock_spine]
+
+  set needed {}
+  set pending $root_loads
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending iterm]
+    lappend needed [region_of $iterm]
+    set inst [$iterm getInst]
+    if {[string match $::env(CLOCK_GATE_CELL) [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend pending $load
+        }
+      }
+    }
+  }
+  set needed [lsort -unique -integer $needed]
+  set ::spine_master [[ord::get_db] findMaster $::env(CLOCK_FREE_SPINE_BUFFER)]
+  set free_centre [spine_wire $root_net $start_x $start_y $centre_x $centre_y clock_free]
+  set free_taps [free_node $free_centre [$core xMin] [$core yMin] [$core xMax] [$core yMax] $levels clock_free $needed]
+  set ::spine_master [[ord::get_db] findMaster $::env(CLOCK_SPINE_BUFFER)]
+  puts "cts: free spine to [llength [lsearch -all -inline -not -exact $free_taps {}]] of [llength $free_taps] regions"
+} else {
+  set centre_net [spine_wire $root_net $start_x $start_y $centre_x $centre_y clock_spine]
+  set taps [spine_node $centre_net [$core xMin] [$core yMin] [$core xMax] [$core yMax] $levels clock_spine]
+}
+
 # the net of a region that carries what net carries: a tap for the root,
 # the region's copy of the gate that drives any other net
 set region_copies [dict create]
 proc region_net {net region} {
-  if {$net eq $::root_net || [lsearch -exact -index 0 $::taps $net] >= 0} {
+  if {$::root_gate ne "" && ($net eq $::root_net || [lsearch -exact $::free_taps $net] >= 0)} {
+    return [lindex $::free_taps $region]
+  }
+  if {$net eq $::root_net || $net eq $::gate_net || [lsearch -exact -index 0 $::taps $net] >= 0} {
     return [lindex $::taps $region 0]
   }
   set gate [[$net getFirstOutput] getInst]
@@ -248,10 +352,19 @@ proc region_net {net region} {
 
 # loads of the root and of every gate below it go to their region's net
 set pending [list $root_net]
+if {$root_gate ne ""} {
+  lappend pending $gate_net
+}
 set moved 0
 while {[llength $pending] > 0} {
   set pending [lassign $pending net]
-  set loads [expr {$net eq $root_net ? $root_loads : [$net getITerms]}]
+  if {$net eq $root_net} {
+    set loads $root_loads
+  } elseif {$net eq $gate_net} {
+    set loads $gate_loads
+  } else {
+    set loads [$net getITerms]
+  }
   foreach iterm $loads {
     if {![$iterm isInputSignal] || [$iterm getNet] ne $net} {
       continue
@@ -274,7 +387,7 @@ foreach cell $spine_cells {
   set_dont_touch [get_cells [$cell getName]]
 }
 foreach net $spine_nets {
-  if {[lsearch -exact -index 0 $taps $net] < 0} {
+  if {[lsearch -exact -index 0 $taps $net] < 0 && [lsearch -exact $free_taps $net] < 0} {
     set_dont_touch [get_nets [$net getName]]
   }
 }
@@ -504,7 +617,7 @@ foreach pattern $::env(EARLY_CLOCK_REGISTERS) {
         break
       }
       # a tap of the spine is the earliest point of the register's region
-      if {[string match clock_spine* [[$driver getInst] getName]]} {
+      if {[regexp {^clock_(spine|free)} [[$driver getInst] getName]]} {
         break
       }
       set net [[[$driver getInst] findITerm A] getNet]

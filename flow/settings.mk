@@ -97,6 +97,12 @@ export CLOCK_SPINE_TAPS = 16
 export CLOCK_SPINE_STEP = 400
 export CLOCK_SPINE_BUFFER = sg13g2_buf_16
 export CLOCK_GATE_CELL = sg13g2_slgcp*
+# CLOCK_ROOT_GATE names a clock gate to put at the root of the spine, with
+# the free-running loads on a second spine of CLOCK_FREE_SPINE_BUFFER. A
+# trial with the core gate there (route 15) took idle power from 29.1% to
+# 19.3% but missed setup by 0.62 ns at sign-off, so it is off.
+export CLOCK_ROOT_GATE ?=
+export CLOCK_FREE_SPINE_BUFFER = sg13g2_buf_8
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
 export CTS_MAX_SKEW = 0.15

@@ -1,4 +1,4 @@
-Routes 9 to 14: clock tree, hold cells, decoupling and the core gate
+Routes 9 to 15: clock tree, hold cells, decoupling and the core gate
 ======================================================================
 
 These runs start from sign-off 5 (f352fcb) and change the layout's clock
@@ -306,6 +306,10 @@ drove a wire across the core. The early clock now stops at its region's tap
      - -0.157
      - +0.122
      - 3,282
+   * - 15 (14, core gate at the spine's root)
+     - -0.942
+     - +0.112
+     - 2,665
 
 Route 10 missed on one SRAM's capture registers, whose clock lagged them
 (the gate's name in the SRAM walk did not match its bracketed copies);
