@@ -177,7 +177,92 @@ the pad ring's fillers, corners and bond pads.
      - 7.24
      - 30,684
      - `sign-off 5 <signoff_5.rst>`_
+   * - route 9, scan chains grouped by clock gate
+     - detailed route
+     - +0.26
+     - 0.0
+     - +0.11
+     - 0
+     - 
+     - 7.24
+     - 30,684
+     - `routes 9 to 15 <route_9_15.rst>`_
+   * - route 10, clock spine (sixteen taps, gate copies by region)
+     - detailed route
+     - -0.09
+     - -0.38
+     - +0.11
+     - 0
+     - 
+     - 7.24
+     - 30,684
+     - `routes 9 to 15 <route_9_15.rst>`_
+   * - route 11, spine, chains by gate, SRAM gate copies, decoupling
+     - detailed route
+     - -0.58
+     - -11.2
+     - +0.11
+     - 0
+     - 
+     - 7.24
+     - 30,684
+     - `routes 9 to 15 <route_9_15.rst>`_
+   * - route 12, route 11 with the core clock gate
+     - detailed route, partial sign-off
+     - +0.36 (sign-off)
+     - 0.0
+     - +0.24 (sign-off, fast)
+     - 0
+     - 
+     - 7.24
+     - 31,105
+     - `routes 9 to 15 <route_9_15.rst>`_
+   * - route 13, early clocks no further up than the region's tap
+     - detailed route, partial sign-off
+     - +0.04
+     - 0.0
+     - +0.11
+     - 0
+     - 
+     - 7.24
+     - 31,105
+     - `routes 9 to 15 <route_9_15.rst>`_
+   * - route 14, SRAM clock drivers
+     - detailed route, partial sign-off
+     - +0.33 (sign-off)
+     - 0.0
+     - +0.24 (sign-off, fast)
+     - 0
+     - 
+     - 7.24
+     - 31,105
+     - `routes 9 to 15 <route_9_15.rst>`_
+   * - route 15, core gate at the spine's root (trial, off)
+     - detailed route, partial sign-off
+     - -0.62 (sign-off)
+     - 
+     - +0.11
+     - 0
+     - 
+     - 7.24
+     - 31,105
+     - `routes 9 to 15 <route_9_15.rst>`_
+   * - sign-off 6, core gate, spine, chains by gate, decoupling, new fill
+     - GDS, sign-off (DRC still running at landing)
+     - +0.33 (sign-off)
+     - 0.0
+     - +0.24 (sign-off, fast)
+     - 0
+     - 0 (router's checker)
+     - 7.24
+     - 31,105
+     - `sign-off 6 <signoff_6.rst>`_
 
 RTL freeze. The RTL of 862c719 is frozen, tagged ``rtl-freeze`` at the commit that
 records sign-off 5, with the outline of sign-off 5: core 2,691.36 um square, die
 3,477.6 um square (12,093,701.76 um²).
+
+The core clock gate (4d571e4) is the only RTL change since the freeze. It was called for
+by the idle breakdown of sign-off 5 (1.91 of 3.43 mW of idle power in the clock tree
+above the unit gates, runs/route_9_15.rst) and specified and reviewed before its RTL
+(doc/design_review.rst, section Core clock gate).
