@@ -206,9 +206,9 @@ interface document lists for it is not timed. In scan mode every port except
 against ``clk`` at 40 ns (constraints/test.sdc), and the JTAG pins keep the
 budgets above.
 
-Sign-off 5 met every budget in every mode at every corner, with setup slack of
-+0.22 ns in func and mbist and +0.81 ns in scan at the slow corner, and hold
-slack of +0.40, +0.23 and +0.14 ns at the slow, typical and fast corners.
+Sign-off 6 met every budget in every mode at every corner, with setup slack of
++0.33 ns in func and mbist and +19.1 ns in scan at the slow corner, and hold
+slack of +0.68, +0.39 and +0.24 ns at the slow, typical and fast corners.
 
 Test
 ----
@@ -240,7 +240,7 @@ Test
 Scan
 ~~~~
 
-Eight chains hold 6,266 scan flops. Chain k shifts in on ``smp_i[k]`` and out
+Eight chains hold 6,267 scan flops. Chain k shifts in on ``smp_i[k]`` and out
 on ``res_data[k]``, where a multiplexer in front of the pad selects the chain
 while ``scan_en`` is high. The TAP is not scanned.
 
@@ -273,7 +273,7 @@ valid in the last 10 ns before each rising edge. Shifting 784 cycles loads every
 chain, the shorter chains taking one leading bit more. Each chain starts on a
 register of the sample clock next to its scan-in pad.
 
-The shift simulation of sign-off 5 passes a pattern through every chain of the
+The shift simulation of sign-off 6 passes a pattern through every chain of the
 routed netlist and reads it back unchanged. The chain order lives in the routed
 netlist only. The project writes no scan definition file and no test patterns.
 
@@ -334,9 +334,11 @@ test, and busy, done and fail then read 0. The fail map names the SRAM:
      - banks 0 to 3
      - ``u_core.u_eng.g_bank[b-12].u_bank.u_mem``
 
-The bench's MBIST run passes on the routed netlist in sign-off 5. A stuck-at bit
-planted in each SRAM is found in its fail-map bit on the RTL (tests/mbist_fault,
-709823a).
+On sign-off 6's routed netlist, driven at its pins through the TAP at the core
+clock, the IDCODE reads 0x14d43001, a test with no fault passes every SRAM, and a
+stuck-at bit planted in each of the twelve SRAMs in turn is reported in its own
+fail-map bit (``make mbist-netlist``). The same test runs on the RTL
+(tests/mbist_fault).
 
 Power
 -----
@@ -376,20 +378,19 @@ Open items
 ----------
 
 The chip is not signed off. Two misses stand in the pending list of the sign-off
-configuration, both from sign-off 5:
+configuration:
 
-* DRC: 6 of 9 items fail, all in the project's own fill. GatPoly fill crosses
-  Activ fill without its end cap (GFil.j, 120,531), metal fill stands within
-  0.42 um of drawn metal at the SRAM, pad, bond pad and seal ring outlines
-  (M1Fil.c 1,586, M2Fil.c 3,825, M3Fil.c 506, M4Fil.c 758), and two Metal1
-  windows reach 24.49% and 24.67% against 25% (M1Fil.h). The 884 Pad.fR markers
-  where bond pads meet their I/O cells are not counted.
-* Idle power: 37.4% of the workload's standard-cell power against 15%. The core
-  clock's tree up to the 114 clock gates and the 246 ungated registers takes
-  2.34 mW of the 3.43 mW.
+* DRC: sign-off 5 failed only on the project's own fill. The fill was rewritten,
+  and the kit's fill tables and density deck find no marker with it; sign-off 6's
+  DRC had not ended when these notes were written. The 884 Pad.fR markers where
+  bond pads meet their I/O cells are not counted by sign-off.
+* Idle power: 29.1% of the workload's standard-cell power against 15%, with the
+  core clock gate (37.4% before it). The clock spine and the trees to the
+  free-running registers take most of the idle figure.
 
-The hand-off views other than the GDS, the SPEF and the routed netlist have not
-been made by a recorded run yet (see Hand-off files).
+The SRAM clocks of rings 0 and 1 lag their capture registers by up to 0.20 ns at
+the slow corner, against the specification's lead of about 0.5 ns; timing is met
+with it.
 
 Hand-off files
 --------------
@@ -397,7 +398,10 @@ Hand-off files
 ``make handoff`` builds the routed chip, writes these files to build/handoff
 and checks them. The views other than the GDS come from the routed database
 (build/flow/8_route.odb) and its extraction. Sizes and figures in this section
-are from ``make handoff`` on the routed database of sign-off 5.
+are from ``make handoff`` on the routed database of sign-off 5. On sign-off 6's
+(c19c077) it built and checked every view in 51 s, with the model arcs at 10 pF
+of ``clk`` to ``irq`` at 7.33, 4.52 and 3.10 ns and of ``clk`` to
+``res_data[0]`` at 11.05, 6.80 and 4.59 ns (slow, typical, fast).
 
 .. list-table::
    :header-rows: 1
@@ -511,5 +515,6 @@ corners swapped, and an SDC that names an unknown port. After
 ``make flow-final``, ``make handoff`` took 44 s on four threads.
 
 The IR, current density and idle power reports come from ``make signoff`` and
-are summarized in the run record Sign-off 5. ``make handoff`` does not collect
-them. The pad map is handed over as its own document.
+are summarized in the run records Sign-off 5 and Sign-off 6 (``make reports``
+writes the IR and current density reports with a map picture of each rail).
+``make handoff`` does not collect them. The pad map is handed over as its own document.
