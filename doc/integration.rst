@@ -355,14 +355,14 @@ come from sign-off's power check on the extracted layout at the typical corner.
      - Value
      - Run
    * - Peak power, whole chip
-     - 18.36 mW
-     - sign-off 5
+     - 19.01 mW
+     - sign-off 6
    * - of which standard cells, SRAMs, pad cells
-     - 9.15, 1.28, 7.93 mW
-     - sign-off 5
+     - 9.43, 1.66, 7.93 mW
+     - sign-off 6
    * - Idle power, standard cells
-     - 3.43 mW, 37.4% of the workload's (limit 15%)
-     - sign-off 5
+     - 2.67 mW, 28.3% of the workload's (limit 15%)
+     - sign-off 6
    * - Static IR drop at peak power, fed at the pads
      - VDD 0.88 mV (0.07%), VSS 0.55 mV (0.05%), limit 1.6%
      - sign-off 5
@@ -370,8 +370,9 @@ come from sign-off's power check on the extracted layout at the typical corner.
      - at most 13.0% of the bound of 70% of the DC limit (VDD Metal1 rail), vias at most 1.3%
      - sign-off 5
 
-The records of sign-off 5 give the idle run's standard-cell power only, not its
-SRAM and pad parts. The IR drop covers VDD and VSS, and leaves out the pads' own
+Both figures of sign-off 6 are averaged over the bench's measured windows: the
+workload's counter window, and the idle window after the core gate has closed.
+The idle run draws 0.01 mW in the SRAMs and 7.92 mW in the pad cells. The IR drop covers VDD and VSS, and leaves out the pads' own
 current and the I/O supply.
 
 Open items
@@ -384,7 +385,7 @@ configuration:
   and the kit's fill tables and density deck find no marker with it; sign-off 6's
   DRC had not ended when these notes were written. The 884 Pad.fR markers where
   bond pads meet their I/O cells are not counted by sign-off.
-* Idle power: 29.1% of the workload's standard-cell power against 15%, with the
+* Idle power: 28.3% of the workload's standard-cell power against 15%, with the
   core clock gate (37.4% before it). The clock spine and the trees to the
   free-running registers take most of the idle figure.
 

@@ -76,6 +76,14 @@ mbist-netlist hold-cells``):
 * hold cells: 3,282, of which 1,868 before SRAM inputs, 565 before scan data
   pins and 506 before register data pins (sign-off 5: 5,586).
 
+Power, from two runs of sign-off's power check alone on sign-off 6's layout
+(the workload and the idle run, each over its measured window, the commands
+of ``make idle-power``): peak 19.01 mW (standard cells 9.43, SRAMs 1.66, pad
+cells 7.93 mW); idle standard cells 2.67 mW, 28.3% of the workload's against
+15% (fails). By part at idle: tree above the gates 1.49 mW, ungated
+registers 0.42 mW and their branches 0.32 mW, gated registers 0.15 mW, other
+logic 0.15 mW, clock gates 0.07 mW.
+
 Clock figures (the script of ``make flow-clocks``), slow corner: clk insertion 3.66 ns
 mean, spread 2.46 to 3.95 ns; fast corner 1.53 ns, spread 0.63 ns. SRAM
 clock pins lead the register mean by -0.20 to +0.69 ns at the slow corner.
@@ -95,8 +103,8 @@ Not run or not ended
 --------------------
 
 The sign-off verdict, DRC, LVS, IR and the record of runs/signoff.csv; the
-idle power, current density and report steps of ``make signoff``, which
-need the sign-off run's own folder. The new fill was judged before this run
+current density and report steps of ``make signoff``, which need the
+sign-off run's own IR folder. The new fill was judged before this run
 by the kit's fill tables and density deck on sign-off 5's layout (no
 marker), and the decoupling cells by the kit's Metal1 table and full deck
 without the extra rules on a layout with every gap filled with them (only
