@@ -643,6 +643,80 @@ foreach pattern $::env(EARLY_CLOCK_REGISTERS) {
   }
 }
 close $early_record
+
+# taps balanced
+# The tree builder balances the tree below each tap on its own, so the taps'
+# registers differ by their trees' depths. Each tap whose registers' mean
+# arrival lies more than CLOCK_BALANCE_STEP ahead of the latest tap's gets a
+# chain of buffers between its spine buffer and its tree.
+if {$::env(CLOCK_BALANCE_BUFFER) ne ""} {
+  set balance_master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_BUFFER)]
+  set balance_record [open $reports/cts_tap_balance.txt w]
+  set tap_means {}
+  foreach tap [concat $taps $free_taps] {
+    set net [lindex $tap 0]
+    if {$net eq ""} {
+      continue
+    }
+    set pins {}
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets current]
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        set master [$load getMaster]
+        if {[string match $::env(CLOCK_GATE_CELL) [$master getName]]} {
+          if {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend nets [[$load findITerm GCLK] getNet]
+          }
+        } elseif {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+          lappend pins [get_pins [$iterm getName]]
+        } elseif {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+          set output [$load findITerm [expr {[string match sg13g2_buf_* [$master getName]] ? "X" : "Y"}]]
+          lappend nets [$output getNet]
+        }
+      }
+    }
+    if {[llength $pins] > 0} {
+      lappend tap_means [list $net [mean_arrival $pins func_slow] [llength $pins]]
+    }
+  }
+  set latest [tcl::mathfunc::max {*}[lmap item $tap_means {lindex $item 1}]]
+  foreach item $tap_means {
+    lassign $item net mean count
+    set stages [expr {int(floor(($latest - $mean) / $::env(CLOCK_BALANCE_STEP)))}]
+    puts $balance_record [format "%s %d registers at %.3f ns, %d buffers added" [$net getName] $count $mean $stages]
+    if {$stages < 1} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set box [[[$net getFirstOutput] getInst] getBBox]
+    set previous $net
+    for {set index 1} {$index <= $stages} {incr index} {
+      set buffer [odb::dbInst_create $block $balance_master "[$net getName]_balance_$index"]
+      set out [odb::dbNet_create $block "[$net getName]_balance_${index}_clock"]
+      $out setSigType CLOCK
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm X] connect $out
+      $buffer setLocation [$box xMin] [$box yMin]
+      $buffer setPlacementStatus PLACED
+      set previous $out
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $previous
+    }
+  }
+  close $balance_record
+}
 global_connect
 detailed_placement
 estimate_parasitics -placement

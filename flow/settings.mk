@@ -103,6 +103,12 @@ export CLOCK_GATE_CELL = sg13g2_slgcp*
 # 19.3% but missed setup by 0.62 ns at sign-off, so it is off.
 export CLOCK_ROOT_GATE ?=
 export CLOCK_FREE_SPINE_BUFFER = sg13g2_buf_8
+# Taps whose registers lead the latest tap's by more than a step get a chain
+# of CLOCK_BALANCE_BUFFER, one a step. A trial (route 16) balanced the taps'
+# means at the tree stage, but after routing the spread rose from 1.49 to
+# 2.02 ns and setup fell by 0.64 ns, so it is off (empty).
+export CLOCK_BALANCE_BUFFER ?=
+export CLOCK_BALANCE_STEP = 0.1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
 export CTS_MAX_SKEW = 0.15

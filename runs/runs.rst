@@ -186,7 +186,7 @@ the pad ring's fillers, corners and bond pads.
      - 
      - 7.24
      - 30,684
-     - `routes 9 to 15 <route_9_15.rst>`_
+     - `routes 9 to 16 <route_9_16.rst>`_
    * - route 10, clock spine (sixteen taps, gate copies by region)
      - detailed route
      - -0.09
@@ -196,7 +196,7 @@ the pad ring's fillers, corners and bond pads.
      - 
      - 7.24
      - 30,684
-     - `routes 9 to 15 <route_9_15.rst>`_
+     - `routes 9 to 16 <route_9_16.rst>`_
    * - route 11, spine, chains by gate, SRAM gate copies, decoupling
      - detailed route
      - -0.58
@@ -206,7 +206,7 @@ the pad ring's fillers, corners and bond pads.
      - 
      - 7.24
      - 30,684
-     - `routes 9 to 15 <route_9_15.rst>`_
+     - `routes 9 to 16 <route_9_16.rst>`_
    * - route 12, route 11 with the core clock gate
      - detailed route, partial sign-off
      - +0.36 (sign-off)
@@ -216,7 +216,7 @@ the pad ring's fillers, corners and bond pads.
      - 
      - 7.24
      - 31,105
-     - `routes 9 to 15 <route_9_15.rst>`_
+     - `routes 9 to 16 <route_9_16.rst>`_
    * - route 13, early clocks no further up than the region's tap
      - detailed route, partial sign-off
      - +0.04
@@ -226,7 +226,7 @@ the pad ring's fillers, corners and bond pads.
      - 
      - 7.24
      - 31,105
-     - `routes 9 to 15 <route_9_15.rst>`_
+     - `routes 9 to 16 <route_9_16.rst>`_
    * - route 14, SRAM clock drivers
      - detailed route, partial sign-off
      - +0.33 (sign-off)
@@ -236,7 +236,7 @@ the pad ring's fillers, corners and bond pads.
      - 
      - 7.24
      - 31,105
-     - `routes 9 to 15 <route_9_15.rst>`_
+     - `routes 9 to 16 <route_9_16.rst>`_
    * - route 15, core gate at the spine's root (trial, off)
      - detailed route, partial sign-off
      - -0.62 (sign-off)
@@ -246,7 +246,17 @@ the pad ring's fillers, corners and bond pads.
      - 
      - 7.24
      - 31,105
-     - `routes 9 to 15 <route_9_15.rst>`_
+     - `routes 9 to 16 <route_9_16.rst>`_
+   * - route 16, taps balanced at the tree stage (trial, off)
+     - detailed route
+     - -0.80
+     - 
+     - +0.11
+     - 0
+     - 
+     - 7.24
+     - 31,105
+     - `routes 9 to 16 <route_9_16.rst>`_
    * - sign-off 6, core gate, spine, chains by gate, decoupling, new fill
      - GDS, sign-off (DRC still running at landing)
      - +0.33 (sign-off)
@@ -264,5 +274,5 @@ records sign-off 5, with the outline of sign-off 5: core 2,691.36 um square, die
 
 The core clock gate (4d571e4) is the only RTL change since the freeze. It was called for
 by the idle breakdown of sign-off 5 (1.91 of 3.43 mW of idle power in the clock tree
-above the unit gates, runs/route_9_15.rst) and specified and reviewed before its RTL
+above the unit gates, runs/route_9_16.rst) and specified and reviewed before its RTL
 (doc/design_review.rst, section Core clock gate).

@@ -5,7 +5,7 @@ Sign-off 6 is one ``make signoff SIGNOFF_FLAGS=--record`` from a clean
 checkout of c19c077, started at 19:12: synthesis of the RTL with the core
 clock gate, the flow with the clock spine, scan chains grouped by clock
 gate, decoupling cells and the new fill, then the whole sign-off command and
-the project's own checks. Its layout is that of route 14 (runs/route_9_15.rst)
+the project's own checks. Its layout is that of route 14 (runs/route_9_16.rst)
 exactly: the flow ran at the same thread count on the same inputs, and the
 clock tree stage wrote the same database. The flow took about 13 minutes.
 

@@ -1,4 +1,4 @@
-Routes 9 to 15: clock tree, hold cells, decoupling and the core gate
+Routes 9 to 16: clock tree, hold cells, decoupling and the core gate
 ======================================================================
 
 These runs start from sign-off 5 (f352fcb) and change the layout's clock
@@ -101,9 +101,15 @@ between 3.3 and 4.0 ns; the outliers are the sample receiver's core side
 (13 registers on a small tap, 2.7 ns), the result clock divider (2.46 ns)
 and channel 0's ring capture registers (4.6 to 4.7 ns). The aim of about
 3 ns of insertion and 0.3 ns of skew is not reached. A balance across taps,
-by delay at the early taps, is the next step; the builder's own
-``repair_clock_tree`` left the tree as it was (worst slack 0.173 to 0.190 ns
-at the tree stage).
+by delay at the early taps, was tried as route 16 on sign-off 6's placement:
+the taps' mean arrivals at the tree stage (3.57 to 4.17 ns, one small tap at
+2.94 ns) were brought to the latest with chains of ``sg13g2_buf_4``, 0.1 ns a
+buffer. After routing the spread rose from 1.49 to 2.02 ns, the SRAM leads
+fell to -0.34 to +0.20 ns and the flow's setup from -0.16 to -0.80 ns, so the
+balance stays off (``CLOCK_BALANCE_BUFFER`` empty): the tree stage's means
+do not hold once repair and routing have changed the trees below the taps.
+The builder's own ``repair_clock_tree`` left the tree as it was (worst slack
+0.173 to 0.190 ns at the tree stage).
 
 Hold cells
 ----------
@@ -310,6 +316,10 @@ drove a wire across the core. The early clock now stops at its region's tap
      - -0.942
      - +0.112
      - 2,665
+   * - 16 (14, taps balanced at the tree stage)
+     - -0.801
+     - +0.113
+     - 3,039
 
 Route 10 missed on one SRAM's capture registers, whose clock lagged them
 (the gate's name in the SRAM walk did not match its bracketed copies);
