@@ -24,8 +24,11 @@ runs/signoff.csv. These checks had ended, each passing::
           parasitics, electrical (28 of 28), slack (63 of 63), corners (15 of 15),
           coverage, power, crossings (22 of 22), routing
 
-Not yet ended at this landing: drc, lvs, ir, equiv, rtl, gatesim, mutants,
-clocks, sdc, constrained, exceptions, macros, goals and record. On route 14,
+Ended later, each passing: lvs (26 of 26), exceptions, constrained, clocks
+(36 of 36), sdc (35 of 35) and ir. DRC's density part found no marker (the
+two Metal1 windows of sign-off 5 are gone); its other parts, equiv, rtl,
+gatesim, mutants, macros, goals and the record had not ended at this
+landing. On route 14,
 the same layout, sign-off's clocks check passed (36 of 36), and on route 12
 equiv, rtl and structure passed with the gate copies of the spine.
 
@@ -88,6 +91,37 @@ Clock figures (the script of ``make flow-clocks``), slow corner: clk insertion 3
 mean, spread 2.46 to 3.95 ns; fast corner 1.53 ns, spread 0.63 ns. SRAM
 clock pins lead the register mean by -0.20 to +0.69 ns at the slow corner.
 
+Static drop and current density
+-------------------------------
+
+``make reports`` on sign-off 6's IR folder (run by hand)::
+
+    rail     pins  worst mV % at peak  x1.25 %  limit %  where
+    VDD    224760     0.801    0.0668   0.0834        2  DECAP_7906 VDD, Metal1, (2219.531, 2673.056)
+    VSS    224748     0.648    0.0540   0.0675        2  clock_spine_1_2 VSS, Metal1, (2694.480, 1761.869)
+
+    worst of each layer over all nets (at 1.25 times the current, share of 70% of the DC limit)
+    Metal1     VDD       0.0903    0.7000  12.9%  mA/um
+    Via1       VSS       0.0066    0.2800   2.3%  mA/cut
+    Metal5     VSS       0.0165    1.4000   1.2%  mA/um
+    TopMetal1  VDD       0.0657   10.5000   0.6%  mA/um
+    TopVia2    VDD       0.0598    7.0000   0.9%  mA/cut
+    TopMetal2  VDD       0.0924   11.2000   0.8%  mA/um
+    current density: PASS
+
+Drop maps, 100 x 100 cells of 34.8 um, worst drop of each cell's pins,
+navy 0 to 0.1 mV up to red 0.8 to 0.9 mV for VDD, grey where no pin is:
+
+.. image:: signoff_6_ir_vdd.png
+   :width: 240
+
+.. image:: signoff_6_ir_vss.png
+   :width: 240
+
+The drop covers the static drop at sign-off's peak power fed at the supply
+pads; it leaves out the pads' own current, the I/O supplies, the package and
+dynamic drop.
+
 Hand-off
 --------
 
@@ -102,9 +136,7 @@ res_data[0] 4.59, 6.80 and 11.05 ns.
 Not run or not ended
 --------------------
 
-The sign-off verdict, DRC, LVS, IR and the record of runs/signoff.csv; the
-current density and report steps of ``make signoff``, which need the
-sign-off run's own IR folder. The new fill was judged before this run
+The sign-off verdict, the rest of DRC and the record of runs/signoff.csv. The new fill was judged before this run
 by the kit's fill tables and density deck on sign-off 5's layout (no
 marker), and the decoupling cells by the kit's Metal1 table and full deck
 without the extra rules on a layout with every gap filled with them (only
