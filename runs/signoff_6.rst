@@ -24,11 +24,31 @@ runs/signoff.csv. These checks had ended, each passing::
           parasitics, electrical (28 of 28), slack (63 of 63), corners (15 of 15),
           coverage, power, crossings (22 of 22), routing
 
-Ended later, each passing: lvs (26 of 26), exceptions, constrained, clocks
-(36 of 36), sdc (35 of 35) and ir. DRC's density part found no marker (the
-two Metal1 windows of sign-off 5 are gone); its other parts, equiv, rtl,
-gatesim, mutants, macros, goals and the record had not ended at this
-landing. On route 14,
+Ended later, passing: lvs (26 of 26), exceptions, constrained, clocks (36
+of 36), sdc (35 of 35), ir, macros (11 of 11), gatesim (24 of 24), equiv (6
+of 6) and mutants (27 of 30 and 17 of 20, the same survivors as in the bench
+README). DRC's parts density, front, back, wells and extra 1 to 5 gave no
+counted marker (back holds the 884 Pad.fR markers that sign-off does not
+count; the two Metal1 windows of sign-off 5 are gone); extra part 0, which
+holds GFil.j, was still running at landing, as were goals and the record.
+
+rtl failed (4 of 6 items)::
+
+    error registers: 57 of 6312 registers' next states are undecided, with differences
+          elsewhere: u_core.g_chan[0].u_chan.u_det.hit, u_core.g_chan[0].u_chan.u_det.word1[10], ...
+    fail macros: 32 of 3552 macro inputs differ from the RTL: u_core.u_eng.g_bank[3].u_bank.u_mem/A_BIST_CLK,
+          u_core.u_eng.g_bank[3].u_bank.u_mem/A_CLK, ...
+
+The 32 macro inputs are every SRAM clock pin, and its list of points names
+15 gate copies of the clock spine as only in the final netlist: the copies
+of the core gate, the engine gate and the channels' ring and accumulator
+gates that feed the SRAM clocks. The SRAM clocks are fed from those copies
+through a driver and a buffer. equiv, which proves the final netlist equal
+to the synthesized one register by register, passed, and rtl passed on
+route 12, whose SRAM clocks came from the same kind of copies through one
+buffer; why the check can no longer pair the SRAM clock pins was not found
+before landing. Feeding each SRAM clock from its gate's original instance,
+or listing the copies where the check allows it, is the next step. On route 14,
 the same layout, sign-off's clocks check passed (36 of 36), and on route 12
 equiv, rtl and structure passed with the gate copies of the spine.
 
