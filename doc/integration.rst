@@ -378,8 +378,8 @@ current and the I/O supply.
 Open items
 ----------
 
-The chip is not signed off. Two misses stand in the pending list of the sign-off
-configuration:
+The chip is not signed off. These misses stand in the pending list of the
+sign-off configuration:
 
 * DRC: sign-off 5 failed only on the project's own fill. The fill was rewritten,
   and the kit's fill tables and density deck find no marker with it; sign-off 6's
@@ -388,6 +388,10 @@ configuration:
 * Idle power: 28.3% of the workload's standard-cell power against 15%, with the
   core clock gate (37.4% before it). The clock spine and the trees to the
   free-running registers take most of the idle figure.
+
+Sign-off's RTL comparison fails on every SRAM clock pin, which the layout feeds
+from copies of the clock gates; the netlist's equivalence to the synthesized one
+is proved.
 
 The SRAM clocks of rings 0 and 1 lag their capture registers by up to 0.20 ns at
 the slow corner, against the specification's lead of about 0.5 ns; timing is met
