@@ -381,15 +381,13 @@ Open items
 The chip is not signed off. These misses stand in the pending list of the
 sign-off configuration:
 
-* DRC: sign-off 5 failed only on the project's own fill. The fill was rewritten,
-  and the kit's fill tables and density deck find no marker with it; sign-off 6's
-  DRC had not ended when these notes were written. The 884 Pad.fR markers where
-  bond pads meet their I/O cells are not counted by sign-off.
 * Idle power: 28.3% of the workload's standard-cell power against 15%, with the
   core clock gate (37.4% before it). The clock spine and the trees to the
   free-running registers take most of the idle figure.
 
-Sign-off's RTL comparison fails on every SRAM clock pin, which the layout feeds
+Sign-off 6's DRC counted no marker (the 884 Pad.fR markers where bond pads meet
+their I/O cells are not counted by sign-off). Sign-off's RTL comparison fails on
+every SRAM clock pin, which the layout feeds
 from copies of the clock gates; the netlist's equivalence to the synthesized one
 is proved.
 

@@ -258,12 +258,12 @@ the pad ring's fillers, corners and bond pads.
      - 31,105
      - `routes 9 to 16 <route_9_16.rst>`_
    * - sign-off 6, core gate, spine, chains by gate, decoupling, new fill
-     - GDS, sign-off (DRC still running at landing)
+     - GDS, sign-off (FAIL: rtl, and drc on its stale pending row)
      - +0.33 (sign-off)
      - 0.0
      - +0.24 (sign-off, fast)
      - 0
-     - 0 (router's checker)
+     - 0 (sign-off DRC, 884 Pad.fR not counted)
      - 7.24
      - 31,105
      - `sign-off 6 <signoff_6.rst>`_

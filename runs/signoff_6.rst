@@ -12,13 +12,11 @@ clock tree stage wrote the same database. The flow took about 13 minutes.
 .. image:: signoff_6.png
    :width: 480
 
-State at this landing
----------------------
+Verdict
+-------
 
-The sign-off command was still in its DRC decks when this record was
-written (DRC started 47 minutes into the run; sign-off 5's took 2 hours 35
-minutes), so it has not given its verdict and has not renewed
-runs/signoff.csv. These checks had ended, each passing::
+The sign-off command took 2 hours 50 minutes after the flow, its DRC 2
+hours 15 minutes. These checks passed::
 
     PASS  lock, design, size, structure, antenna, placement, grid, bench (18 of 18),
           parasitics, electrical (28 of 28), slack (63 of 63), corners (15 of 15),
@@ -27,10 +25,16 @@ runs/signoff.csv. These checks had ended, each passing::
 Ended later, passing: lvs (26 of 26), exceptions, constrained, clocks (36
 of 36), sdc (35 of 35), ir, macros (11 of 11), gatesim (24 of 24), equiv (6
 of 6) and mutants (27 of 30 and 17 of 20, the same survivors as in the bench
-README). DRC's parts density, front, back, wells and extra 1 to 5 gave no
-counted marker (back holds the 884 Pad.fR markers that sign-off does not
-count; the two Metal1 windows of sign-off 5 are gone); extra part 0, which
-holds GFil.j, was still running at landing, as were goals and the record.
+README). goals passed (6 of 6). DRC gave no counted marker in any part, extra part
+0 with GFil.j included (the 884 Pad.fR markers where bond pads meet their
+I/O cells are not counted by sign-off; the two Metal1 windows of sign-off 5
+are gone); it failed only on its pending row, under which nothing failed any
+more, and the row is removed. The command then gave its verdict and renewed
+runs/signoff.csv::
+
+    SIGNOFF FAIL mazzano (not signed off): 27 passed; failed: rtl, drc; not applicable: frozen, rebuilt, levels, faults, record
+    FAIL  drc          3 of 4 items passed, 10194 s
+          fail pending/*: nothing fails under the pending row mazzano:drc: remove the row
 
 rtl failed (4 of 6 items)::
 
@@ -156,7 +160,8 @@ res_data[0] 4.59, 6.80 and 11.05 ns.
 Not run or not ended
 --------------------
 
-The sign-off verdict, the rest of DRC and the record of runs/signoff.csv. The new fill was judged before this run
+``make signoff``'s own steps after the command (run by hand above with the
+same commands) were still running when this was recorded. The new fill was judged before this run
 by the kit's fill tables and density deck on sign-off 5's layout (no
 marker), and the decoupling cells by the kit's Metal1 table and full deck
 without the extra rules on a layout with every gap filled with them (only
