@@ -1,7 +1,7 @@
 SYNTH_DIR = build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/mazzano.v
 SYNTH_HINTS = $(SYNTH_DIR)/hints
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 6
 
 # flow/flow.mk runs each layout stage as "$(PNR) SCRIPT"
 PNR = laypnr -no_init -no_splash -exit -threads $(FLOW_THREADS)
