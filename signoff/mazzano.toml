@@ -1,5 +1,8 @@
 include = "signoff/mazzano.limits.toml"
 design = "design.json"
+# every tool's time-out times three: in the whole run the RTL comparison
+# shares the machine with the decks, and sign-off 6 ran it for 8,110 s
+patience = 3
 
 [vars]
 workload = "test=workload"
