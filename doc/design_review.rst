@@ -1,11 +1,11 @@
 Mazzano-CPD design review
 =========================
 
-The plan (Mazzano-CPD architecture) was reviewed against the Mazzano-CPD requirements before
-design work began. Each finding was shown with a concrete case worked through the plan, and the
-plan now carries every fix listed. Findings 1 to 13 come from the first review. Findings 14 to 16
-come from a second review of the corrected plan, and each was upheld and fixed in the plan. A
-later change of the architecture is reviewed in the same way and added here.
+The Mazzano-CPD architecture was reviewed against the Mazzano-CPD requirements before design
+work began. Each finding was shown with a concrete case worked through the architecture, which
+now carries every fix listed. Findings 1 to 13 come from the first review. Findings 14 to 16 come
+from a second review of the corrected architecture, and all three were upheld and fixed. A later
+change of the architecture is reviewed in the same way and added here.
 
 .. list-table::
    :header-rows: 1
@@ -156,10 +156,10 @@ later change of the architecture is reviewed in the same way and added here.
      - The model's restart scenario, the restart sequences of the channel and sample receiver
        unit testbenches, and the sample soft reset of the bench's resets run.
 
-The review also corrected three figures of the plan without a fault of its own:
+The review also corrected three figures of the architecture that caused no fault:
 
-* SRAM hold at the slow corner reaches 1.38 ns on address and 1.22 ns on data inputs, so the
-  plan gives 1.4 ns for the repair at the pins.
+* SRAM hold at the slow corner reaches 1.38 ns on address and 1.22 ns on data inputs, so
+  1.4 ns is allowed for the repair at the pins.
 * 10 pF exceeds the maximum capacitance of every output pad (0.66 to 2.6 pF), so the outside
   pins are listed as macro pins in the sign-off configuration, and the outputs use 16 mA or 30 mA
   pads.
@@ -186,8 +186,8 @@ the numbering above.
    * - 17
      - The enable-path budget of 10 - 5.28 - 0.3 = 4.4 ns left out the latest launching leaf
        (0.3 ns of skew), 5% on-chip variation on the about 5 ns of launching clock path not shared
-       with the gate (about 0.27 ns) and the core gate's own clock-to-output in every launching
-       leaf's clock (0.2 to 0.3 ns), and did not credit the gate's own clock latency L_cg. About
+       with the gate (about 0.27 ns) and the core gate's clock-to-output in every launching
+       leaf's clock (0.2 to 0.3 ns), and did not credit the gate's clock latency L_cg. About
        3.6 ns + L_cg are left. An enable path closed to 4.4 ns can miss the gate's setup, and a
        late enable removes the first edge of a wake.
      - medium
@@ -205,7 +205,7 @@ the numbering above.
      - The bench's ``idle`` run.
    * - 19
      - A fault in the enable logic is not observable by scan, because ``test_mode`` holds the gate
-       open, nor by MBIST, which opens the gate through its own terms. A fault that drops a term
+       open, nor by MBIST, which opens the gate through separate terms. A fault that drops a term
        shows only in operation, for example as a window in the engine that stops when the last
        channel is disabled.
      - medium
@@ -223,7 +223,7 @@ the numbering above.
 
 The review also worked a channel enable from idle through the gate, in mid-traffic. The write
 sets CTRL.chan_en at ``clk`` edge t, and the core gate and the channel's gates both open at edge
-t+1. The sample soft reset, the restart of every channel and the first frames then follow
-exactly as without the gate, and no fault was found. The enable has no register of its own,
+t+1. The sample soft reset, the restart of every channel and the first frames then follow as
+without the gate, and no fault was found. The enable has no register of its own,
 because a registered enable would open the core gate only at t+2 and lose the first cycle of
 every wake. The bench's ``wake`` run covers this case.

@@ -10,9 +10,8 @@ words are read by a host over SPI (north) and leave on the 16-bit result port
 The chip is flat on IHP SG13G2, with twelve SRAMs inside a ring of 71 pads on a
 die of 3,477.6 um square. Its behaviour is specified in the Mazzano-CPD
 specification and, at the ports and registers, in the Mazzano-CPD interface
-document. The position of every pad is given in the pad map. Figures below name
-the run that made them. Sign-off 5, the whole ``make signoff`` at f352fcb, is
-the last whole run.
+document. The position of every pad is given in the pad map. Sign-off 5, the
+whole ``make signoff`` at f352fcb, is the last whole run.
 
 Supplies
 --------
@@ -128,8 +127,8 @@ by five ``tck`` rising edges with ``tms`` high.
      - A channel opens no window that ends before 4,096 frames after its start,
        which is 32.8 ms at 125 kS/s.
 
-A board that does not use JTAG should hold ``trst_n`` low, which keeps the TAP
-in Test-Logic-Reset and no MBIST test can start. What each reset alone does is
+A board that does not use JTAG should hold ``trst_n`` low. This keeps the TAP
+in Test-Logic-Reset, and no MBIST test can start. What each reset alone does is
 given in the interface document, section Resets.
 
 Port timing at the board
@@ -138,7 +137,7 @@ Port timing at the board
 Every budget counts from the clock's edge at its pad, as the board sees it. The
 constraints model every input as driven by an ``sg13g2_buf_4`` and load every
 output with 10 pF (constraints/board.sdc). An output pad takes about 4.5 ns
-into that load at the slow corner. The load is above the output pads' own
+into that load at the slow corner. The load is above the output pads'
 capacitance limits (0.66 to 2.6 pF) but within their delay tables, and the
 sign-off configuration lists those pad pins for that reason.
 
@@ -197,10 +196,10 @@ sign-off configuration lists those pad pins for that reason.
      -
      - func.sdc, mbist.sdc
 
-An output budget is the external delay before the receiving edge, so
-``spi_miso`` must reach its pad 40 ns before the rise that follows its launching
-fall, which leaves 10 ns at 10 MHz, and ``tdo`` leaves 15 ns at 20 MHz. The
-constraints take ``spi_cs_n`` as asynchronous, so the 40 ns SPI budget that the
+An output budget is the external delay before the receiving edge. ``spi_miso``
+must therefore reach its pad 40 ns before the rise that follows its launching
+fall, which leaves 10 ns at 10 MHz. In the same way ``tdo`` leaves 15 ns at
+20 MHz. The constraints take ``spi_cs_n`` as asynchronous, so the 40 ns SPI budget that the
 interface document lists for it is not timed. In scan mode every port except
 ``clk``, ``res_clk`` and the JTAG pins is timed at 0 ns min and 10 ns max
 against ``clk`` at 40 ns (constraints/test.sdc), and the JTAG pins keep the
@@ -336,7 +335,7 @@ test, and busy, done and fail then read 0. The fail map names the SRAM:
 
 On sign-off 6's routed netlist, driven at its pins through the TAP at the core
 clock, the IDCODE reads 0x14d43001, a test with no fault passes every SRAM, and a
-stuck-at bit planted in each of the twelve SRAMs in turn is reported in its own
+stuck-at bit planted in each of the twelve SRAMs in turn is reported in its
 fail-map bit (``make mbist-netlist``). The same test runs on the RTL
 (tests/mbist_fault).
 
@@ -370,10 +369,11 @@ come from sign-off's power check on the extracted layout at the typical corner.
      - at most 13.0% of the bound of 70% of the DC limit (VDD Metal1 rail), vias at most 1.3%
      - sign-off 5
 
-Both figures of sign-off 6 are averaged over the bench's measured windows: the
-workload's counter window, and the idle window after the core gate has closed.
-The idle run draws 0.01 mW in the SRAMs and 7.92 mW in the pad cells. The IR drop covers VDD and VSS, and leaves out the pads' own
-current and the I/O supply.
+The power figures of sign-off 6 are averages over the bench's measurement
+windows, which are the workload's counter window and the idle window after the
+core gate has closed. The idle run draws 0.01 mW in the SRAMs and 7.92 mW in the
+pad cells. The IR drop covers VDD and VSS, and leaves out the current of the pad
+cells and the I/O supply.
 
 Open items
 ----------
@@ -387,13 +387,12 @@ sign-off configuration:
 
 Sign-off 6's DRC counted no marker (the 884 Pad.fR markers where bond pads meet
 their I/O cells are not counted by sign-off). Sign-off's RTL comparison fails on
-every SRAM clock pin, which the layout feeds
-from copies of the clock gates; the netlist's equivalence to the synthesized one
-is proved.
+every SRAM clock pin, which the layout feeds from copies of the clock gates. The
+netlist's equivalence to the synthesized one is proved.
 
 The SRAM clocks of rings 0 and 1 lag their capture registers by up to 0.20 ns at
-the slow corner, against the specification's lead of about 0.5 ns; timing is met
-with it.
+the slow corner, against the specification's lead of about 0.5 ns. Timing is met
+with this lag.
 
 Hand-off files
 --------------
@@ -457,7 +456,7 @@ capacitance comes from its Liberty view. The port nets ``clk`` and
 ``res_data[0]`` carry 1.620 pF each in the router's extraction and 0 fF in
 mazzano.spef.
 
-Each timing model is written in a session with only its own corner loaded,
+Each timing model is written in a session with only its corner loaded,
 because with several corners loaded the fast model gets the slow corner's
 clock-to-output delays. The sessions read mazzano.spef with the capacitance
 scaled by 1.12 at the slow corner and 0.88 at the fast corner, as sign-off does,
@@ -505,13 +504,17 @@ The model delays are the late arcs at zero clock slew. The slack figures come
 from the model sessions (views/ports_CORNER.txt in the flow's results), with
 the func constraints and 5% OCV.
 
-``make handoff`` fails unless every view passes these checks: the Liberty
-files read back in the open timer (sta), and every clock-to-output arc grows
-from fast to typical to slow; the LEF reads back and each pin's shapes are
-exactly the bond pads of its net in the routed DEF; each mode's SDC reads back
-with the netlist and SPEF without a warning or error, so every name matches,
-and creates only propagated clocks; every port net of the SPEF keeps the
-connections of the router's extraction and carries at most 5 fF.
+``make handoff`` fails unless every view passes these checks:
+
+* The Liberty files read back in the open timer (sta), and every clock-to-output
+  arc grows from fast to typical to slow.
+* The LEF reads back, and each pin's shapes are exactly the bond pads of its net
+  in the routed DEF.
+* Each mode's SDC reads back with the netlist and SPEF without a warning or
+  error, so every name matches, and creates only propagated clocks.
+* Every port net of the SPEF keeps the connections of the router's extraction
+  and carries at most 5 fF.
+
 ``make flow-views-check-test`` shows that the checks refuse the router's SPEF
 with its bond pads, a LEF pin moved by 1 um, models with the fast and slow
 corners swapped, and an SDC that names an unknown port. After
@@ -520,4 +523,5 @@ corners swapped, and an SDC that names an unknown port. After
 The IR, current density and idle power reports come from ``make signoff`` and
 are summarized in the run records Sign-off 5 and Sign-off 6 (``make reports``
 writes the IR and current density reports with a map picture of each rail).
-``make handoff`` does not collect them. The pad map is handed over as its own document.
+``make handoff`` does not collect them. The pad map is handed over as a
+separate document.

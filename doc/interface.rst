@@ -10,8 +10,8 @@ rule depends on it, it is written for any value from 3 to 5.
 Ports
 -----
 
-Every signal has its own pad. Inputs use ``sg13g2_IOPadIn``. Every output drives a 10 pF board
-load. Timing is given as the external delay against the reference clock, minimum and maximum.
+Every signal has a pad of its own, and every output drives a 10 pF board load. Timing is given as
+the external delay against the reference clock, minimum and maximum.
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +158,8 @@ Pad instances are named ``u_pad_<port>``, with the bit appended for a bus (``u_p
 
 In scan mode (``test_mode`` high) eight chains shift in on ``smp_i[k]`` and out on
 ``res_data[k]`` for k = 0 to 7, with ``scan_en`` selecting shift. Every port is then timed at
-0 ns min and 10 ns max against ``clk`` at 40 ns. The TAP is not scanned and keeps its own timing.
+0 ns min and 10 ns max against ``clk`` at 40 ns. The TAP is not scanned and keeps the timing
+above.
 
 Sample port
 -----------
@@ -280,7 +281,7 @@ The fields mean the following:
 * Level P, mean M and the bins come from the window that raised the event. P of a CANDIDATE is the
   accumulated level (0 to 255) of its peak bin, and the down level of a RESULT is the log magnitude
   (0 to 31) of the down peak.
-* u and d are bin numbers 0 to N-1 in the window's own spectrum, and odd_u and odd_d say that the
+* u and d are bin numbers 0 to N-1 in the spectrum of their window, and odd_u and odd_d say that the
   window started an odd number of half symbols into its channel's grid.
 * w_u is the frame count of the first sample of the window that held u, modulo 2^16. RESULT takes
   d, odd_d and its window start from the second of the two down windows that formed it.
@@ -299,7 +300,7 @@ SPI
 
 The slave uses SPI mode 0 (clock idle low, data sampled on the rising edge, changed on the
 falling edge), most significant bit first, at up to 10 MHz. A frame starts when ``spi_cs_n``
-falls and carries exactly 32 bits. Rising edges are numbered 1 to 32 from the start of the frame.
+falls and carries 32 bits. Rising edges are numbered 1 to 32 from the start of the frame.
 
 .. list-table::
    :header-rows: 1
@@ -337,9 +338,24 @@ Registers
 ---------
 
 Registers are 16 bits wide at 7-bit addresses. Reads of unused addresses and of unused bits
-return 0, and writes to them are ignored. Access types: RW read and write, RO read only (writes
-ignored), RC read only and cleared by a write of any value, RP read only and popped by each read,
-WO write only (reads return 0).
+return 0, and writes to them are ignored.
+
+.. list-table:: Access types
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Type
+     - Access
+   * - RW
+     - read and write
+   * - RO
+     - read only, writes ignored
+   * - RC
+     - read only, cleared by a write of any value
+   * - RP
+     - read only, popped by each read
+   * - WO
+     - write only, reads return 0
 
 .. list-table::
    :header-rows: 1
@@ -492,7 +508,8 @@ WO write only (reads return 0).
    * - Bits
      - Function
    * - [3:0]
-     - bit c is 1 while channel c runs: chan_en[c] set, core_srst clear and no MBIST test
+     - bit c is 1 while channel c runs, that is with chan_en[c] set, core_srst clear and no MBIST
+       test
    * - [4]
      - a MBIST test holds the core
    * - [5]
@@ -690,8 +707,9 @@ An access in the first cycle after a reset ends behaves as follows. After ``rst_
 keep ``spi_cs_n`` high for at least 40 ns (four ``clk`` periods), because the slave accepts a frame
 only after its ``clk`` domain has seen ``spi_cs_n`` high out of reset. A frame whose ``spi_cs_n``
 falls earlier is either received whole or ignored whole, and an ignored frame neither writes nor
-reads. The TAP runs from its first ``tck`` edge after ``trst_n`` rises. A ``smp_first`` that arrives after the sample handshake has ended starts frame numbering.
-An event that arrives in the first cycle after the result soft reset ends is sent.
+reads. The TAP runs from its first ``tck`` edge after ``trst_n`` rises. A ``smp_first`` that
+arrives after the sample handshake has ended starts frame numbering. An event that arrives in the
+first cycle after the result soft reset ends is sent.
 
 Idle
 ----
@@ -717,9 +735,9 @@ follows.
 * Channel enable from idle. The write that sets a bit of chan_en opens the gate from the next
   cycle, in which the channel leaves its disabled state. Because every channel was disabled, the
   same write starts the sample soft reset (see Resets), and the port takes words again from the
-  first ``smp_first`` after the handshake. FRAME does not change in between. The channel writes
-  its ring from the first frame whose count is a multiple of 4 (F0) and opens no window that ends
-  before frame F0 + 4,096. Any register may be accessed in the first cycle after the write.
+  first ``smp_first`` after the handshake. FRAME does not change in between. The channel then
+  restarts as described in section Resets. Any register may be accessed in the first cycle after
+  the write.
 * Core soft reset or MBIST at idle. Setting CTRL.core_srst, or a MBIST start through the TAP,
   opens the gate from the cycle after the core is held, and the gate stays open while it is
   held. The soft reset and the test then behave as in sections Resets and TAP and MBIST, and a
@@ -746,7 +764,7 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
      - Outcome
    * - Ring of a channel
      - engine load read and ring write in one cycle
-     - The read goes first and the write waits one cycle. They never address one word, because a
+     - The read goes first and the write waits one cycle. They cannot address one word, because a
        window starts before the write that would overwrite its first word (specification,
        section Windows and deadlines).
    * - Accumulator of a channel
@@ -780,5 +798,5 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
      - The read returns the value from before the update.
    * - SRAM test port
      - MBIST and functional access
-     - Never together. MBIST first holds the core in soft reset and switches BIST_EN with two idle
-       cycles on each side, and the core is released only after BIST_EN is low again.
+     - They cannot meet. MBIST holds the core in soft reset around every change of BIST_EN (see
+       TAP and MBIST).

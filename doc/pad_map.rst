@@ -5,9 +5,9 @@ The chip sits in a ring of 71 pads of the kit's I/O library on a die of
 3,477.6 um square. Every pad cell is 80 um wide and 180 um deep and carries a
 70 um bond pad on its outer edge. The bond pads stand 70 um inside the die
 edge, which is left to the seal ring. The pads of a side are spread evenly over
-the 2,837.6 um between its corner cells, and an I/O filler stands between every
-two neighbours, since some supply pads break the kit's rules where they abut
-another pad.
+the 2,837.6 um between its corner cells. An I/O filler is placed between
+neighbouring pads, because some supply pads break the kit's rules where they
+abut another pad.
 
 The order counts from the west end of the north and south sides and from the
 south end of the east and west sides, starting at 1. Bond pad centres are given

@@ -18,7 +18,7 @@ Data flow
 
 Samples enter on the sample port, cross from ``smp_clk`` into the core clock through an
 asynchronous FIFO, and are written four at a time into the channel's ring. The scheduler watches
-the ring writes and queues every window that becomes complete. One engine serves every window.
+the ring writes and queues each window as it becomes complete. One engine serves all windows.
 It reads the window from the ring, multiplies each sample by a generated reference chirp, and
 transforms it in place in four banks. In the last pass each output is reduced to a log
 magnitude and added into the channel's accumulator while the peak bin is tracked. The channel's
@@ -81,7 +81,7 @@ detector compares the peaks of successive windows and raises events.
    * - TAP and MBIST
      - ``tap``, ``mbist``
      - ``tck``, ``clk``
-     - IEEE 1149.1 TAP, March C- on every SRAM through its BIST port
+     - IEEE 1149.1 TAP, March C- on all SRAMs through their BIST ports
      - 3,500
    * - Clocks and resets
      - ``clk_rst``
@@ -101,7 +101,7 @@ synthesis CHANNELS is set to the value whose cell count comes nearest 32,000, wi
 4. The engine load limits the choice as well. One channel loads the engine by about 9.1% (see
 Engine load), so three channels give 27.4%, four give 36.6% and five give 45.7%, above the 45%
 goal. CHANNELS is therefore 3 or 4, and 5 only if the load measured with five stays within 45%,
-which would need overlapped passes. Every unit is written for 3 to 5 channels, with 3-bit
+which would need overlapped passes. All units are written for 3 to 5 channels, with 3-bit
 channel numbers.
 
 Memories
@@ -133,8 +133,8 @@ Memories
      - one read and one write every 4 cycles per bank
 
 An SRAM read takes 7.4 to 7.6 ns from clock to data at the slow corner, which leaves no room for
-logic in a 10 ns cycle. Every DOUT bit therefore goes straight into a register placed at the
-macro's pin, and that register is the first stage of every read path. The SRAM clock pins are
+logic in a 10 ns cycle. Each DOUT bit therefore goes straight into a register placed at the
+macro's pin, and that register is the first stage of the read path. The SRAM clock pins are
 taken from the tree about 0.5 ns ahead of the registers that capture their outputs. Address and
 data inputs need up to 1.4 ns of hold at the slow corner (1.38 ns on address, 1.22 ns on data),
 which is repaired at the pins. A_DLY and B_DLY are tied high.
@@ -244,10 +244,9 @@ The overhead of a window is the fill of the load pipeline at its start (about 6 
 5 cycles at each of its pass boundaries, and about 9 cycles of log magnitude and accumulator
 write-back after the last output. A boundary costs 5 cycles because a pass waits for the previous
 pass's last write, which comes 8 cycles after that pass's last read, and that read falls 4 cycles
-before the pass's N cycles end. The overhead is thus about
-35 cycles at SF7 and 45 at SF12. The budget is 320 cycles, which keeps a 4,096-point window at
-28,992 cycles or less, under the 29,000-cycle requirement. The scheduler uses the
-right-hand column as the cost of a window. The bench reports the measured figure as
+before the pass's N cycles end. The overhead is thus about 35 cycles at SF7 and 45 at SF12. The
+budget is 320 cycles, which keeps a 4,096-point window at 28,992 cycles or less, under the
+29,000-cycle requirement. The scheduler uses the right-hand column as the cost of a window. The bench reports the measured figure as
 ``sf12_window_cycles`` (register SF12_CYC).
 
 Bank map
@@ -256,7 +255,7 @@ Bank map
 Point n of a window is written in radix-4 digits, with one binary digit on top for an odd SF.
 It is stored in bank (sum of its digits) mod 4, at row n >> 2. For SF7, point
 n = 64t + 16a + 4b + c lies in bank (t + a + b + c) mod 4. The map is one to one for every SF,
-because the row fixes every digit but the lowest and the bank then fixes the lowest. The operands
+because the row fixes all digits but the lowest and the bank then fixes the lowest. The operands
 of a butterfly differ in exactly one digit, so they always lie in different banks, and the
 in-place outputs go back to the same four banks. The address generator changes the digit that it
 steps from one pass to the next. This is the conflict-free addressing of Processor architectures
@@ -296,7 +295,7 @@ Each bank port A is read once every 4 cycles and each port B written once every 
 read and a write of one row never fall in one cycle. The 8-cycle limit comes from the short
 passes. Every cycle added to the loop is paid at each pass boundary, and the 128-point windows
 have four boundaries in 640 cycles, so a deeper loop would have to overlap passes. The twiddle
-multiplier therefore has exactly two stages.
+multiplier therefore has two stages.
 
 Arithmetic
 ~~~~~~~~~~
@@ -377,8 +376,8 @@ m = 1). One step is about 3 dB. With the bound above, m is at most 12,951 and ma
 
 Accumulation. With accumulate set, every bin becomes acc' = min(255, acc - (acc >> L) + mag),
 where acc is taken as 0 when the window's acc_valid is 0, and the word is written back. A bin
-with a steady mag settles at mag x 2^L, so with L = 3 the largest steady level is 216, below
-saturation. A down search window (accumulate 0) does not touch the accumulator, and its spectrum
+with a steady mag settles at mag x 2^L. With L = 3 the largest steady level is therefore 216,
+below saturation. A down search window (accumulate 0) does not touch the accumulator, and its spectrum
 value is mag itself.
 
 Output order and peak search. The last pass runs its butterflies b = 0 to N/4 - 1 in order and
@@ -416,7 +415,7 @@ window that ends before F0 + 4,096, so that every window it opens holds only new
 Deadlines
 ~~~~~~~~~
 
-The ring holds exactly 4,096 samples, and the writer overwrites the oldest word every 4 frames.
+The ring holds 4,096 samples, and the writer overwrites the oldest word every 4 frames.
 A window of N samples must therefore start before its first word is overwritten,
 (4,096 - N)/4 + 1 words or 4,096 - N + 4 frames after it is ready. It must also start before the
 next window of the same channel and SF is ready, N/2 frames later, because that window's
@@ -538,14 +537,14 @@ loads the engine by 1.25% at SF7 and SF8, 1.5% at SF9 and SF10 and 1.75% at SF11
 9.0% in all. The window overheads of 35 to 45 cycles add 0.14%, because an overhead of h cycles
 at every SF weighs h/400 x (1/128 + 1/256 + ... + 1/4096) = 0.0038% x h, and the small windows,
 which have the smaller overhead, dominate the sum. One channel thus loads the engine by about
-9.1% and four by about 36.6%. Down windows replace up windows of the same channel and SF, so detection adds no
-load. The bench reports the measured figure as ``engine_load_pct`` (BUSY over TIME), with a goal
+9.1% and four by about 36.6%. Down windows replace up windows of the same channel and SF, so
+detection adds no load. The bench reports the measured figure as ``engine_load_pct`` (BUSY over TIME), with a goal
 of 45%.
 
 Detection
 ---------
 
-Every SF of every channel has its own detector with two states, search and down. It keeps the
+Each channel has a detector for each SF, with two states, search and down. A detector keeps the
 repeat count, the last peak bin, the held up bin u with its window start w_u and odd bit odd_u,
 the last down bin and whether that window was a hit, the down-window count, and the accumulator
 valid bit. The scheduler builds each window's descriptor from the detector's state at the time
@@ -595,7 +594,7 @@ samples. Only that start modulo N can be observed, so two_t is meaningful modulo
 integer offset both values are exact. For an offset of half a bin the tone lies between two bins,
 u and d each round by half a bin, and exactly one of two_f and two_t is off by one. The window
 distance w_d - w_u is taken modulo 2^16 before the reduction modulo N, which is exact because N
-divides 2^16. Without the correction for odd windows the shift of N/2 would enter twice: in the
+divides 2^16. Without the correction for odd windows the shift of N/2 would enter twice. In the
 SF7 case of u = 0 from an odd window at w_u = 64 and d = 0 at w_d = 1,024, the formula would give
 f = -32 and timing 32 where both are 0.
 
@@ -604,9 +603,9 @@ Accumulator valid bit
 
 Each detector's accumulator valid bit is cleared by ``rst_n``, by every channel restart (core
 soft reset, channel enable, sample-side reset, end of MBIST), while its SF is disabled in SF_EN,
-and on every return to search. It is set by the first accumulated window. A window that starts
-with the bit clear treats every old bin as 0. Without the bit, power-up contents or an old
-packet's peak would raise false candidates: with L = 3 a single bin left at 255 stays above the
+and on each return to search. It is set by the first accumulated window. A window that starts
+with the bit clear treats all old bins as 0. Without the bit, power-up contents or an old
+packet's peak would raise false candidates. With L = 3 a single bin left at 255 stays above the
 falling mean for four windows, which with R = 4 is a candidate.
 
 Clocks, resets and modes
@@ -645,13 +644,13 @@ Clocks, resets and modes
      - 50 ns
      - TAP
 
-``smp_clk``, ``spi_sclk`` and ``tck`` are asynchronous to ``clk`` and to each other, and every
+``smp_clk``, ``spi_sclk`` and ``tck`` are asynchronous to ``clk`` and to each other, and each
 crossing goes through ``sync2`` or a Gray-coded pointer. ``clk_res`` is synchronous to ``clk``.
 The clock uncertainty is 0.3 ns for setup and 50 ps for hold.
 
 Port budgets count from the clock's edge at its pad, as the board sees it. An output pad takes
-about 4.5 ns into the 10 pF board load at the slow corner, so the registers of ``irq`` and
-``spi_miso`` are clocked from points of their clock trees ahead of the leaves (about 2.5 ns for
+about 4.5 ns into the 10 pF board load at the slow corner. The registers of ``irq`` and
+``spi_miso`` are therefore clocked from points of their clock trees ahead of the leaves (about 2.5 ns for
 ``irq``), and the register of ``irq`` is listed as offset for the sign-off's clock check. The
 SPI registers and the SPI clock muxes are placed below the SPI pads at the north edge, which
 keeps the SPI clock from crossing the die on its way from its pad to them.
@@ -690,7 +689,7 @@ does is specified in the interface document, section Resets.
 In test mode ``smp_clk``, ``spi_sclk`` and ``clk_res`` are replaced by ``clk`` through
 ``clk_mux``, the reset synchronizers are bypassed and every clock gate is opened by its test
 enable. Eight scan chains of equal length take their inputs from ``smp_i[7:0]`` and drive
-``res_data[7:0]``. Scan shifts at 25 MHz. The TAP is not scanned.
+``res_data[7:0]``. The TAP is not scanned.
 
 Clock gates
 ~~~~~~~~~~~
@@ -814,7 +813,7 @@ Core gate
 ~~~~~~~~~
 
 The core gate's enable is formed from register outputs through logic only, and is the OR of the
-terms below. Each unit forms its own terms into one output (``active`` of each channel, of the
+terms below. Each unit combines its terms into one output (``active`` of each channel, of the
 scheduler and of the engine), and the OR of these, CTRL.chan_en and the reset flag is formed
 beside the gate.
 
@@ -870,12 +869,12 @@ and nothing at the ports. A term set by ``clk`` edge t opens edge t+1 at the cor
 the gate's latch is transparent while ``clk`` is low. This is the same edge that the term opens
 at the gate below.
 
-CTRL.chan_en is a term of its own, so the gate is closed only while every channel is disabled. With
+CTRL.chan_en is a separate term, so the gate is closed only while every channel is disabled. With
 CTRL.chan_en and CTRL.core_srst at 0 and no MBIST test, the gate closes once the window in the
 engine has ended (at most about 29,000 cycles after the last disable), the scheduler has been quiet
 for 15 cycles, and the frame period counter has run 4,096 cycles past the last frame or ``rst_n``.
 These two counters count cycles without other activity, and both are terms, so that they count
-exactly as with the clock running. Holding CTRL.core_srst keeps the gate open, as it keeps the
+as with the clock running. Holding CTRL.core_srst keeps the gate open, as it keeps the
 channel gates open.
 
 A term changes at a leaf of the tree but is captured at the core gate, whose clock arrives
@@ -1062,16 +1061,16 @@ Clock distribution
 
 The core clock is carried from its pad in the south strip to the core centre, and from there
 through an H-tree of large buffers about 400 um apart to sixteen taps, one in the middle of each
-region of a 4 x 4 grid of the core (about 670 um square). Every register, clock gate and clock
-cell on ``clk`` hangs on the tap of its region. Every clock gate is copied, with the same enable
+region of a 4 x 4 grid of the core (about 670 um square). Each register, clock gate and clock
+cell on ``clk`` hangs on the tap of its region. Each clock gate is copied, with the same enable
 and test enable, into each region that holds some of its loads, so that the tree below a tap or
 below a gate copy never spans more than one region. The tree builder then builds and balances the
 trees below the taps. The copies are the same gate in logic, so the counts in section Clock gates
 hold for the RTL, while the layout holds about 180 gate cells more.
 
-Each SRAM clock pin has a buffer of its own, fed from the point of its gate's branch whose arrival
-leads the SRAM's capture registers by about 0.5 ns, or from a copy of its gate of its own beside
-the SRAM when that point comes closer.
+Each SRAM clock pin has a separate buffer. It is fed from the point of its gate's branch whose
+arrival leads the SRAM's capture registers by about 0.5 ns, or from a separate copy of its gate
+beside the SRAM when that point comes closer.
 
 Power grid
 ~~~~~~~~~~
@@ -1129,13 +1128,17 @@ Verification
 ------------
 
 The specification and a bit-exact model come first. The model implements the arithmetic, the
-bank map, the detection rules and the event words exactly as written here. The self-checking
-testbench drives the chip's ports only and checks every event field against the model. Its runs
-are a workload at 125 kS/s on every channel with preambles at every SF, which prints
-``sf12_window_cycles`` and ``engine_load_pct`` and gives the activity for power, detection at
-each SF at both window parities and with offsets of both signs, each reset alone in mid-traffic
-with an access in the first cycle after it, SPI and the register file, queue overflow, the result
-port, MBIST through the TAP, the idle case with the core gate closed, the core gate closing after
-the last channel is disabled with an SF12 window running, and a channel enabled from idle. Scan
-is checked by a shift simulation through every chain of the final netlist. The sign-off level is
-``mazzano`` with the modes ``func``, ``scan`` and ``mbist``.
+bank map, the detection rules and the event words as written here. The self-checking testbench
+drives the chip's ports only and checks every event field against the model. Its runs cover:
+
+* a workload at 125 kS/s on every channel with preambles at every SF, which prints
+  ``sf12_window_cycles`` and ``engine_load_pct`` and gives the activity for power
+* detection at each SF at both window parities and with offsets of both signs
+* each reset alone in mid-traffic, with an access in the first cycle after it
+* SPI and the register file, queue overflow, the result port, and MBIST through the TAP
+* the idle case with the core gate closed
+* the core gate closing after the last channel is disabled with an SF12 window running
+* a channel enabled from idle
+
+Scan is checked by a shift simulation through every chain of the final netlist. The sign-off
+level is ``mazzano`` with the modes ``func``, ``scan`` and ``mbist``.
