@@ -26,7 +26,7 @@ equiv: equiv-synth
 # written beside the placed database
 $(FLOW_NETLIST) $(PLACED_DEF): $(RESULTS_DIR)/5_place.odb ;
 
-# checks of every landing
+# checks that CI runs
 test: signoff-function flow-place equiv-flow signoff-early flow-check flow-check-test \
 	scan-shift scan-shift-test xcheck xcheck-test mbist-netlist mbist-netlist-test current-density-test idle-power-test idle-breakdown-test hold-cells-test ir-map-test
 
@@ -36,8 +36,9 @@ signoff-function:
 signoff-early: $(PLACED_DEF)
 	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff/early
 
-# full sign-off, outside CI; the project's own checks run on the routed netlist even where sign-off fails
-# (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+# full sign-off, outside CI
+# the project's own checks run on the routed netlist even where sign-off fails, and
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 signoff: flow-final
 	status=0; \
@@ -45,7 +46,7 @@ signoff: flow-final
 	$(MAKE) -k scan-shift xcheck current-density reports idle-power idle-breakdown mbist-netlist hold-cells FLOW_NETLIST=$(RESULTS_DIR)/8_route.v || status=1; \
 	exit $$status
 
-# hand-off views of the routed chip: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of each mode
+# hand-off views
 HANDOFF_DIR ?= build/handoff
 
 .PHONY: handoff

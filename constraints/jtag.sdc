@@ -4,7 +4,8 @@ set_input_delay -clock tck -min 0.0 $jtag_inputs
 set_output_delay -clock tck -max 10.0 [get_ports tdo]
 set_output_delay -clock tck -min 0.0 [get_ports tdo]
 
-# trst_n is asynchronous to every clock, so it gets a bound on its way to the TAP clears and the MBIST synchroniser, and the zero delay on clk only gives that bound a launch
+# trst_n gets a bound on its way to the TAP clears and the MBIST synchroniser, because it is
+# asynchronous to every clock. The zero delay on clk only gives that bound a launch.
 set_input_delay -clock clk 0.0 [get_ports trst_n]
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]

@@ -3,7 +3,8 @@ set_input_delay -clock spi_sclk -min 0.0 [get_ports spi_mosi]
 set_output_delay -clock spi_sclk -max 40.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
-# spi_cs_n only clears the frame logic and enters a clk synchroniser, so it is bounded as an asynchronous input, and the zero delay on clk only gives that bound a launch
+# spi_cs_n is bounded as an asynchronous input, because it only clears the frame logic and enters a
+# clk synchroniser. The zero delay on clk only gives that bound a launch.
 set_input_delay -clock clk 0.0 [get_ports spi_cs_n]
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports spi_cs_n]
 set_false_path -hold -from [get_ports spi_cs_n]
@@ -12,7 +13,7 @@ set_false_path -hold -from [get_ports spi_cs_n]
 set_output_delay -clock clk -max 0.0 [get_ports irq]
 set_output_delay -clock clk -min 0.0 [get_ports irq]
 
-# register writes cross to clk by a synchronised handshake with held data, so the crossing gets a bound instead of a cut
+# register writes get a bound to clk instead of a cut, because they cross by a synchronised handshake with held data
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk]
 # read data is held in clk registers for eight SPI clocks before the shift register loads it

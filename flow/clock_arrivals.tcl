@@ -1,4 +1,4 @@
-# a register whose output feeds a clock source, such as a divider
+# registers feeding a clock source
 proc drives_clock {cell} {
   foreach out [get_pins -of_objects $cell -filter "direction == output"] {
     foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $out] -filter "direction == input"] {

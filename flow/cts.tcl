@@ -13,7 +13,7 @@ set dbu [$block getDbUnitsPerMicron]
 set reports $::env(RESULTS_DIR)/reports
 file mkdir $reports
 
-# mean rising clock arrival over pins, in one scene
+# mean rising clock arrival
 proc mean_arrival {pins scene} {
   set sum 0.0
   set count 0
@@ -30,8 +30,7 @@ proc mean_arrival {pins scene} {
   return [expr {$sum / $count}]
 }
 
-# registers whose D pins an SRAM's outputs reach, through buffers and
-# inverters that placement may have put on the way
+# an SRAM's capture registers
 proc capture_registers {inst} {
   set capture {}
   set nets {}
@@ -61,9 +60,9 @@ proc capture_registers {inst} {
 }
 
 # SRAM clock pins off the tree
-# The tree builder would balance the SRAMs with the registers. Their clock
-# pins are taken off their gated nets here and hung on the finished tree
-# below, at a point that leads the capture registers.
+# the SRAMs are hung on the finished tree further down, at a point that leads
+# their capture registers, because the tree builder would balance them with
+# the registers
 set srams {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -86,10 +85,9 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $srams] SRAMs taken off the tree"
 
 # divider outputs
-# A register whose output feeds a clock source also shifts scan data into
-# the next flop of its chain. Those loads are moved behind a buffer of their
-# own, because the tree builder takes the whole net for a clock net and hold
-# repair leaves clock nets alone.
+# the scan data loads of a register that feeds a clock source go behind a
+# buffer of their own, because the tree builder takes the whole net for a
+# clock net and hold repair leaves clock nets alone
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     set iterm [sta::sta_to_db_pin $source]
@@ -122,16 +120,12 @@ foreach clock [all_clocks] {
 }
 
 # clock spine
-# The tree builder reaches the far side of the core only through chains of
-# small cells, about 1.9 ps a micron, and delays every branch to the latest
-# (sign-off 5: 5.3 ns of insertion at the slow corner, 60 levels). The core
-# clock is therefore carried from its pad to the core centre and on through
-# an H-tree of large buffers to CLOCK_SPINE_TAPS taps, one in each region of
-# the core. Each register, clock gate and clock cell on the root net hangs
-# on its region's tap, and every clock gate is copied, with the same inputs,
-# into each region that holds some of its loads, so that no gate's own tree
-# spans more than a region. The tree builder then builds and balances the
-# trees below the taps.
+# the core clock runs through an H-tree of large buffers to one tap in each
+# region, and every clock gate is copied into each region that holds its
+# loads. Left alone, the tree builder reaches the far side of the core only
+# through chains of small cells, about 1.9 ps a micron, and delays every
+# branch to the latest (sign-off 5: 5.3 ns of insertion at the slow corner,
+# 60 levels).
 set pad [$block findInst $::env(CLOCK_ROOT_PAD)]
 set root_net [[$pad findITerm p2c] getNet]
 set spine_master [[ord::get_db] findMaster $::env(CLOCK_SPINE_BUFFER)]
@@ -181,7 +175,7 @@ proc spine_node {net xmin ymin xmax ymax levels name} {
   return $taps
 }
 
-# regions of the H-tree, in the order of its taps
+# H-tree regions in tap order
 proc spine_regions {xmin ymin xmax ymax levels} {
   if {$levels == 0} {
     return [list [list {} $xmin $ymin $xmax $ymax]]
@@ -194,8 +188,7 @@ proc spine_regions {xmin ymin xmax ymax levels} {
   return [concat [spine_regions $xmin $ymin $xmax $y [expr {$levels - 1}]] [spine_regions $xmin $y $xmax $ymax [expr {$levels - 1}]]]
 }
 
-# the free spine's H-tree, with the branches to regions of no load left out;
-# the taps of the full tree give the regions, in the same order
+# free spine, pruned to its loads
 proc free_node {net xmin ymin xmax ymax levels name needed {first 0}} {
   set count [expr {1 << $levels}]
   set wanted 0
@@ -276,8 +269,7 @@ set root_gate ""
 set gate_net ""
 set free_taps {}
 if {$::env(CLOCK_ROOT_GATE) ne ""} {
-  # the core gate at the root of the spine, and the free-running loads on a
-  # second spine of smaller buffers, pruned to the regions that hold them
+  # core gate at the root, free-running loads on a second spine
   set root_gate [$block findInst $::env(CLOCK_ROOT_GATE)]
   set gate_net [[$root_gate findITerm GCLK] getNet]
   $root_gate setLocation $start_x $start_y
@@ -317,8 +309,7 @@ if {$::env(CLOCK_ROOT_GATE) ne ""} {
   set taps [spine_node $centre_net [$core xMin] [$core yMin] [$core xMax] [$core yMax] $levels clock_spine]
 }
 
-# the net of a region that carries what net carries: a tap for the root,
-# the region's copy of the gate that drives any other net
+# a clock net's region counterpart
 set region_copies [dict create]
 proc region_net {net region} {
   if {$::root_gate ne "" && ($net eq $::root_net || [lsearch -exact $::free_taps $net] >= 0)} {
@@ -350,7 +341,7 @@ proc region_net {net region} {
   return [[[dict get $::region_copies $key] findITerm GCLK] getNet]
 }
 
-# loads of the root and of every gate below it go to their region's net
+# loads to their region's nets
 set pending [list $root_net]
 if {$root_gate ne ""} {
   lappend pending $gate_net
@@ -393,8 +384,8 @@ foreach net $spine_nets {
 }
 
 # tree
-# IHP's Liberty limits every pin to a fanout of 8, clock nets included, so
-# the leaf clusters hold 8 sinks at most.
+# leaf clusters hold 8 sinks at most, because the kit's Liberty limits every
+# pin to a fanout of 8, clock nets included
 clock_tree_synthesis \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
@@ -403,9 +394,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # SRAM clocks
-# Each SRAM is driven by a buffer of its own, fed from the net on the path
-# down to its DOUT capture registers whose arrival comes closest to leading
-# them by SRAM_CLOCK_LEAD. The walk up stops at the SRAM's own gated net.
+# each SRAM's own buffer is fed from the net of its capture registers' branch
+# whose arrival comes closest to leading them by SRAM_CLOCK_LEAD
 set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
 set buffer_delay $::env(SRAM_CLOCK_PATH_DELAY)
 set driver_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_DRIVER)]
@@ -453,8 +443,7 @@ foreach entry $srams {
   if {!$reached} {
     set candidates [list [list $gated_net [mean_arrival [list [get_pins [[$gated_net getFirstOutput] getName]]] func_slow]]]
   }
-  # a gate copy of the SRAM's own, fed from the clock of the gate's copy
-  # nearest to it, is one more candidate
+  # own gate copy as candidate
   set gate [[$gated_net getFirstOutput] getInst]
   if {[string match $::env(CLOCK_GATE_CELL) [[$gate getMaster] getName]]} {
     set pin_box [[$inst findITerm [lindex $clock_pins 0]] getBBox]
@@ -514,9 +503,9 @@ foreach entry $srams {
   set inside [expr {$orient eq "R0" ? -1 : 1}]
   set y [expr {$y + $inside * round(($::env(MACRO_HALO) + 4.0) * $dbu)}]
 
-  # a strong driver where the branch is tapped carries the clock to the
-  # SRAM's own buffer, because a tapped leaf driving the wire alone left two
-  # ring SRAMs 0.55 ns behind their capture registers
+  # a strong driver at the tap carries the clock to the SRAM's buffer, because
+  # a tapped leaf driving the wire alone left two ring SRAMs 0.55 ns behind
+  # their capture registers
   set tap_driver [[$source_net getFirstOutput] getInst]
   if {[lindex $best 2] eq "copy"} {
     set tap_driver [[[$copy findITerm CLK] getNet] getFirstOutput]
@@ -560,15 +549,12 @@ foreach entry $srams {
 close $sram_record
 
 # early clocks for output registers
-# The irq and spi_miso pads take about 4.5 ns into the board's 10 pF at the
-# slow corner, which leaves their registers no room for the tree's insertion
-# delay. Each such register is clocked by a buffer of its own from the net
-# of its own branch whose arrival comes closest to EARLY_CLOCK_ADVANCE ahead
-# of the leaf. The walk up passes only buffers and inverters, so that no
-# clock gate or mux is bypassed, takes only nets that rise with the
-# register's clock pin, and ends at the region's tap of the spine, since a
-# buffer fed from further up drives a wire across the core (575 ps of slew
-# at the irq register in a trial).
+# the irq and spi_miso registers take their clock about EARLY_CLOCK_ADVANCE
+# ahead of the leaf, because their pads take about 4.5 ns into the board's
+# 10 pF at the slow corner, which leaves no room for the tree's insertion
+# delay. The walk up bypasses no clock gate or mux and ends at the region's
+# tap, since a buffer fed from further up drives a wire across the core
+# (575 ps of slew at the irq register in a trial).
 proc edge_arrival {pin scene edge} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
   foreach line [split $text "\n"] {
@@ -616,7 +602,7 @@ foreach pattern $::env(EARLY_CLOCK_REGISTERS) {
       if {![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
         break
       }
-      # a tap of the spine is the earliest point of the register's region
+      # stop at the spine's tap
       if {[regexp {^clock_(spine|free)} [[$driver getInst] getName]]} {
         break
       }
@@ -627,7 +613,7 @@ foreach pattern $::env(EARLY_CLOCK_REGISTERS) {
     }
     lassign $best source_net source_arrival source_driver
 
-    # buffer beside the tapped driver, driving the long wire to the register
+    # buffer beside the tapped driver
     set buffer [odb::dbInst_create $block $early_master "${name}_early_clock_buffer"]
     set buffer_net [odb::dbNet_create $block "${name}_early_clock"]
     $buffer_net setSigType CLOCK
@@ -645,10 +631,9 @@ foreach pattern $::env(EARLY_CLOCK_REGISTERS) {
 close $early_record
 
 # taps balanced
-# The tree builder balances the tree below each tap on its own, so the taps'
-# registers differ by their trees' depths. Each tap whose registers' mean
-# arrival lies more than CLOCK_BALANCE_STEP ahead of the latest tap's gets a
-# chain of buffers between its spine buffer and its tree.
+# a tap whose registers lead the latest tap's by more than CLOCK_BALANCE_STEP
+# gets a chain of buffers, because the tree builder balances the tree below
+# each tap on its own
 if {$::env(CLOCK_BALANCE_BUFFER) ne ""} {
   set balance_master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_BUFFER)]
   set balance_record [open $reports/cts_tap_balance.txt w]
@@ -726,9 +711,9 @@ read_modes
 estimate_parasitics -placement
 
 # repair
-# The scan enable and test mode nets are held by case analysis, so their
-# fanout is buffered explicitly. Design rules are repaired again after
-# timing, whose rebuffering can leave a long wire on a small driver.
+# the scan enable and test mode nets are buffered with -case_ports, because
+# case analysis holds them. Design rules are repaired again after timing,
+# because its rebuffering can leave a long wire on a small driver.
 repair_design -case_ports
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

@@ -12,9 +12,9 @@ set reports $::env(RESULTS_DIR)/reports
 file mkdir $reports
 
 # one pin a signal port
-# Each pad's port has a pin on the pad cell's bond edge and one on the bond
-# pad. Only the bond pad's is kept, since the router's checker stops on a
-# port with two pins. Supply ports keep a pin at every supply pad.
+# a pad's port keeps only the pin on its bond pad and drops the one on the
+# pad cell's bond edge, because the router's checker stops on a port with two
+# pins
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   set pins [$bterm getBPins]
@@ -62,11 +62,10 @@ detailed_route \
 
 
 # setup and hold on the extracted routes
-# The extraction reaches the timer only through a SPEF. It counts each pad
-# net's bond pad as wire (1.6 to 1.8 pF), which sign-off's does not, so the
-# port nets are left out of the copies that are read and keep their
-# estimates. The slow scenes read 1.12 times the nominal capacitance and the
-# fast ones 0.88 times, as sign-off does. The touched nets are routed again.
+# the port nets are left out of the SPEF copies that the timer reads, because
+# the extraction counts each pad net's bond pad as wire (1.6 to 1.8 pF) and
+# sign-off's does not. The slow scenes read 1.12 times the nominal capacitance
+# and the fast ones 0.88 times, as sign-off does.
 proc read_extraction {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
   write_spef $spef
@@ -80,9 +79,9 @@ proc read_extraction {spef} {
   }
 }
 
-# Case analysis holds test_mode and scan_en, so repair sees no slew on
-# their buffer trees, which sign-off judges with the case lifted. Every
-# buffer and inverter of those trees takes the size 8 of its kind.
+# every buffer and inverter on the test_mode and scan_en trees takes size 8,
+# because case analysis hides their slew from repair and sign-off judges it
+# with the case lifted
 proc strengthen_static_trees {pads} {
   set db [ord::get_db]
   set block [ord::get_db_block]

@@ -14,8 +14,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # core size from cell and macro area
-# Flops that scan will replace are counted at their scan twin's area, so the
-# figure holds for the first placement after scan insertion.
+# flops that scan will replace count at their scan twin's area, so that the
+# size holds for the first placement after scan insertion
 source $::env(FLOW_DIR)/scan_map.tcl
 set cell_area 0.0
 set macro_area 0.0
@@ -59,8 +59,8 @@ initialize_floorplan \
   -site $::env(PLACE_SITE)
 
 # routing tracks
-# The kit's own tracks miss the cell grid, so the signal layers take the site
-# width across and a ninth of the row height down, both from the die corner.
+# the signal layers take the site width across and a ninth of the row height
+# down from the die corner, because the kit's own tracks miss the cell grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch $::env(TRACK_PITCH_X) -y_offset 0 -y_pitch $::env(TRACK_PITCH_Y)
 }
@@ -108,8 +108,9 @@ set pads(IO_WEST) {
   u_pad_smp_i_4 u_pad_smp_i_5 u_pad_smp_i_6 u_pad_smp_i_7
 }
 
-# Synthesis drops an input pad whose core side nothing reads yet (scan_en
-# before scan insertion), so such a pad is made again from its port.
+# pads that synthesis dropped
+# an input pad whose core side nothing reads yet (scan_en before scan
+# insertion) is made again from its port
 set listed 0
 foreach row {IO_NORTH IO_SOUTH IO_EAST IO_WEST} {
   foreach name $pads($row) {
@@ -141,8 +142,8 @@ if {$listed != $in_netlist} {
   error "floorplan: $listed pads placed but the netlist holds $in_netlist"
 }
 
-# Pads are spread evenly between the corners, each at the middle of its share
-# of the side, so every pair of neighbours keeps an I/O filler between them.
+# pads at the middle of equal shares of each side, so that every pair of
+# neighbours keeps an I/O filler between them
 set pad_width 80.0
 set side_start [expr {$::env(IO_SEALRING_OFFSET) + $::env(IO_BONDPAD_SIZE) + $::env(IO_LENGTH)}]
 set side_length [expr {$die_side - 2 * $side_start}]
@@ -166,14 +167,14 @@ foreach row {IO_NORTH IO_SOUTH IO_EAST IO_WEST} {
 }
 connect_by_abutment
 
-# bond pads sit outside each pad cell, centred on its pad pin
+# bond pads outside the pad cells
 set bond_offset [expr {($pad_width - $::env(IO_BONDPAD_SIZE)) / 2}]
 place_bondpad -bond $::env(IO_BONDPAD_NAME) -offset [list $bond_offset [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]] u_pad_*
 place_io_terminals u_pad_*/pad
 remove_io_rows
 
-# Port pins go down to the pad pin's shape on the top signal layer, because
-# the pads reach TopMetal2 and no signal may be pinned above Metal5.
+# port pins go down to the pad pin's shape on the top signal layer, because
+# the pads reach TopMetal2 and no signal may be pinned above Metal5
 set pin_layer [[$db getTech] findLayer $::env(MAX_ROUTING_LAYER)]
 foreach bterm [$block getBTerms] {
   set rects {}

@@ -72,10 +72,10 @@ flow-cts: $(RESULTS_DIR)/6_cts.odb
 flow-global-route: $(RESULTS_DIR)/7_global_route.odb
 flow-route: $(RESULTS_DIR)/8_route.odb
 
-# The kit's seal ring script needs its PCell library, which KLayout loads
-# from the technology folder. Fill is the flow's own, tile by tile, because
-# the kit's fill scripts ran for over 18 minutes on Metal1 alone at this die
-# size.
+# KLAYOUT_PATH points at the technology folder, because the kit's seal ring
+# script needs its PCell library from there. Fill is the flow's own, tile by
+# tile, because the kit's fill scripts ran for over 18 minutes on Metal1 alone
+# at this die size.
 KLAYOUT_KIT = KLAYOUT_PATH=$(KLAYOUT_TECH) PDK=ihp-sg13g2 klayout -n sg13g2 -zz
 
 $(RESULTS_DIR)/9_final.gds: $(RESULTS_DIR)/8_route.odb flow/scripts/stream.py flow/scripts/fill.py $(FLOW_SCRIPTS)
@@ -122,8 +122,8 @@ $(VIEW_DESIGN_FILES) &: $(RESULTS_DIR)/8_route.odb flow/views.tcl $(wildcard con
 	@echo "flow: views"
 	@$(PNR) flow/views.tcl > $(FLOW_LOGS)/views.log 2>&1 || { tail -20 $(FLOW_LOGS)/views.log; exit 1; }
 
-# The port nets keep their pins without the bond pad metal, which the
-# router's extraction counts as 1.6 to 1.8 pF of wire on each.
+# the port nets keep their pins without the bond pad metal, which the
+# router's extraction counts as 1.6 to 1.8 pF of wire on each
 $(VIEWS_DIR)/$(DESIGN_NAME).spef: $(RESULTS_DIR)/8_route.odb flow/scripts/spef_drop_nets.py
 	@mkdir -p $(VIEWS_DIR)
 	@echo "flow: views spef"
@@ -132,8 +132,8 @@ $(VIEWS_DIR)/$(DESIGN_NAME).spef: $(RESULTS_DIR)/8_route.odb flow/scripts/spef_d
 $(VIEWS_DIR)/parasitics_%.spef: $(VIEWS_DIR)/$(DESIGN_NAME).spef flow/scripts/spef_drop_nets.py
 	@$(PYTHON) flow/scripts/spef_drop_nets.py $< --port-nets pins --cap-scale $(VIEW_CAP_SCALE_$*) --out $@
 
-# The models read the func mode without its driving cells, which the model
-# writer could count into every arc of a clock port.
+# the models read the func mode without its driving cells, which the model
+# writer could count into every arc of a clock port
 $(VIEWS_DIR)/timing_model.sdc: $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc
 	@grep -v "^set_driving_cell" $< > $@
 
@@ -163,8 +163,8 @@ flow-views-check: $(VIEW_FILES) $(RESULTS_DIR)/9_final.def
 	  --sdc $(foreach mode,$(VIEW_MODES),$(mode)=$(VIEWS_DIR)/$(DESIGN_NAME)_$(mode).sdc) --model-sdc $(VIEWS_DIR)/timing_model.sdc \
 	  --session-log $(foreach mode,$(VIEW_MODES),$(FLOW_LOGS)/read_views_$(mode).log) $(FLOW_LOGS)/read_models.log
 
-# The check must refuse the router's SPEF with its bond pads, a LEF pin off
-# its bond pad, models of swapped corners and an SDC with an unknown port.
+# the check must refuse the router's SPEF with its bond pads, a LEF pin off
+# its bond pad, models of swapped corners and an SDC with an unknown port
 flow-views-check-test: $(VIEW_FILES) $(RESULTS_DIR)/9_final.def
 	@mkdir -p $(VIEWS_DIR)/check_test
 	@sed "\$$a set_false_path -to [get_ports no_such_port]" $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc > $(VIEWS_DIR)/check_test/unknown_port.sdc
@@ -181,7 +181,7 @@ $(RESULTS_DIR)/8_route.png: $(RESULTS_DIR)/8_route.odb flow/picture.tcl
 .PHONY: flow-route-picture
 flow-route-picture: $(RESULTS_DIR)/8_route.png
 
-# skew and insertion delay of each clock, after the tree and after routing
+# clock skew and insertion delay
 .PHONY: flow-clocks
 flow-clocks: $(RESULTS_DIR)/8_route.odb
 	$(PYTHON) flow/scripts/clock_tree.py $(RESULTS_DIR)/reports/cts_clock_arrivals.txt --early $(EARLY_CLOCK_REGISTERS)

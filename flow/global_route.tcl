@@ -12,16 +12,16 @@ set reports $::env(RESULTS_DIR)/reports
 file mkdir $reports
 
 # layers
-# Metal2 carries most pin access and the SRAM pins, so it keeps the most
-# room free for the detailed router. Metal5 is shared with the SRAM supply
+# Metal2 keeps the most room free for the detailed router, because it carries
+# most pin access and the SRAM pins. Metal5 is shared with the SRAM supply
 # stripes and the routes across the macros.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# A route that keeps overflow is saved under its own name for the
-# congestion map and the picture, and the stage fails.
+# a route that keeps overflow is saved under its own name for the
+# congestion map and the picture before the stage fails
 set routed [catch {
   global_route \
     -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
@@ -34,9 +34,7 @@ if {$routed != 0} {
   error "global_route: $message"
 }
 
-# antennas
-# The margin keeps the ratios clear of the limit for what the detailed
-# router changes in the wires.
+# antennas, with a margin for what the detailed router changes
 repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
 check_antennas -report_file $reports/global_route_antennas.txt
 

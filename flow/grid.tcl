@@ -29,10 +29,10 @@ add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # SRAM supply
-# The SRAMs' VDD!, VDDARRAY! and VSS! pins run north-south on Metal4, so
-# Metal5 stripes cross them and TopMetal1 drops onto the stripes. A stripe
-# pair every MACRO_STRIPE_PITCH carries several times the current of one
-# access a cycle on both ports, and leaves the rest of Metal5 to signals.
+# Metal5 stripes cross the SRAMs' VDD!, VDDARRAY! and VSS! pins, which run
+# north-south on Metal4. A stripe pair every MACRO_STRIPE_PITCH carries several
+# times the current of one access a cycle on both ports, and leaves the rest
+# of Metal5 to signals.
 define_pdn_grid -name sram_grid -macro -cells [list $::env(RING_MASTER) $::env(BANK_MASTER)] \
   -grid_over_boundary -voltage_domains CORE -halo {0 0}
 add_pdn_stripe -grid sram_grid -layer Metal5 -width $::env(MACRO_STRIPE_WIDTH) \

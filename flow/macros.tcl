@@ -12,8 +12,8 @@ set core_ux [expr {[$core xMax] / double($dbu)}]
 set core_uy [expr {[$core yMax] / double($dbu)}]
 
 # find the SRAMs
-# Rings and accumulators share one master and are told apart by their
-# instance names, banks by their master. The number is the channel's or bank's.
+# rings and accumulators share one master, so they are told apart by their
+# instance names
 foreach kind {ring acc bank} {
   set found($kind) {}
 }
@@ -49,7 +49,7 @@ foreach kind {ring acc bank} {
   }
 }
 
-# channel heights from the cells that sit along them
+# channel heights from their cells
 proc group_area {patterns} {
   set area 0.0
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -82,9 +82,9 @@ foreach channel {NORTH SOUTH} {
   puts [format "macros: %s channel %.0f um2 of cells, %.2f um high" [string tolower $channel] $area $channel_height($channel)]
 }
 
-# rows of macros, north to south
-# The signal pins lie along the bottom edge of every SRAM in its own view, so
-# R0 faces them south and MX north. Each row faces its channel.
+# rows of macros, north to south, each facing its channel
+# the signal pins lie along each SRAM's own bottom edge, so R0 faces them
+# south and MX north
 set rows {
   {R0 ring 0 bank 0 bank 1}
   {MX ring 1 bank 2 bank 3}
@@ -151,9 +151,8 @@ if {$east_end + $::env(MACRO_HALO) > $core_ux} {
 puts [format "macros: east corridor %.0f um wide" [expr {$core_ux - $east_end}]]
 
 # keep-outs
-# Rows under each SRAM and its halo are cut, and a hard blockage covers the
-# halo too. The gap between the two row pairs, up to the shorter ring above
-# it, holds no cells at all.
+# the gap between the two row pairs, up to the shorter ring above it, holds
+# no cells at all
 set halo $::env(MACRO_HALO)
 foreach key [array names sram] {
   set box [$sram($key) getBBox]
@@ -168,8 +167,8 @@ set gap_bottom [expr {$edge(1) - $row_size(1) - $::env(ROW_PAIR_GAP)}]
 create_blockage -region [list $core_lx $gap_bottom $east_end $gap_top]
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# The east corridor carries the north-south buses on Metal2 and Metal4, so
-# it is held to half density beside the macro rows.
+# the east corridor is held to half density beside the macro rows, because
+# it carries the north-south buses on Metal2 and Metal4
 set corridor_top [expr {$edge(0) + $row_size(0)}]
 set corridor_bottom [expr {$edge(3) - $row_size(3)}]
 if {$core_ux - $east_end - $halo > 10} {

@@ -3,8 +3,8 @@ foreach lef [list $::env(TECH_LEF) $::env(SC_LEF) $::env(IO_LEF) $::env(BONDPAD_
 }
 read_def $::env(PICTURE_DEF)
 
-# The grid would hide the cells, and the offscreen renderer takes only one
-# display option, so the supply wires are dropped from this copy instead.
+# the supply wires are dropped from this copy, because the grid would hide
+# the cells and the offscreen renderer takes only one display option
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isSpecial]} {
     foreach wire [$net getSWires] {

@@ -4,8 +4,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
 
-# constraints
-# Placement is timed at sign-off's margins, whatever the SDC sets.
+# constraints at sign-off's margins
 set reports $::env(RESULTS_DIR)/reports
 file mkdir $reports
 tee -file $reports/place_sdc.txt -variable sdc_messages [list read_sdc $::env(SDC_FILE)]
@@ -14,7 +13,7 @@ set_timing_derate -late [expr {1.0 + $::env(TIMING_DERATE)}]
 set_clock_uncertainty -setup $::env(SETUP_UNCERTAINTY) [all_clocks]
 source $::env(SET_RC_TCL)
 
-# global placement with the chains stitched
+# placement with chains stitched
 set options [list -density $::env(PLACE_DENSITY) -random_seed $::env(GPL_SEED) -incremental]
 if {$::env(GPL_TIMING_DRIVEN)} {
   lappend options -timing_driven
@@ -31,9 +30,8 @@ write_def $::env(RESULTS_DIR)/5_place.def
 write_verilog $::env(RESULTS_DIR)/5_place.v
 
 # placed timing
-# Timing is read after repair_design has buffered the long and wide nets as
-# the next stage will, so the paths reported are the logic's own. Only the
-# placement above is saved.
+# repair_design buffers the long and wide nets first, as the next stage will,
+# so that the paths reported are the logic's own. Its changes are not saved.
 estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
@@ -44,11 +42,10 @@ report_checks -path_delay max -group_path_count $::env(REPORT_PATHS) -endpoint_p
 report_checks -path_delay max -unconstrained -group_path_count 20 -digits 3 > $reports/place_unconstrained.txt
 check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $reports/place_check_setup.txt
 
-# A constraint that matches nothing, or an endpoint without a clock or a
-# constraint, fails the stage once its databases are written, so the reports
-# and the picture can show why. check_setup also lists the synchroniser inputs
-# that only a set_max_delay bounds and the forwarded clock's port; those count
-# as constrained.
+# a constraint that matches nothing, or an endpoint without a clock or a
+# constraint, fails the stage only after its databases are written, so that
+# the reports and the picture can show why. Synchroniser inputs that only a
+# set_max_delay bounds, and the forwarded clock's port, count as constrained.
 if {[regexp {WARNING|ERROR} $sdc_messages]} {
   error "place: the constraints did not read cleanly, see $reports/place_sdc.txt"
 }

@@ -26,8 +26,8 @@ proc pad_net {pad pin} {
 }
 
 # swap flops for scan flops
-# The swap makes a new instance rather than a new master, since the scan
-# flops have two pins more than the plain ones.
+# each swap makes a new instance rather than a new master, because the scan
+# flops have two pins more than the plain ones
 set scan_flops {}
 foreach inst [$block getInsts] {
   set twin [scan_twin $inst]
@@ -58,10 +58,10 @@ puts "scan: [llength $scan_flops] flops swapped"
 global_connect
 
 # SPI below its pads
-# The SPI registers, its reset synchroniser and its clock muxes are fenced in
-# below the SPI pads at the north edge. Placed freely they drift south
-# toward the register file, and the SPI clock then crosses the die twice
-# between its pad and the registers, which costs spi_miso its budget.
+# the SPI registers, reset synchroniser and clock muxes are fenced in below
+# the SPI pads, because placed freely they drift south toward the register
+# file and the SPI clock then crosses the die twice, which costs spi_miso its
+# budget
 set dbu [$block getDbUnitsPerMicron]
 set fence_x0 ""
 set fence_x1 ""
@@ -94,13 +94,13 @@ foreach inst [$block getInsts] {
 puts [format "scan: %d SPI cells fenced in %.0f x %.0f um" $fenced \
   [expr {($fence_x1 - $fence_x0) / double($dbu)}] [expr {($fence_y1 - $fence_y0) / double($dbu)}]]
 
-# first placement, for stitching by location
+# first placement for stitching
 global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(GPL_SEED) -skip_io
 
 # chain units
-# A synchroniser's first stage stays next to its second stage, so it never
-# ends a chain and drives no other flop. Flops behind an inverted clock go to
-# the front of their chain, where a shift into them cannot race.
+# a synchroniser's first stage stays next to its second stage, so that it
+# never ends a chain and drives no other flop. Flops behind an inverted clock
+# go to the front of their chain, where a shift into them cannot race.
 set in_chain [dict create]
 foreach flop $scan_flops {
   dict set in_chain [$flop getName] $flop
@@ -131,10 +131,7 @@ proc falling {flop} {
   }
   return 0
 }
-# clock group
-# The nearest clock gate or clock source above a flop. Neighbours in a chain
-# that hang on different gates share little of the tree, so the derates on
-# the rest give their shift paths hold misses.
+# nearest clock gate above a flop
 proc clock_group {flop} {
   set net [pin_net $flop CLK]
   while {$net ne "NULL"} {
@@ -166,10 +163,9 @@ foreach flop $scan_flops {
 }
 
 # chain heads
-# Each chain starts on a register of the sample clock, nearest its scan-in
-# pad. The scan-in pads are sample inputs, so in functional mode the path
-# into the head's scan data pin is then timed within the sample clock and
-# not across a crossing.
+# each chain starts on the sample clock register nearest its scan-in pad,
+# because the scan-in pads are sample inputs, and in functional mode the path
+# into the head is then timed within the sample clock, not across a crossing
 proc clock_driver {flop} {
   set net [pin_net $flop CLK]
   for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
@@ -230,9 +226,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # chains by location
-# The other flops are cut into horizontal bands of equal count, chain 0 at
-# the south, and each band is walked west to east in columns that snake up
-# and down.
+# bands of equal count, chain 0 at the south, each walked west to east in
+# columns that snake up and down
 set total [expr {[llength $scan_flops] - $chains}]
 set units [lsort -integer -index 1 $units]
 set column [expr {round($::env(SCAN_COLUMN) * [$block getDbUnitsPerMicron])}]
@@ -257,7 +252,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend band $unit
     incr count $length
   }
-  # each clock group's flops of the band together, groups west to east
+  # each clock group's flops of the band together, because chain neighbours on
+  # different gates share little of the tree and the derates give their shift
+  # paths hold misses
   set sums [dict create]
   foreach unit $band {
     lassign $unit x y falling members group
@@ -308,7 +305,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
 
-  # scan-out mux in front of the result pad
+  # scan-out mux before the pad
   set pad_name [format $::env(SCAN_OUT_PADS) $chain]
   set function [pad_net $pad_name c2p]
   set pad_input [odb::dbNet_create $block "scan_out_$chain"]

@@ -1,4 +1,4 @@
-# libraries of both corners, and a timing scene for each mode and corner
+# libraries of both corners
 proc read_libraries {} {
   foreach lib [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
     read_liberty $lib
@@ -14,11 +14,10 @@ proc read_mode {mode sdc} {
   }
 }
 
-# Scan shifts at 40 ns with every clock taken from clk, so its hold is
-# repaired beside the functional mode's. Repair holds slews to
-# REPAIR_MAX_SLEW, well inside the library's limit, because a small driver on
-# a long wire reads far slower with sign-off's extraction than with the
-# estimates that the flow times.
+# scan hold is repaired beside the functional mode's, because scan shifts at
+# 40 ns with every clock taken from clk. Slews are held to REPAIR_MAX_SLEW,
+# well inside the library's limit, because a small driver on a long wire reads
+# far slower with sign-off's extraction than with the flow's estimates.
 proc read_modes {} {
   read_mode func $::env(SDC_FILE)
   read_mode scan $::env(SCAN_SDC_FILE)

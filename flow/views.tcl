@@ -8,7 +8,7 @@ if {[info exists ::env(ROUTER_SETTINGS)]} {
 set views $::env(VIEWS_DIR)
 file mkdir $views
 
-# constraints of every mode, with the tree built
+# constraints of every mode
 foreach {mode sdc} [list func $::env(SDC_FILE) scan $::env(SCAN_SDC_FILE) mbist $::env(MBIST_SDC_FILE)] {
   read_sdc -mode $mode $sdc
   set_mode $mode

@@ -1,13 +1,3 @@
-"""Frame-level model of the channels, the engine and the detectors.
-
-Frames are numbered by absolute frame index; frame_count is that index mod
-2^16. A window is taken to be processed completely before the next window of
-the same channel and SF starts, which the deadlines guarantee, so each
-window's descriptor reflects every earlier result of its channel and SF.
-Windows that end at or before a restart or channel enable are treated as
-finished before it.
-"""
-
 from dataclasses import dataclass
 
 from . import engine
@@ -65,6 +55,9 @@ class ChipResult:
                 if e.channel == channel and (sf is None or e.sf == sf) and (kind is None or e.kind == kind)]
 
 
+# a window is taken to finish before the next window of its channel and SF starts, as the
+# deadlines guarantee, so that its descriptor reflects every earlier result. Windows that end at
+# or before a restart or channel enable are taken as finished before it.
 class Chip:
     def __init__(self, channels=4, config=None, sf_enable=0x3F):
         self.channels = channels

@@ -1,11 +1,3 @@
-"""Bit-exact model of the window engine.
-
-Every value is an exact integer. The arrays are int64 and every shift is an
-arithmetic (floor) shift, as in the RTL, except the halving of each radix-4
-output, which rounds half to even. Complex data are (N, 2) arrays of
-(re, im) = (I, Q).
-"""
-
 import math
 from dataclasses import dataclass, field
 from functools import lru_cache

@@ -217,9 +217,8 @@ module mazzano_tb;
       #(deadline - $realtime);
   endtask
 
-  // The bench sees the ports only, and the core gate changes nothing there. This flag marks the
-  // intervals in which the specification has the gate closed, so that a probe on core_clk outside
-  // sign-off can count the edges in them.
+  // marks where the core gate must be closed, for a probe on core_clk outside sign-off, because
+  // the gate changes nothing at the ports that the bench sees
   bit core_gate_closed = 1'b0;
 
   // registers
@@ -733,7 +732,7 @@ module mazzano_tb;
 
   // soft resets and MBIST, applied by case actions while the source keeps sending
   // the source sends a word in every cycle once the reset holds the channels, so that words also
-  // arrive in the first cycle after the release; the case schedule slows it again later
+  // arrive in the first cycle after the release, and the case schedule slows it again later
   task automatic core_reset();
     logic [15:0] status, frame_before, frame_after;
     reg_write(REG_CTRL, case_chan_en | consumers | CTRL_CORE_SRST);
@@ -1128,7 +1127,7 @@ module mazzano_tb;
     ready_frame = phase_end(1);
     stop_frame = phase_end(2);
 
-    // The source pauses until the scheduler's frame period counter has filled, so that the cycle
+    // the source pauses until the scheduler's frame period counter has filled, so that the cycle
     // after the disable is clocked only by the terms of the disable itself. It then streams on under
     // frame numbers that hold no packet and reach no case action.
     fork
@@ -1209,8 +1208,8 @@ module mazzano_tb;
     if (cycles < 16'd28672 || cycles > 16'd28992)
       fail($sformatf("SF12_CYC %0d after the SF12 window of a disabled channel", cycles));
 
-    // the disabling write cleared BUSY, which then counts the rest of the window: its length less
-    // the cycles from its last word at the port to the write, plus the cycles before it started
+    // the disabling write cleared BUSY, which then counts the rest of the window, that is its length
+    // less the cycles from its last word at the port to the write, plus the cycles before it started
     read_counter(REG_BUSY_LO, busy);
     elapsed = longint'((disabled - ready_time) / clk_period);
     expected = longint'(cycles) - elapsed;

@@ -17,9 +17,9 @@ include tools/checks_sim.mk
 SCAN_NETLIST ?= $(FLOW_NETLIST)
 SCAN_REPORT ?= $(dir $(SCAN_NETLIST))reports/scan_chains.txt
 
-# Flops and latches take a clock-to-output delay in a run-time copy of the
+# flops and latches take a clock-to-output delay in a run-time copy of the
 # kit's models, because with zero-delay clock buffers a routed netlist
-# shifts two bits in one clock behind the deeper branches.
+# shifts two bits in one clock behind the deeper branches
 SCAN_CELL_MODELS = $(CHECKS_DIR)/models/sg13g2_stdcell_delayed.v
 SCAN_MODELS = $(SCAN_CELL_MODELS) $(filter-out %/sg13g2_stdcell.v,$(KIT_MODELS))
 
@@ -97,7 +97,7 @@ current-density-test:
 	  echo "current-density-test: case $$case gave $$result as expected"; \
 	done
 
-# hand-over reports of static drop and current density from a whole sign-off run
+# hand-over reports from a sign-off run
 .PHONY: reports ir-map-test
 REPORTS_DIR = $(CHECKS_DIR)/reports
 REPORTS_DEF ?= $(SIGNOFF_RUN)/layout/final.def
@@ -129,8 +129,8 @@ ir-map-test:
 	  || { echo "ir-map-test: FAIL, the passing case wrote no map"; exit 1; }
 
 # idle power against the workload's
-# The idle figure comes from a second sign-off run of the power check alone,
-# with the bench's idle run as the workload, on the same layout and extraction.
+# the idle figure comes from a second sign-off run of the power check alone,
+# with the bench's idle run as the workload, on the same layout and extraction
 .PHONY: idle-power idle-power-test
 IDLE_WORKLOAD ?= test=idle
 IDLE_RUN = $(CHECKS_DIR)/signoff_idle
@@ -142,7 +142,7 @@ $(IDLE_RUN)/report.json: $(SIGNOFF_RUN)/report.json
 idle-power: $(IDLE_RUN)/report.json
 	$(PYTHON) flow/scripts/idle_power.py --workload $(SIGNOFF_RUN)/report.json --idle $(IDLE_RUN)/report.json
 
-# idle power by part of the clock structure, from both power runs' per-instance figures
+# idle power by clock structure
 .PHONY: idle-breakdown idle-breakdown-test
 idle-breakdown: $(IDLE_RUN)/report.json
 	$(PYTHON) flow/scripts/idle_breakdown.py --netlist $(IDLE_RUN)/layout/final.v \
@@ -192,11 +192,12 @@ mbist-netlist-test: $(MBIST_NETLIST) $(SCAN_CELL_MODELS)
 	  echo "mbist-netlist-test: FAIL, an unreported fault passed"; exit 1; \
 	else echo "mbist-netlist-test: PASS, the unreported fault failed"; fi
 
-# hold cells by the kind of pin they delay; a netlist without them must fail
+# hold cells by the kind of pin they delay
 .PHONY: hold-cells hold-cells-test
 hold-cells: $(FLOW_NETLIST)
 	$(PYTHON) flow/scripts/hold_cells.py $(FLOW_NETLIST)
 
+# a netlist without hold cells must fail
 hold-cells-test:
 	@$(PYTHON) flow/scripts/hold_cells.py tests/cases/hold_cells/routed.v | grep -q "^register data *1$$" \
 	  || { echo "hold-cells-test: FAIL, the hold cell before a D pin was not counted"; exit 1; }

@@ -5,9 +5,6 @@ import subprocess
 import sys
 from pathlib import Path
 
-# The check must fail on a placed design whose bank 0 is turned by 90 degrees
-# (pin edge upright), with the orientation named as the fault.
-
 
 def main():
     parser = argparse.ArgumentParser(description="runs the floorplan check on a DEF with one SRAM turned")
@@ -15,6 +12,8 @@ def main():
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
     text = Path(args.def_file).read_text()
+
+    # bank 0 turned by 90 degrees, its pin edge upright
     pattern = re.compile(r"(-\s+\S*bank[^0-9\s]*0\S*\s+RM_IHPSG13_2P\S+\s+\+\s+\w+\s+\(\s*-?\d+\s+-?\d+\s*\)\s+)N(\s)")
     turned, count = pattern.subn(r"\1E\2", text)
     if count != 1:

@@ -7,11 +7,6 @@ import subprocess
 import sys
 from pathlib import Path
 
-# Each bad view must fail the views check with its fault named: the router's
-# SPEF with the bond pads on the port nets, a LEF pin moved 1 um off its bond
-# pad, the fast and slow models swapped, and the read-back of an SDC that
-# names an unknown port.
-
 
 def run(check, options, fault, label):
     result = subprocess.run(shlex.split(check) + options, capture_output=True, text=True)

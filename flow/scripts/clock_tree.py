@@ -37,8 +37,8 @@ def main():
         print(f"clock_tree: no register arrivals in {args.arrivals}")
         return 1
 
-    # Insertion delay is the mean arrival at the registers, midway between
-    # early and late; skew is the spread of those arrivals.
+    # insertion delay is the mean arrival at the registers, midway between
+    # early and late, and skew is the spread of those arrivals
     print(f"{'clock':10} {'corner':6} {'registers':>9} {'min':>7} {'mean':>7} {'max':>7} {'skew':>7}  (ns)")
     for (clock, corner), times in sorted(registers.items()):
         print(f"{clock:10} {corner:6} {len(times):9d} {min(times):7.3f} {statistics.mean(times):7.3f} "

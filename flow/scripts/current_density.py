@@ -384,7 +384,7 @@ def check_net(net, rows, wires, cuts, order, kind, limit, scale, share):
         if used and cut not in limit:
             raise CheckError(f"{net}: {cut} carries current but the LEF gives it no DC current limit")
         for via in used:
-            # the solver may split an array into several links; its cuts are
+            # the solver may split an array into several links, so its cuts are
             # taken as shared evenly among them
             per_cut = max(via["rows"]) * len(via["rows"]) / via["count"]
             box = via["box"]

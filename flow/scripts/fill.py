@@ -7,18 +7,18 @@ import klayout.db as db
 
 EDGE_SEAL = (39, 0)
 
-# Squares of 2.5 um at 3.2 um fill 61% of the open area. What they leave,
+# squares of 2.5 um at 3.2 um fill 61% of the open area, and what they leave,
 # such as the 2.3 um between the rails of a row of filler cells, takes
-# squares of 1.2 um at 1.8 um.
+# squares of 1.2 um at 1.8 um
 LARGE = (2.5, 3.2)
 SMALL = (1.2, 1.8)
 
-# layer, fill datatype, space to drawn shapes, whether fill may cross the
-# SRAMs (which draw nothing on Metal5) and the pads, and the squares.
-# Metal1 and Metal2 are thin in the rows of filler cells and in the pad
-# ring, so they take both squares there, which keeps every window over
-# 25%. Metal3 to Metal5 are already near a third of the die, and the same
-# fill would take them over the 60% limit.
+# layer, fill datatype, space to drawn shapes, fill over the SRAMs (which
+# draw nothing on Metal5), fill over the pads, squares
+# Metal1 and Metal2 take both squares, which keeps every window over 25%
+# where they are thin, in the rows of filler cells and in the pad ring.
+# Metal3 to Metal5 are already near a third of the die, and the same fill
+# would take them over the 60% limit.
 METALS = {
     "Metal1": (8, 22, 0.5, False, True, (LARGE, SMALL)),
     "Metal2": (10, 22, 0.5, False, True, (LARGE, SMALL)),
@@ -27,7 +27,7 @@ METALS = {
     "Metal5": (67, 22, 0.5, True, False, (LARGE,)),
 }
 
-# Every Activ fill square lies under a GatPoly fill square that overlaps
+# every Activ fill square lies under a GatPoly fill square that overlaps
 # it by 0.2 um on each side, because GatPoly fill that crosses Activ fill
 # needs an end cap of 0.18 um and a full cover has no crossing edge. The
 # pair is kept clear of every cell by the GatPoly fill's 1.1 um.
@@ -126,10 +126,9 @@ def main():
     for name, added in (("activ", activ), ("gatpoly", gatpoly)):
         print(f"fill: {name} {added / 1e6:.3f} mm2, {100.0 * added / area:.1f}% of the die inside the seal ring")
 
-    # Metal fill is worked out tile by tile from the flat shapes of the
-    # layer around each tile. The bond pads, and the SRAMs and pads where
-    # the layer's entry says so, are not read but cut out with the fill's
-    # space around their outlines.
+    # metal fill, tile by tile from the flat shapes around each tile
+    # the bond pads, and the SRAMs and pads where the layer's entry says so,
+    # are not read but cut out with the fill's space around their outlines
     tile = int(round(args.tile / dbu))
     reach = int(round(5.0 / dbu))
     box = inside.bbox()
@@ -157,12 +156,10 @@ def main():
                     shapes.unselect_cells(skipped)
                     region -= db.Region(shapes).sized(gap)
 
-                # The large squares keep one pitch over the die. The small
-                # squares take what is left, whole polygons included, in
-                # three passes at origins a third of the pitch apart, so that
-                # strips too narrow for one pitch still get a row. Each pass
-                # leaves its space around its squares, and the small squares
-                # keep it inside the tile to stay clear of the next one.
+                # the small squares take what is left in three passes at
+                # origins a third of the pitch apart, so that strips too
+                # narrow for one pitch still get a row. They keep their space
+                # inside the tile to stay clear of the next one.
                 for index, (cell, shape, step, square) in enumerate(patterns):
                     margin = step - shape.width()
                     shifts = [0]

@@ -1,4 +1,3 @@
-# every corner's timing model, read back by the open timer
 set design $::env(DESIGN_NAME)
 puts "read-back: begin"
 foreach corner $::env(VIEW_CORNERS) {

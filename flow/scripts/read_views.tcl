@@ -1,4 +1,3 @@
-# hand-off netlist, SPEF and one mode's SDC, as an integrator reads them
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(IO_LEF) $::env(BONDPAD_LEF) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
@@ -10,7 +9,7 @@ set design $::env(DESIGN_NAME)
 read_verilog $views/$design.v
 link_design $design
 
-# The log is judged from here on: every warning or error fails the views.
+# every warning or error from here on fails the views
 puts "read-back: begin"
 read_spef $views/$design.spef
 read_sdc $::env(VIEW_SDC)

@@ -1,21 +1,13 @@
 #!/usr/bin/env python3
 """Copy a SPEF without the bond pads on the nets of the chip's ports,
-optionally with its capacitance unit scaled.
-
-The router's extraction counts each pad net's bond pad as wire, 1.6 to 1.8 pF
-a net, which the timer would then add to the board's load. By default those
-nets are left out and keep the timer's own estimate, as the flow times them.
-For the hand-off (--port-nets pins) they keep their pins, joined by zero-ohm
-links and without capacitance, because such a net has no routed wire. Its pad
-cell's pin abuts the bond pad that holds the port, so all that the extraction
-gave it is bond pad metal. A port net with any other node or a coupling stops
-the copy, since reducing it would lose real wire.
-"""
+optionally with its capacitance unit scaled."""
 import argparse
 import re
 import sys
 
 
+# for the hand-off a port net keeps only its pins, joined by zero-ohm links, because its pad
+# cell's pin abuts the bond pad and all that the extraction gave it is bond pad metal
 def reduce_to_pins(name, lines):
     """Return the section of a port net reduced to its pins, and its old
     total capacitance."""
@@ -107,6 +99,8 @@ def main():
                 held.append(line)
                 if line.startswith("*END"):
                     section = "nets"
+                    # left out, a port net keeps the timer's own estimate, because the extraction counts its
+                    # bond pad as wire (1.6 to 1.8 pF a net), which the timer would add to the board's load
                     if args.port_nets == "drop":
                         dropped += 1
                         continue

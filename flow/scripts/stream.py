@@ -16,8 +16,8 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    # Absolute paths, because the reader takes relative LEF paths from the
-    # DEF's folder and drops the vias of a LEF that it cannot find.
+    # absolute paths, because the reader takes relative LEF paths from the
+    # DEF's folder and drops the vias of a LEF that it cannot find
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
     config.map_file = os.path.abspath(args.map)

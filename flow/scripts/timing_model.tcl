@@ -1,5 +1,5 @@
-# One corner a session, because with several corners loaded the fast model
-# gets the slow corner's clock-to-output delays.
+# one corner a session, because with several corners loaded the fast model
+# gets the slow corner's clock-to-output delays
 set corner $::env(VIEW_CORNER)
 define_corners $corner
 foreach lib $::env(VIEW_LIB_FILES) {

@@ -1,10 +1,4 @@
 #!/usr/bin/env python3
-"""Walk the engine's bank map and butterfly order for SF7 to SF12 and check them.
-
-The base point of a butterfly is counted with the stepped digit set before the
-increment, so the carry skips that digit, exactly as the address generator does.
-"""
-
 import sys
 
 # bank read edge to the write edge of a butterfly's first output
@@ -34,6 +28,8 @@ def passes(sf):
     return result
 
 
+# the base point is counted with the pass's digit set before the increment, so that the carry
+# skips that digit, as the address generator does
 def butterflies(sf, position, width):
     mask = ((1 << width) - 1) << position
     limit = (1 << sf) - 1

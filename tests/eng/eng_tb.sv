@@ -101,11 +101,11 @@ module eng_tb;
     cycle <= cycle + 1;
   end
 
-  // Stimulus changes 1 ns after the rising edge and outputs are sampled on the falling
-  // edge, so the result does not depend on how a simulator orders the gated clock.
+  // stimulus changes 1 ns after the rising edge and outputs are sampled on the falling
+  // edge, so that the result does not depend on how a simulator orders the gated clock
 
-  // channel side: ring and accumulator, each with its pin register two cycles after the request;
-  // the pin register carries noise in every other cycle so that a late or early capture fails
+  // channel side, ring and accumulator with the pin register two cycles after the request
+  // the pin register carries noise in every other cycle, so that a late or early capture fails
   logic [63:0]         ring_mem [CHANNELS][1024];
   logic [63:0]         acc_mem [CHANNELS][1024];
   logic [CHANNELS-1:0] ring_taken = '0;
@@ -421,7 +421,7 @@ module eng_tb;
     $display("%s bank test port", errors == 0 ? "ok  " : "FAIL");
   endtask
 
-  // a window cut by a reset; the caller starts the next window in the first cycle after it
+  // a window cut by a reset, with the next window started by the caller in the first cycle after it
   task automatic cut_window(input string path, input bit soft_reset);
     read_case(path);
     fill_memories();

@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""Write the engine unit testbench's window cases from the reference model.
-
-Run from the repository root: python3 tests/eng/gen_vectors.py
-"""
-
 import os
 import sys
 
@@ -14,6 +9,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", ".."))
 from model import engine, vectors  # noqa: E402
 from model.signal import Packet, stream  # noqa: E402
 
+# run from the repository root, because the output paths are relative
 OUT = os.path.join("tests", "cases", "eng")
 SCRIPT = "tests/eng/gen_vectors.py"
 

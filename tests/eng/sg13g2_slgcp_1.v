@@ -1,4 +1,3 @@
-// behavioral stand-in for the kit's latch-based clock gate in unit simulation
 module sg13g2_slgcp_1 (
   input  CLK,
   input  GATE,

@@ -60,7 +60,7 @@ module tb_mbist_netlist;
 
   always #(CLK_PERIOD / 2) clk = ~clk;
 
-  // A stuck cell is written back half a cycle after every core clock edge,
+  // a stuck cell is written back half a cycle after every core clock edge,
   // so that a write into it never reaches the next read. The memories'
   // clocks have no delay in this simulation, so the write of an edge is
   // complete by then.

@@ -63,8 +63,8 @@ class PreambleTest(unittest.TestCase):
         return events[0], outcome
 
     def test_review_case_sf7_at_frame_count_wrap(self):
-        # chirps at multiples of 128, up window held at 64, down bin 0 in an even window;
-        # the review's case pairs the down windows at a threshold of 6
+        # finding 14 of the Mazzano-CPD design review, with chirps at multiples of 128, the up window
+        # held at 64, bin 0 in an even down window and the down windows paired at a threshold of 6
         packet = signal.Packet(7, 65408, two_f=0)
         candidate, outcome = self.check(packet, first_frame=65536 - 6144, config=Config(TD=6))
         self.assertEqual((candidate.u, candidate.w_u, candidate.odd_u), (0, 64, 1))

@@ -1,12 +1,6 @@
 #!/usr/bin/env python3
 """Write a run-time copy of the standard-cell models in which every flop and
-latch has a clock-to-output delay.
-
-With zero-delay models a register behind more clock-tree buffers than its
-neighbour samples the neighbour's new value in the same clock, so a routed
-netlist shifts two bits in one cycle. A small delay on each storage element
-orders every capture before any launch.
-"""
+latch has a clock-to-output delay."""
 import argparse
 import re
 import sys
@@ -23,6 +17,8 @@ def main():
 
     with open(args.models) as source:
         text = source.read()
+    # every storage primitive gets a small delay, because with zero-delay models a register behind
+    # more clock-tree buffers than its neighbour samples the neighbour's new value in the same clock
     text, count = STORAGE.subn(lambda m: f"{m.group(1)}{m.group(2)} #({args.delay}) (", text)
     modules = len(re.findall(r"^module\s", text, re.MULTILINE))
     if count == 0 or modules == 0:

@@ -66,8 +66,9 @@ module scan_shift_tb;
       compared[k] = 0;
     end
 
-    // reset, then shift; inputs change a quarter period before the rising
-    // edge so that falling-edge flops at a chain head see them settled
+    // reset, then shift
+    // inputs change a quarter period before the rising edge, so that
+    // falling-edge flops at a chain head see them settled
     repeat (4) @(posedge clk);
     #(PERIOD / 4) rst_n = 1'b1;
     repeat (2) @(posedge clk);

@@ -1,5 +1,3 @@
-// behavioral stand-ins for the two kit cells that the wrappers instantiate
-
 module sg13g2_slgcp_1 (
   output logic GCLK,
   input  logic GATE,

@@ -1,10 +1,4 @@
 #!/usr/bin/env python3
-"""Detector vectors for the chan testbench, from the reference detector model.
-
-Each line is one 256-bit hex word: the command in the upper half and what the
-model expects after it in the lower half.
-"""
-
 import argparse
 import random
 import sys
@@ -199,6 +193,7 @@ def main():
     bench.set_sf_enable(0x3F)
     bench.lines.append((OP_END << 124) << 128)
 
+    # one 256-bit word a line, the command in the upper half and the model's expectation below it
     Path(args.output).write_text("".join(f"{line:064x}\n" for line in bench.lines))
     kinds = ", ".join(f"{detector.EVENT_NAMES[k]} {n}" for k, n in bench.kinds.items())
     print(f"{len(bench.lines)} commands, {bench.events} events ({kinds}), {bench.ignored} reports ignored")

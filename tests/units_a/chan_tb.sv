@@ -93,7 +93,7 @@ module chan_tb;
     return mask & sf_en;
   endfunction
 
-  // frame count step; the held word is written once its frame is complete
+  // frame count step, writing the held word once its frame is complete
   task automatic step_to(int frame);
     if (frame_count != 16'(frame) && held && frame_count[1:0] == 2'd3) begin
       automatic logic [5:0] mask = '0;
@@ -139,7 +139,7 @@ module chan_tb;
   endtask
 
   // a frame cut short after this channel's word is sent again under the same
-  // count; a lane 3 word before a window end is always cut once
+  // count, and a lane 3 word before a window end is always cut once
   task automatic send_frame(int frame);
     send_word(frame);
     if ((frame % 4 == 3 && $urandom_range(0, 15) == 0) || (frame + 1) % 1024 == 0) begin
@@ -161,8 +161,8 @@ module chan_tb;
     count_before = frame_count;
   end
 
-  // restart, soft reset or enable cycle, with a word in the first cycle after.
-  // A word still waiting for the ring is dropped by the reset.
+  // restart, soft reset or enable cycle, with a word in the first cycle after
+  // and a word still waiting for the ring dropped by the reset
   task automatic channel_reset(int kind, int frame);
     @(negedge clk);
     case (kind)

@@ -62,9 +62,9 @@ module sched_tb;
     return (s == 5) ? 4 : size_of(s) / 2;
   endfunction
 
-  // frames at a fixed period; channel c's word lands 10 + 5 c cycles into
-  // the frame (2 cycles when frames are short), and every channel raises its
-  // ready flags two cycles after the frame count step that completes a ring word
+  // frames at a fixed period, with channel c's word 10 + 5 c cycles into the
+  // frame (2 cycles when frames are short), and every channel's ready flags
+  // two cycles after the frame count step that completes a ring word
   int      period = 800;
   longint  frame_base = 0;
   int      frame = 0;
@@ -315,7 +315,7 @@ module sched_tb;
       fail("windows missed at the nominal rate");
     end
 
-    // soft reset in mid-traffic drops the queue; one channel disabled for a while
+    // soft reset in mid-traffic drops the queue, and one channel is disabled for a while
     fork
       run_frames(600);
       begin

@@ -203,7 +203,7 @@ module smp_rx_tb;
     join
     expect_restarts(3, "sample-side reset");
 
-    // core-side reset alone; the frame counter restarts from 0
+    // core-side reset alone, and the frame counter restarts from 0
     fork
       traffic(60);
       begin

@@ -1,6 +1,3 @@
-// jtag host tasks: tms and tdi change on the falling edge of tck, tdo is
-// sampled on the rising edge
-
 task automatic jtag_clock(input logic tms_value, input logic tdi_value, output logic tdo_value);
   tms = tms_value;
   tdi = tdi_value;
