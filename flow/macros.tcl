@@ -119,11 +119,26 @@ set edge(1) [expr {$edge(0) - $channel_height(NORTH)}]
 set edge(2) [on_rows [expr {$edge(1) - $row_size(1) - $::env(ROW_PAIR_GAP) - $row_size(2)}]]
 set edge(3) [expr {$edge(2) - $channel_height(SOUTH)}]
 
+# columns aligned over all rows, each as wide as its widest SRAM, so that
+# the north-south buses run straight through every row's gaps
+set column_x {}
+set x [expr {$core_lx + $::env(MACRO_WEST_MARGIN)}]
+foreach column {0 1 2} {
+  set x [expr {round($x / $::env(TRACK_PITCH_X)) * $::env(TRACK_PITCH_X)}]
+  lappend column_x $x
+  set widest 0.0
+  foreach row $rows {
+    lassign [lrange $row [expr {1 + 2 * $column}] [expr {2 + 2 * $column}]] kind index
+    set widest [expr {max($widest, [[$sram($kind,$index) getMaster] getWidth] / double($dbu))}]
+  }
+  set x [expr {$x + $widest + $::env(MACRO_GAP)}]
+}
+
 set row_index 0
 set east_end 0.0
 foreach row $rows {
   set orient [lindex $row 0]
-  set x [expr {$core_lx + $::env(MACRO_WEST_MARGIN)}]
+  set column 0
   foreach {kind index} [lrange $row 1 end] {
     set inst $sram($kind,$index)
     set master [$inst getMaster]
@@ -134,15 +149,15 @@ foreach row $rows {
     } else {
       set y [expr {$edge($row_index) - $height}]
     }
-    set x_snap [expr {round($x / $::env(TRACK_PITCH_X)) * $::env(TRACK_PITCH_X)}]
+    set x_snap [lindex $column_x $column]
     $inst setOrient $orient
     $inst setLocation [expr {round($x_snap * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
     set_macro_halo -macro_name [$inst getName] -halo [list $::env(MACRO_HALO) $::env(MACRO_HALO)]
     puts [format "macros: %s %d at (%.2f, %.2f) %s" $kind $index $x_snap $y $orient]
-    set x [expr {$x_snap + $width + $::env(MACRO_GAP)}]
+    set east_end [expr {max($east_end, $x_snap + $width)}]
+    incr column
   }
-  set east_end [expr {max($east_end, $x - $::env(MACRO_GAP))}]
   incr row_index
 }
 if {$east_end + $::env(MACRO_HALO) > $core_ux} {

@@ -43,7 +43,9 @@ export RING_MASTER = RM_IHPSG13_1P_1024x64_c2_bm_bist
 export BANK_MASTER = RM_IHPSG13_2P_1024x32_c2_bm_bist
 export MACRO_COUNT = 12
 export MACRO_HALO = 20
-export MACRO_GAP = 40
+# the north-south buses run through 80 um gaps between aligned columns,
+# because 40 um gaps overflowed at every capacity cut that was tried
+export MACRO_GAP = 80
 export MACRO_WEST_MARGIN = 40
 export ROW_PAIR_GAP = 40
 export CHANNEL_MARGIN = 80
@@ -97,11 +99,11 @@ export CLOCK_SPINE_TAPS = 16
 export CLOCK_SPINE_STEP = 400
 export CLOCK_SPINE_BUFFER = sg13g2_buf_16
 export CLOCK_GATE_CELL = sg13g2_slgcp*
-# CLOCK_ROOT_GATE names a clock gate to put at the root of the spine, with
-# the free-running loads on a second spine of CLOCK_FREE_SPINE_BUFFER. A
-# trial with the core gate there (route 15) took idle power from 29.1% to
-# 19.3% but missed setup by 0.62 ns at sign-off, so it is off.
-export CLOCK_ROOT_GATE ?=
+# the core gate stands at the root of the spine, so that the spine stops at
+# idle, and the free-running loads get a second spine of smaller buffers
+# (route 19: idle power 20.3% against 28.3% with the gate's copies below the
+# taps). Empty puts the core gate's copies below the taps again.
+export CLOCK_ROOT_GATE ?= u_core.u_clk_rst.u_core_gate.u_icg
 export CLOCK_FREE_SPINE_BUFFER = sg13g2_buf_8
 # Taps whose registers lead the latest tap's by more than a step get a chain
 # of CLOCK_BALANCE_BUFFER, one a step. A trial (route 16) balanced the taps'
@@ -129,10 +131,7 @@ export REPAIR_MAX_SLEW = 1.0
 export HOLD_SLACK_MARGIN = 0.1
 
 # global route
-# The 40 um gaps between the SRAMs carry the ring buses north, and the east
-# end of the south channel the register file's wires. Both overflowed at
-# every cut in capacity that was tried, so the router gets every track.
-export GRT_LAYER_ADJUSTMENTS = Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0
+export GRT_LAYER_ADJUSTMENTS = Metal2 0.15 Metal3 0.15 Metal4 0.15 Metal5 0.15
 export GRT_CONGESTION_ITERATIONS = 50
 export DIODE_CELL = sg13g2_antennanp
 export ANTENNA_RATIO_MARGIN = 30
