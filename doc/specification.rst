@@ -980,6 +980,11 @@ workload (an estimate). The rest of the way to 15% must come from the clock tree
 5 has 59 levels and 5.28 ns of insertion at the slow corner. The figure that counts is that of the
 idle run of the bench with the sign-off extraction.
 
+With the core gate at the root of the clock spine (section Clock distribution), route 19 measured
+1.80 mW at idle against 8.94 mW in the workload, or 20.3%. Of the idle figure, 1.30 mW is taken by
+the free-running loads: their spine of 26 buffers, the trees below its taps and the 221 ungated
+registers (run record Routes 17 to 20).
+
 The registers that take a clock edge at idle are, in register bits of the RTL:
 
 .. list-table::
@@ -1038,8 +1043,10 @@ Every SRAM keeps its pin edge horizontal (R0 or MX), and the macros stand in fou
 facing in pairs across two horizontal channels. From north to south the rows are ring 0 with
 banks 0 and 1 (pins down), ring 1 with banks 2 and 3 (pins up), ring 2 with accumulators 0 and 1
 (pins down), and ring 3 with accumulators 2 and 3 (pins up). The rings form a column at the west
-end beside the sample pads. A bank row is 2,155 um wide and an accumulator row 2,353 um, which
-leaves about 300 um at the east end for the north-south corridor. The macro heights add up to
+end beside the sample pads. The three columns are aligned over all four rows, each as wide as
+its widest macro (784.48 um), with 80 um between columns and 40 um west of the rings. This
+leaves an east corridor of 138 um beside the accumulator rows and 237 um beside the bank rows.
+The macro heights add up to
 1,444 um. With the two channels the rows take about 2,090 um of the height, and the rest holds
 the north strip (SPI, registers, TAP and MBIST) and the south strip where the clock root enters.
 Each channel is sized from its register and cell count plus 80 um of routing before RTL freeze.
@@ -1051,22 +1058,28 @@ detectors along the accumulators, and the event queue at its east end beside the
 
 All SRAM signal pins are on Metal2 along one long edge, and the macros block Metal1 to Metal4, so
 a signal crosses a macro only on Metal5, which runs east to west. North-south buses (ring 2 and 3
-data to the load stage, the engine's output stream to the accumulate stage, MBIST) use the
-corridors at the row ends, chiefly the east one. Ring and accumulator buses are registered at
+data to the load stage, the engine's output stream to the accumulate stage, MBIST) run on Metal2
+and Metal4 through the gaps between the columns and the corridors at the row ends. With 40 um
+gaps these buses overflowed global routing at any cut in capacity, and with aligned 80 um gaps it
+routes with 15% of every layer held back. Ring and accumulator buses are registered at
 the SRAM pins and again where they join the engine, so only the bank loop is held to one cycle of
 wire. Signals route on Metal1 to Metal5.
 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
 
-The core clock is carried from its pad in the south strip to the core centre, and from there
-through an H-tree of large buffers about 400 um apart to sixteen taps, one in the middle of each
-region of a 4 x 4 grid of the core (about 670 um square). Each register, clock gate and clock
-cell on ``clk`` hangs on the tap of its region. Each clock gate is copied, with the same enable
-and test enable, into each region that holds some of its loads, so that the tree below a tap or
-below a gate copy never spans more than one region. The tree builder then builds and balances the
-trees below the taps. The copies are the same gate in logic, so the counts in section Clock gates
-hold for the RTL, while the layout holds about 180 gate cells more.
+The core gate is placed where the core clock enters the core from its pad in the south strip.
+Its output is carried to the core centre, and from there through an H-tree of large buffers
+about 400 um apart to sixteen taps, one in the middle of each region of a 4 x 4 grid of the core
+(about 670 um square). The whole spine therefore stops while the core gate is closed. Each
+register, clock gate and clock cell behind the core gate hangs on the tap of its region. Each
+clock gate is copied, with the same enable and test enable, into each region that holds some of
+its loads, so that the tree below a tap or below a gate copy never spans more than one region.
+The free-running loads of ``clk`` (the registers and clock gates outside the core gate) hang on a
+second H-tree of smaller buffers from the pad, pruned to the seven regions that hold them. The
+tree builder then builds and balances the trees below the taps. The copies are the same gate in
+logic, so the counts in section Clock gates hold for the RTL, while the layout holds about 160
+gate cells more.
 
 Each SRAM clock pin has a separate buffer. It is fed from the point of its gate's branch whose
 arrival leads the SRAM's capture registers by about 0.5 ns, or from a separate copy of its gate

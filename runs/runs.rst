@@ -267,6 +267,46 @@ the pad ring's fillers, corners and bond pads.
      - 7.24
      - 31,105
      - `sign-off 6 <signoff_6.rst>`_
+   * - route 17, sign-off 6 with the core gate at the spine's root (trial)
+     - GDS
+     - -0.94
+     - -4.28
+     - +0.11
+     - 0
+     - 0
+     - 7.24
+     - 31,105
+     - `routes 17 to 20 <route_17_20.rst>`_
+   * - route 18, SRAM columns aligned with 80 um gaps, 15% capacity cut
+     - GDS, partial sign-off
+     - +0.89 (sign-off)
+     - 0.0
+     - +0.14 (sign-off)
+     - 1 (over the cut capacity)
+     - 0
+     - 7.24
+     - 31,105
+     - `routes 17 to 20 <route_17_20.rst>`_
+   * - route 19, route 18 with the core gate at the spine's root (adopted)
+     - GDS, partial sign-off
+     - +0.66 (sign-off)
+     - 0.0
+     - +0.14 (sign-off)
+     - 2 (over the cut capacity)
+     - 0
+     - 7.24
+     - 31,105
+     - `routes 17 to 20 <route_17_20.rst>`_
+   * - route 20, route 18 with 60 um west of the rings (trial)
+     - GDS
+     - +0.87
+     - 0.0
+     - +0.13
+     - 1 (over the cut capacity)
+     - 0
+     - 7.24
+     - 31,105
+     - `routes 17 to 20 <route_17_20.rst>`_
 
 RTL freeze. The RTL of 862c719 is frozen, tagged ``rtl-freeze`` at the commit that
 records sign-off 5, with the outline of sign-off 5: core 2,691.36 um square, die
