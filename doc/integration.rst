@@ -10,8 +10,9 @@ words are read by a host over SPI (north) and leave on the 16-bit result port
 The chip is flat on IHP SG13G2, with twelve SRAMs inside a ring of 71 pads on a
 die of 3,477.6 um square. Its behaviour is specified in the Mazzano-CPD
 specification and, at the ports and registers, in the Mazzano-CPD interface
-document. The position of every pad is given in the pad map. Sign-off 5, the
-whole ``make signoff`` at f352fcb, is the last whole run.
+document. The position of every pad is given in the pad map. Release 1.0 is the
+commit 8a900c9, whose whole ``make signoff`` is sign-off 7. Figures below are
+those of sign-off 7 unless a row names another run.
 
 Supplies
 --------
@@ -205,9 +206,10 @@ interface document lists for it is not timed. In scan mode every port except
 against ``clk`` at 40 ns (constraints/test.sdc), and the JTAG pins keep the
 budgets above.
 
-Sign-off 6 met every budget in every mode at every corner, with setup slack of
-+0.33 ns in func and mbist and +19.1 ns in scan at the slow corner, and hold
-slack of +0.68, +0.39 and +0.24 ns at the slow, typical and fast corners.
+Sign-off 7 met every budget in every mode at every corner, with setup slack of
++0.66 ns in func and mbist and +2.12 ns at the scan outputs at the slow corner,
+and hold slack of +0.42, +0.25 and +0.14 ns at the slow, typical and fast
+corners.
 
 Test
 ----
@@ -250,17 +252,13 @@ while ``scan_en`` is high. The TAP is not scanned.
      - Scan in
      - Scan out
      - Flops
-   * - 0
-     - ``smp_i[0]``
-     - ``res_data[0]``
-     - 784
-   * - 1
-     - ``smp_i[1]``
-     - ``res_data[1]``
-     - 784
-   * - 2 to 7
-     - ``smp_i[2]`` to ``smp_i[7]``
-     - ``res_data[2]`` to ``res_data[7]``
+   * - 0 to 2
+     - ``smp_i[0]`` to ``smp_i[2]``
+     - ``res_data[0]`` to ``res_data[2]``
+     - 784 each
+   * - 3 to 7
+     - ``smp_i[3]`` to ``smp_i[7]``
+     - ``res_data[3]`` to ``res_data[7]``
      - 783 each
 
 During shift and capture ``test_mode`` is high, ``clk`` runs at 40 ns,
@@ -272,7 +270,7 @@ valid in the last 10 ns before each rising edge. Shifting 784 cycles loads every
 chain, the shorter chains taking one leading bit more. Each chain starts on a
 register of the sample clock next to its scan-in pad.
 
-The shift simulation of sign-off 6 passes a pattern through every chain of the
+The shift simulation of sign-off 7 passes a pattern through every chain of the
 routed netlist and reads it back unchanged. The chain order lives in the routed
 netlist only. The project writes no scan definition file and no test patterns.
 
@@ -333,7 +331,7 @@ test, and busy, done and fail then read 0. The fail map names the SRAM:
      - banks 0 to 3
      - ``u_core.u_eng.g_bank[b-12].u_bank.u_mem``
 
-On sign-off 6's routed netlist, driven at its pins through the TAP at the core
+On sign-off 7's routed netlist, driven at its pins through the TAP at the core
 clock, the IDCODE reads 0x14d43001, a test with no fault passes every SRAM, and a
 stuck-at bit planted in each of the twelve SRAMs in turn is reported in its
 fail-map bit (``make mbist-netlist``). The same test runs on the RTL
@@ -354,26 +352,27 @@ come from sign-off's power check on the extracted layout at the typical corner.
      - Value
      - Run
    * - Peak power, whole chip
-     - 19.01 mW
-     - sign-off 6
+     - 18.54 mW
+     - sign-off 7
    * - of which standard cells, SRAMs, pad cells
-     - 9.43, 1.66, 7.93 mW
-     - sign-off 6
+     - 8.96, 1.66, 7.93 mW
+     - sign-off 7
    * - Idle power, standard cells
-     - 2.67 mW, 28.3% of the workload's (limit 15%)
-     - sign-off 6
+     - 1.82 mW, 20.3% of the workload's (limit 15%)
+     - sign-off 7
    * - Static IR drop at peak power, fed at the pads
-     - VDD 0.88 mV (0.07%), VSS 0.55 mV (0.05%), limit 1.6%
-     - sign-off 5
+     - VDD 0.87 mV (0.073%), VSS 0.85 mV (0.071%), limit 1.6%
+     - sign-off 7
    * - Current density at 1.25 times the current
-     - at most 13.0% of the bound of 70% of the DC limit (VDD Metal1 rail), vias at most 1.3%
-     - sign-off 5
+     - at most 24.5% of the bound of 70% of the DC limit (VSS Metal1 rail), vias at most 3.5%
+     - sign-off 7
 
-The power figures of sign-off 6 are averages over the bench's measurement
-windows, which are the workload's counter window and the idle window after the
-core gate has closed. The idle run draws 0.01 mW in the SRAMs and 7.92 mW in the
-pad cells. The IR drop covers VDD and VSS, and leaves out the current of the pad
-cells and the I/O supply.
+The power figures are averages over the bench's measurement windows, which are
+the workload's counter window and the idle window after the core gate has
+closed. The idle run draws 0.01 mW in the SRAMs and 7.92 mW in the pad cells.
+The SRAM power comes from the SRAMs' Liberty views and is an estimate, and so is
+its share of the drop and of the current density. The IR drop covers VDD and
+VSS, and leaves out the current of the pad cells and the I/O supply.
 
 Open items
 ----------
@@ -381,18 +380,18 @@ Open items
 The chip is not signed off. These misses stand in the pending list of the
 sign-off configuration:
 
-* Idle power: 28.3% of the workload's standard-cell power against 15%, with the
-  core clock gate (37.4% before it). The clock spine and the trees to the
-  free-running registers take most of the idle figure.
+* Idle power: 20.3% of the workload's standard-cell power against 15%. The
+  free-running registers, their clock spine and its trees take 1.30 of the
+  1.82 mW.
+* RTL comparison: in the whole sign-off run it fails on every SRAM clock pin,
+  which the layout feeds from copies of the clock gates. Run alone on the same
+  files it passes. The routed netlist's equivalence to the synthesized one and
+  the synthesized netlist's equivalence to the RTL are proved.
 
-Sign-off 6's DRC counted no marker (the 884 Pad.fR markers where bond pads meet
-their I/O cells are not counted by sign-off). Sign-off's RTL comparison fails on
-every SRAM clock pin, which the layout feeds from copies of the clock gates. The
-netlist's equivalence to the synthesized one is proved.
-
-The SRAM clocks of rings 0 and 1 lag their capture registers by up to 0.20 ns at
-the slow corner, against the specification's lead of about 0.5 ns. Timing is met
-with this lag.
+Sign-off 7's DRC counted no marker (the 884 Pad.fR markers where bond pads meet
+their I/O cells are not counted by sign-off). The SRAM clock pins lead the
+register mean by -0.03 to +0.65 ns at the slow corner, against the
+specification's lead of about 0.5 ns for every SRAM. Timing is met.
 
 Hand-off files
 --------------
@@ -400,10 +399,10 @@ Hand-off files
 ``make handoff`` builds the routed chip, writes these files to build/handoff
 and checks them. The views other than the GDS come from the routed database
 (build/flow/8_route.odb) and its extraction. Sizes and figures in this section
-are from ``make handoff`` on the routed database of sign-off 5. On sign-off 6's
-(c19c077) it built and checked every view in 51 s, with the model arcs at 10 pF
-of ``clk`` to ``irq`` at 7.33, 4.52 and 3.10 ns and of ``clk`` to
-``res_data[0]`` at 11.05, 6.80 and 4.59 ns (slow, typical, fast).
+are from ``make handoff`` on the routed database of sign-off 7 (8a900c9), where
+it built and checked every view in 35 s, with the model arcs at 10 pF of
+``clk`` to ``irq`` at 7.51, 4.60 and 3.12 ns and of ``clk`` to ``res_data[0]``
+at 11.25, 6.92 and 4.65 ns (slow, typical, fast).
 
 .. list-table::
    :header-rows: 1
@@ -415,8 +414,8 @@ of ``clk`` to ``irq`` at 7.33, 4.52 and 3.10 ns and of ``clk`` to
      - Use
    * - mazzano.gds
      - routed layout with the kit's cells and SRAMs, seal ring and fill (DRC
-       open in the fill, see Open items)
-     - 130 MB
+       clean in sign-off 7)
+     - 127 MB
      - mask data, chip-level DRC and LVS
    * - mazzano.lef
      - abstract of the die (3,477.6 um square) with every layer from Metal1 to
@@ -438,7 +437,7 @@ of ``clk`` to ``irq`` at 7.33, 4.52 and 3.10 ns and of ``clk`` to
    * - mazzano.spef
      - the router's extraction at nominal capacitance, with the port nets
        reduced to their pins
-     - 81 MB
+     - 71 MB
      - timing with parasitics
    * - mazzano_func.sdc, mazzano_scan.sdc, mazzano_mbist.sdc
      - constraints of each mode as the timer writes them from
@@ -521,7 +520,7 @@ corners swapped, and an SDC that names an unknown port. After
 ``make flow-final``, ``make handoff`` took 44 s on four threads.
 
 The IR, current density and idle power reports come from ``make signoff`` and
-are summarized in the run records Sign-off 5 and Sign-off 6 (``make reports``
+are summarized in the run record Sign-off 7 (``make reports``
 writes the IR and current density reports with a map picture of each rail).
 ``make handoff`` does not collect them. The pad map is handed over as a
 separate document.

@@ -89,7 +89,7 @@ The flow now cuts 15% of every layer's capacity. In the flow's own global
 route stage, route 19 ended with two tracks over the cut capacity on two
 gcell edges of Metal2, the tightest beside the west core edge at
 y = 2,070 um, and three after the incremental route that follows repair
-(``GRT-9010``: all such edges have free tracks). This is not yet the
+(the router reports free tracks on all such edges). This is not yet the
 routing without overflow that was aimed at. Routes with 60 um west of the rings (route 20), and with cuts of
 0.10 and 0.12 on that placement, each kept one or two such tracks at the
 south-east corner of accumulator 0's pin edge, so the remaining overflow is

@@ -307,6 +307,16 @@ the pad ring's fillers, corners and bond pads.
      - 7.24
      - 31,105
      - `routes 17 to 20 <route_17_20.rst>`_
+   * - sign-off 7, route 19's layout: aligned SRAM columns, core gate at the spine's root
+     - GDS, sign-off (FAIL: rtl only, a tool row)
+     - +0.66 (sign-off)
+     - 0.0
+     - +0.14 (sign-off, fast)
+     - 2 (over the cut capacity)
+     - 0 (sign-off DRC)
+     - 7.24
+     - 31,105
+     - `sign-off 7 <signoff_7.rst>`_
 
 RTL freeze. The RTL of 862c719 is frozen, tagged ``rtl-freeze`` at the commit that
 records sign-off 5, with the outline of sign-off 5: core 2,691.36 um square, die

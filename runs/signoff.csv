@@ -5,16 +5,16 @@ mazzano,bench_idle_start_ns,42195
 mazzano,bench_sf12_window_cycles,28713
 mazzano,bench_workload_end_ns,4.84429e+06
 mazzano,bench_workload_start_ns,738241
-mazzano,cell_area_um2,770362
+mazzano,cell_area_um2,754464
 mazzano,core_area_um2,7.24342e+06
 mazzano,die_area_um2,1.20937e+07
-mazzano,excepted_endpoints,2798
+mazzano,excepted_endpoints,2814
 mazzano,exceptions,23
-mazzano,hold_slack_ns,0.141123
+mazzano,hold_slack_ns,0.144412
 mazzano,max_delays_ns,10
 mazzano,period_ns,10
-mazzano,power_mw,19.0104
-mazzano,setup_slack_ns,0.069828
+mazzano,power_mw,18.541
+mazzano,setup_slack_ns,0.659353
 mazzano,synth_cells,31073
-mazzano,timed_endpoints,68565
-mazzano,wire_length_um,3.43679e+06
+mazzano,timed_endpoints,68511
+mazzano,wire_length_um,3.19523e+06
