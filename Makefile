@@ -39,11 +39,13 @@ signoff-early: $(PLACED_DEF)
 # full sign-off, outside CI
 # the project's own checks run on the routed netlist even where sign-off fails, and
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# equiv proves the synthesized netlist against the RTL, which with sign-off's equiv
+# stands in for sign-off's RTL comparison while that one fails only in the whole run
 SIGNOFF_FLAGS ?=
 signoff: flow-final
 	status=0; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k scan-shift xcheck current-density reports idle-power idle-breakdown mbist-netlist hold-cells FLOW_NETLIST=$(RESULTS_DIR)/8_route.v || status=1; \
+	$(MAKE) -k equiv scan-shift xcheck current-density reports idle-power idle-breakdown mbist-netlist hold-cells FLOW_NETLIST=$(RESULTS_DIR)/8_route.v || status=1; \
 	exit $$status
 
 # hand-off views
