@@ -983,7 +983,7 @@ idle run of the bench with the sign-off extraction.
 With the core gate at the root of the clock spine (section Clock distribution), route 19 measured
 1.80 mW at idle against 8.94 mW in the workload, or 20.3%. Of the idle figure, 1.30 mW is taken by
 the free-running loads: their spine of 26 buffers, the trees below its taps and the 221 ungated
-registers (run record Routes 17 to 20).
+registers (run record Routes 17 to 21).
 
 The registers that take a clock edge at idle are, in register bits of the RTL:
 

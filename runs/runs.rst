@@ -276,7 +276,7 @@ the pad ring's fillers, corners and bond pads.
      - 0
      - 7.24
      - 31,105
-     - `routes 17 to 20 <route_17_20.rst>`_
+     - `routes 17 to 21 <route_17_21.rst>`_
    * - route 18, SRAM columns aligned with 80 um gaps, 15% capacity cut
      - GDS, partial sign-off
      - +0.89 (sign-off)
@@ -286,7 +286,7 @@ the pad ring's fillers, corners and bond pads.
      - 0
      - 7.24
      - 31,105
-     - `routes 17 to 20 <route_17_20.rst>`_
+     - `routes 17 to 21 <route_17_21.rst>`_
    * - route 19, route 18 with the core gate at the spine's root (adopted)
      - GDS, partial sign-off
      - +0.66 (sign-off)
@@ -296,7 +296,7 @@ the pad ring's fillers, corners and bond pads.
      - 0
      - 7.24
      - 31,105
-     - `routes 17 to 20 <route_17_20.rst>`_
+     - `routes 17 to 21 <route_17_21.rst>`_
    * - route 20, route 18 with 60 um west of the rings (trial)
      - GDS
      - +0.87
@@ -306,7 +306,7 @@ the pad ring's fillers, corners and bond pads.
      - 0
      - 7.24
      - 31,105
-     - `routes 17 to 20 <route_17_20.rst>`_
+     - `routes 17 to 21 <route_17_21.rst>`_
    * - sign-off 7, route 19's layout: aligned SRAM columns, core gate at the spine's root
      - GDS, sign-off (FAIL: rtl only, a tool row)
      - +0.66 (sign-off)
@@ -317,6 +317,16 @@ the pad ring's fillers, corners and bond pads.
      - 7.24
      - 31,105
      - `sign-off 7 <signoff_7.rst>`_
+   * - route 21, route 19 with smaller buffers on the free-running spine (trial)
+     - GDS, partial sign-off
+     - +0.61 (sign-off)
+     - 0.0
+     - +0.14 (sign-off)
+     - 2 (over the cut capacity)
+     - 0
+     - 7.24
+     - 31,105
+     - `routes 17 to 21 <route_17_21.rst>`_
 
 RTL freeze. The RTL of 862c719 is frozen, tagged ``rtl-freeze`` at the commit that
 records sign-off 5, with the outline of sign-off 5: core 2,691.36 um square, die

@@ -6,7 +6,7 @@ checkout of 8a900c9, started at 23:21: the RTL with the core clock gate, the
 SRAM columns aligned with 80 um gaps, global routing with 15% of every
 layer's capacity held back, the core gate at the root of the clock spine,
 and sign-off with every tool's time-out tripled (patience 3). Its layout is
-that of route 19 (runs/route_17_20.rst) exactly: the clock tree and routed
+that of route 19 (runs/route_17_21.rst) exactly: the clock tree and routed
 DEF files of the two runs compare equal. The flow took about 10 minutes,
 the sign-off command 3 hours after it.
 
@@ -144,7 +144,7 @@ The project's own checks
   By part at idle: tree above the gates (the free-running spine and its
   trees) 0.68 mW, ungated registers 0.42 mW and their branches 0.35 mW,
   gated registers 0.15 mW, other logic 0.10 mW, clock gates 0.04 mW. The
-  record of routes 17 to 20 gives the cause and the next steps.
+  record of routes 17 to 21 gives the cause and the next steps.
 
 Power, typical corner, sign-off extraction: peak 18.54 mW (standard cells
 8.96, SRAMs 1.66, pad cells 7.93 mW). The SRAMs' share comes from their

@@ -1,10 +1,10 @@
-Routes 17 to 20: floorplan, routing margin and the core gate at the root
+Routes 17 to 21: floorplan, routing margin and the core gate at the root
 =========================================================================
 
 These runs start from sign-off 6 (c19c077). Route 17 puts the core gate at
 the root of the clock spine on sign-off 6's placement. Routes 18 to 20
 change the macro placement so that global routing can run with a cut in
-capacity. Each was a whole flow run to the GDS at 6 threads. Figures are the
+capacity, and route 21 tries smaller buffers on the free-running spine. Each was a whole flow run to the GDS at 6 threads. Figures are the
 flow's own, on the router's extraction at the sign-off capacitance factors,
 unless a row says sign-off. Hold cells are counted by
 ``flow/scripts/hold_cells.py``, clock figures by ``flow/scripts/clock_tree.py``
@@ -217,3 +217,16 @@ read side in the west, MBIST and its synchronizers in the centre. Gathering
 them in one or two regions, or giving their enabled registers (result
 words, SPI hold registers, event queue pointers, about 70 bits) clock gates
 of their own, are the next steps. Neither was tried.
+
+Route 21 (after sign-off 7) repeats route 19 from its placement with
+``sg13g2_buf_4`` in place of ``sg13g2_buf_8`` on the free-running spine
+(``CLOCK_FREE_SPINE_BUFFER``). Sign-off's power and slack checks alone::
+
+    workload     18.4317     1.6578     7.9259     8.8479
+    idle          9.6273     0.0089     7.9246     1.6938
+    idle power: FAIL standard-cell power at idle is 19.14% of the workload's (limit 15%)
+
+The tree above the gates fell from 0.68 to 0.56 mW at idle, and setup
+stayed met (+0.609 ns, hold +0.145 ns, slack 63 of 63). It is not adopted
+yet, since its layout has had no whole sign-off run, and it closes about a
+quarter of the gap to 15%.
