@@ -104,7 +104,9 @@ export CLOCK_GATE_CELL = sg13g2_slgcp*
 # (route 19: idle power 20.3% against 28.3% with the gate's copies below the
 # taps). Empty puts the core gate's copies below the taps again.
 export CLOCK_ROOT_GATE ?= u_core.u_clk_rst.u_core_gate.u_icg
-export CLOCK_FREE_SPINE_BUFFER = sg13g2_buf_8
+# sg13g2_buf_4 on the free-running spine draws 0.12 mW less at idle than
+# sg13g2_buf_8, with setup still met (route 21: 19.1% against route 19's 20.3%)
+export CLOCK_FREE_SPINE_BUFFER = sg13g2_buf_4
 # Taps whose registers lead the latest tap's by more than a step get a chain
 # of CLOCK_BALANCE_BUFFER, one a step. A trial (route 16) balanced the taps'
 # means at the tree stage, but after routing the spread rose from 1.49 to
