@@ -5,7 +5,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 SDC_PARTS := $(wildcard constraints/*.sdc)
 
 SIGNOFF_CONFIG = signoff/mazzano.toml
-SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j 4
+SIGNOFF = signoff run $(SIGNOFF_CONFIG) -j 8
 
 include flow/flow.mk
 

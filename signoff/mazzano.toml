@@ -1,8 +1,10 @@
 include = "signoff/mazzano.limits.toml"
 design = "design.json"
-# every tool's time-out times three: in the whole run the RTL comparison
-# shares the machine with the decks, and sign-off 6 ran it for 8,110 s
-patience = 3
+# every tool's time-out times eight: in the whole run the RTL comparison
+# shares the machine with the other checks and left its first reading of
+# the RTL after about an hour at three times (sign-off 7), where alone it
+# needs 8 minutes (481 s on sign-off 7's files)
+patience = 8
 
 [vars]
 workload = "test=workload"
