@@ -281,7 +281,25 @@ if {$::env(CLOCK_ROOT_GATE) ne ""} {
       lappend gate_loads $iterm
     }
   }
-  set centre_net [spine_wire $gate_net $start_x $start_y $centre_x $centre_y clock_spine]
+  # a chain below the gate for the gated spine's share of the delay that
+  # balances it against the free spine, where it stops at idle; without it the
+  # tree builder puts that delay above the gate (route 21: 9 buffers, 0.08 mW
+  # at idle)
+  set gate_out $gate_net
+  set delay_master [[ord::get_db] findMaster $::env(CLOCK_ROOT_GATE_DELAY_BUFFER)]
+  for {set index 1} {$index <= $::env(CLOCK_ROOT_GATE_DELAY)} {incr index} {
+    set buffer [odb::dbInst_create $block $delay_master "clock_gate_delay_$index"]
+    set out [odb::dbNet_create $block "clock_gate_delay_${index}_clock"]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $gate_out
+    [$buffer findITerm X] connect $out
+    $buffer setLocation $start_x $start_y
+    $buffer setPlacementStatus PLACED
+    lappend spine_cells $buffer
+    lappend spine_nets $out
+    set gate_out $out
+  }
+  set centre_net [spine_wire $gate_out $start_x $start_y $centre_x $centre_y clock_spine]
   set taps [spine_node $centre_net [$core xMin] [$core yMin] [$core xMax] [$core yMax] $levels clock_spine]
 
   set needed {}

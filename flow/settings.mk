@@ -107,6 +107,12 @@ export CLOCK_ROOT_GATE ?= u_core.u_clk_rst.u_core_gate.u_icg
 # sg13g2_buf_4 on the free-running spine draws 0.12 mW less at idle than
 # sg13g2_buf_8, with setup still met (route 21: 19.1% against route 19's 20.3%)
 export CLOCK_FREE_SPINE_BUFFER = sg13g2_buf_4
+# buffers between the core gate and its spine, to carry the delay that
+# balances the gated spine against the free one below the gate, where it stops
+# at idle. Route 23 took 8 (idle power 18.4% against 19.1%); 0 keeps sign-off
+# 8's layout, where the tree builder puts 9 buffers above the gate instead.
+export CLOCK_ROOT_GATE_DELAY ?= 0
+export CLOCK_ROOT_GATE_DELAY_BUFFER = sg13g2_buf_4
 # Taps whose registers lead the latest tap's by more than a step get a chain
 # of CLOCK_BALANCE_BUFFER, one a step. A trial (route 16) balanced the taps'
 # means at the tree stage, but after routing the spread rose from 1.49 to
