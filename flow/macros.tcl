@@ -190,5 +190,12 @@ if {$core_ux - $east_end - $halo > 10} {
   create_blockage -region [list [expr {$east_end + $halo}] $corridor_bottom $core_ux $corridor_top] -max_density 50
 }
 
+# a trial (route 22) held the west margin, where the sample FIFO gathers, to
+# a density too; it only moved the congestion east
+if {$::env(MACRO_WEST_DENSITY) ne ""} {
+  create_blockage -region [list $core_lx $corridor_bottom [lindex $column_x 0] $corridor_top] \
+    -max_density $::env(MACRO_WEST_DENSITY)
+}
+
 write_db $::env(RESULTS_DIR)/2_macros.odb
 write_def $::env(RESULTS_DIR)/2_macros.def

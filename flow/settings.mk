@@ -47,6 +47,8 @@ export MACRO_HALO = 20
 # because 40 um gaps overflowed at every capacity cut that was tried
 export MACRO_GAP = 80
 export MACRO_WEST_MARGIN = 40
+# empty: no density limit in the west margin (route 22 tried 50)
+export MACRO_WEST_DENSITY ?=
 export ROW_PAIR_GAP = 40
 export CHANNEL_MARGIN = 80
 export CHANNEL_DENSITY = 0.6

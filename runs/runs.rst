@@ -327,6 +327,26 @@ the pad ring's fillers, corners and bond pads.
      - 7.24
      - 31,105
      - `routes 17 to 21 <route_17_21.rst>`_
+   * - route 22, route 21 with the west margin at half density (trial)
+     - GDS
+     - +0.42
+     - 0.0
+     - +0.11
+     - 3 (over the cut capacity)
+     - 0
+     - 7.24
+     - 31,105
+     - `routes 22 and 23 <route_22_23.rst>`_
+   * - route 23, route 21 with the core gate's balancing delay below the gate (trial)
+     - GDS, partial sign-off
+     - +0.50 (sign-off)
+     - 0.0
+     - +0.14 (sign-off)
+     - 2 (over the cut capacity)
+     - 0
+     - 7.24
+     - 31,105
+     - `routes 22 and 23 <route_22_23.rst>`_
 
 RTL freeze. The RTL of 862c719 is frozen, tagged ``rtl-freeze`` at the commit that
 records sign-off 5, with the outline of sign-off 5: core 2,691.36 um square, die
