@@ -98,6 +98,9 @@ with the gate. The tree builder then left three cells ahead of the gate
    * - hold cells
      - 2,724
      - 2,541
+   * - global route, tracks over the cut capacity (after the incremental route)
+     - 2 (3)
+     - 5 (7)
 
 Sign-off's power check on route 23::
 

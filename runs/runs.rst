@@ -342,7 +342,7 @@ the pad ring's fillers, corners and bond pads.
      - +0.50 (sign-off)
      - 0.0
      - +0.14 (sign-off)
-     - 2 (over the cut capacity)
+     - 5 (over the cut capacity)
      - 0
      - 7.24
      - 31,105
