@@ -24,8 +24,10 @@ entry registers, their clock gates and the read multiplexer's ``a22oi``
 cells stand packed against the west core edge at the west end of the north
 channel, beside the sample input pads. After the incremental route that
 follows repair, three gcell edges of 7.2 um kept one track each over a
-capacity of two, at (2066.4, 1303.2), (2066.4, 2016.0) and
-(2563.2, 2152.8) um, beside the pin edges of the SRAM rows.
+capacity of two, at (2066.4, 1303.2) um below the south-east corner of
+accumulator 0's pin edge, at (2066.4, 2016.0) um beside the east edge of
+bank 2 (which is narrower than its column), and at (2563.2, 2152.8) um in
+the north channel above bank 3's pin edge.
 
 Route 22 holds the strip between the west core edge and the first SRAM
 column to half density over the height of the macro rows, as the east
@@ -45,8 +47,8 @@ Route 22.
 
 Together with route 20 (60 um west margin) and the cuts of 0.10 and 0.12
 (routes 17 to 21), this is the third placement change that leaves one to
-four tracks over the 15% cut on single gcells beside the SRAM pin edges and
-at the channel ends, with free tracks on each. The router's capacity of two
+four tracks over the 15% cut on single gcells beside the SRAM edges and at
+the channel ends, with free tracks on each. The router's capacity of two
 tracks on a 7.2 um gcell there is what the cut leaves beside the macros'
 obstructions.
 
