@@ -983,7 +983,11 @@ idle run of the bench with the sign-off extraction.
 With the core gate at the root of the clock spine (section Clock distribution), route 19 measured
 1.80 mW at idle against 8.94 mW in the workload, or 20.3%. Of the idle figure, 1.30 mW is taken by
 the free-running loads: their spine of 26 buffers, the trees below its taps and the 221 ungated
-registers (run record Routes 17 to 21).
+registers (run record Routes 17 to 21). With smaller buffers on the free-running spine, sign-off 8
+measured 1.69 mW against 8.85 mW, or 19.1% (run record Sign-off 8). The ungated registers, the time
+counter, the gates and the other logic take 0.77 mW of that, 8.7% of the workload's figure, so the
+limit leaves 0.56 mW for the free-running clock network, which now takes 0.85 mW (run record Routes
+22 and 23).
 
 The registers that take a clock edge at idle are, in register bits of the RTL:
 
