@@ -987,7 +987,7 @@ registers (run record Routes 17 to 21). With smaller buffers on the free-running
 measured 1.69 mW against 8.85 mW, or 19.1% (run record Sign-off 8). The ungated registers, the time
 counter, the gates and the other logic take 0.77 mW of that, 8.7% of the workload's figure, so the
 limit leaves 0.56 mW for the free-running clock network, which now takes 0.85 mW (run record Routes
-22 and 23).
+22 to 24).
 
 The registers that take a clock edge at idle are, in register bits of the RTL:
 

@@ -268,6 +268,7 @@ set taps [spine_regions [$core xMin] [$core yMin] [$core xMax] [$core yMax] $lev
 set root_gate ""
 set gate_net ""
 set free_taps {}
+set free_target [dict create]
 if {$::env(CLOCK_ROOT_GATE) ne ""} {
   # core gate at the root, free-running loads on a second spine
   set root_gate [$block findInst $::env(CLOCK_ROOT_GATE)]
@@ -317,6 +318,72 @@ if {$::env(CLOCK_ROOT_GATE) ne ""} {
     }
   }
   set needed [lsort -unique -integer $needed]
+
+  # regions whose free-running tap would feed fewer than CLOCK_FREE_MIN_LOADS
+  # sinks (registers, and one gate or gate copy for each free-running gate
+  # with loads there) are served from the nearest region that has enough, by
+  # a branch of that tap's tree, so that the spine needs no branch of its own
+  # for them; 0 keeps a tap in every region with a load
+  set free_target [dict create]
+  foreach region $needed {
+    dict set free_target $region $region
+  }
+  if {$::env(CLOCK_FREE_MIN_LOADS) > 0} {
+    set sinks [dict create]
+    foreach iterm $root_loads {
+      set own [region_of $iterm]
+      dict incr sinks $own
+      set inst [$iterm getInst]
+      if {[string match $::env(CLOCK_GATE_CELL) [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set below {}
+        set walk [list $inst]
+        while {[llength $walk] > 0} {
+          set walk [lassign $walk gate]
+          foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {![$load isInputSignal]} {
+              continue
+            }
+            lappend below [region_of $load]
+            set load_inst [$load getInst]
+            if {[string match $::env(CLOCK_GATE_CELL) [[$load_inst getMaster] getName]] && [[$load getMTerm] getName] eq "CLK"} {
+              lappend walk $load_inst
+            }
+          }
+        }
+        foreach region [lsort -unique -integer $below] {
+          if {$region != $own} {
+            dict incr sinks $region
+          }
+        }
+      }
+    }
+    set kept {}
+    foreach region $needed {
+      if {[dict exists $sinks $region] && [dict get $sinks $region] >= $::env(CLOCK_FREE_MIN_LOADS)} {
+        lappend kept $region
+      }
+    }
+    if {[llength $kept] > 0} {
+      foreach region $needed {
+        if {$region in $kept} {
+          continue
+        }
+        lassign [lindex $taps $region] net xmin ymin xmax ymax
+        set best ""
+        foreach other $kept {
+          lassign [lindex $taps $other] net oxmin oymin oxmax oymax
+          set distance [expr {abs(($xmin + $xmax) - ($oxmin + $oxmax)) + abs(($ymin + $ymax) - ($oymin + $oymax))}]
+          if {$best eq "" || $distance < $best_distance} {
+            set best $other
+            set best_distance $distance
+          }
+        }
+        dict set free_target $region $best
+        puts "cts: free-running region $region served from region $best"
+      }
+      set needed $kept
+    }
+  }
   set ::spine_master [[ord::get_db] findMaster $::env(CLOCK_FREE_SPINE_BUFFER)]
   set free_centre [spine_wire $root_net $start_x $start_y $centre_x $centre_y clock_free]
   set free_taps [free_node $free_centre [$core xMin] [$core yMin] [$core xMax] [$core yMax] $levels clock_free $needed]
@@ -331,7 +398,7 @@ if {$::env(CLOCK_ROOT_GATE) ne ""} {
 set region_copies [dict create]
 proc region_net {net region} {
   if {$::root_gate ne "" && ($net eq $::root_net || [lsearch -exact $::free_taps $net] >= 0)} {
-    return [lindex $::free_taps $region]
+    return [lindex $::free_taps [dict get $::free_target $region]]
   }
   if {$net eq $::root_net || $net eq $::gate_net || [lsearch -exact -index 0 $::taps $net] >= 0} {
     return [lindex $::taps $region 0]

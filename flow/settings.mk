@@ -115,6 +115,11 @@ export CLOCK_FREE_SPINE_BUFFER = sg13g2_buf_4
 # 8's layout, where the tree builder puts 9 buffers above the gate instead.
 export CLOCK_ROOT_GATE_DELAY ?= 0
 export CLOCK_ROOT_GATE_DELAY_BUFFER = sg13g2_buf_4
+# regions with fewer free-running sinks than this get no branch of the
+# free-running spine and are served from the nearest region's tap; 0 gives
+# every region with a load its own branch (sign-off 8). Route 24 tried 8: the
+# taps' trees grew to reach the far sinks, and idle power rose to 27%.
+export CLOCK_FREE_MIN_LOADS ?= 0
 # Taps whose registers lead the latest tap's by more than a step get a chain
 # of CLOCK_BALANCE_BUFFER, one a step. A trial (route 16) balanced the taps'
 # means at the tree stage, but after routing the spread rose from 1.49 to

@@ -336,7 +336,7 @@ the pad ring's fillers, corners and bond pads.
      - 0
      - 7.24
      - 31,105
-     - `routes 22 and 23 <route_22_23.rst>`_
+     - `routes 22 to 24 <route_22_24.rst>`_
    * - route 23, route 21 with the core gate's balancing delay below the gate (trial)
      - GDS, partial sign-off
      - +0.50 (sign-off)
@@ -346,7 +346,7 @@ the pad ring's fillers, corners and bond pads.
      - 0
      - 7.24
      - 31,105
-     - `routes 22 and 23 <route_22_23.rst>`_
+     - `routes 22 to 24 <route_22_24.rst>`_
    * - sign-off 8, route 21's layout: smaller free-running spine buffers; sign-off on 8 cores, patience 8
      - GDS, sign-off (PASS)
      - +0.61 (sign-off)
@@ -357,6 +357,16 @@ the pad ring's fillers, corners and bond pads.
      - 7.24
      - 31,105
      - `sign-off 8 <signoff_8.rst>`_
+   * - route 24, route 23 with fewer free-running taps (trial)
+     - GDS, partial sign-off
+     - +0.29 (sign-off)
+     - 0.0
+     - +0.12 (sign-off)
+     - 3 (over the cut capacity)
+     - 0
+     - 7.24
+     - 31,105
+     - `routes 22 to 24 <route_22_24.rst>`_
 
 RTL freeze. The RTL of 862c719 is frozen, tagged ``rtl-freeze`` at the commit that
 records sign-off 5, with the outline of sign-off 5: core 2,691.36 um square, die

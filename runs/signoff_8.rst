@@ -138,7 +138,7 @@ The project's own checks
   By part at idle: tree above the gates 0.56 mW, ungated registers
   0.42 mW and their branches 0.35 mW, gated registers 0.15 mW, other logic
   0.11 mW, clock gates and the trees below them 0.09 mW. The records of
-  routes 17 to 21 and of routes 22 and 23 give the cause and the trials.
+  routes 17 to 21 and of routes 22 to 24 give the cause and the trials.
 
 Clock figures (``make flow-clocks`` on this layout), clk at the slow
 corner: register mean 4.77 ns, spread 1.57 ns; at the fast corner 1.96 and

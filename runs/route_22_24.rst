@@ -1,9 +1,10 @@
-Routes 22 and 23: the west margin at half density, and the core gate's balancing delay
-=====================================================================================
+Routes 22 to 24: the west margin at half density, the core gate's balancing delay, fewer free-running taps
+=========================================================================================================
 
-Both routes are trials on the layout of sign-off 8 (route 21: free-running
-spine of ``sg13g2_buf_4``), each a flow run at 6 threads. Route 22 restarts
-from the macro placement, route 23 from route 21's placement. Idle power is
+The three routes are trials on the layout of sign-off 8 (route 21:
+free-running spine of ``sg13g2_buf_4``), each a flow run at 6 threads.
+Route 22 restarts from the macro placement, routes 23 and 24 from route
+21's placement. Idle power is
 from sign-off's power check (typical corner, sign-off extraction) with the
 workload and with the idle run, by ``flow/scripts/idle_power.py`` and
 ``flow/scripts/idle_breakdown.py``; timing from sign-off's
@@ -139,10 +140,8 @@ workload's figure. The free-running clock network takes the other
 0.10 mW more on the same wire) and the trees below its taps (0.46 mW, of
 which 0.20 mW in the north-east region with 34 registers and 22 gates).
 The limit of 15% (1.32 mW) leaves 0.56 mW for that network, a third less
-than now. Pruning the two regions that hold only one or two free-running
-registers would save about 0.08 mW by estimate; the other regions are
-needed by the loads behind free-running gates (MBIST, the sample frame
-gate, the register file's configuration gate). The rest would have to come
+than now. Serving the regions with few free-running sinks from a
+neighbour's tap cost more, not less (route 24, below). The rest would have to come
 from fewer free-running registers or from gating the enabled ones in the
 RTL (event queue pointers, the sample receiver's read pointer, the result
 port's words), which is a change after the freeze and was not made.
@@ -151,3 +150,58 @@ The free-running spine of ``sg13g2_buf_4`` (route 21) also made the clock
 later: the register mean at the slow corner rose from 3.78 ns (route 19)
 to 4.77 ns, because the tree builder delays the gated side to the slower
 free side. Route 23 takes 0.26 ns of that back.
+
+Route 24: fewer free-running taps
+---------------------------------
+
+Route 24 is route 23 with ``CLOCK_FREE_MIN_LOADS`` = 8: a region whose
+free-running tap would feed fewer than eight sinks (registers, and one for
+each free-running gate or gate copy with loads there) gets no branch of the
+free-running spine, and its sinks hang on the tap of the nearest region that
+has eight or more. Four regions were so served (6, 7 and 12 from region 3,
+13 from region 15), and the free-running spine reached 3 regions with 22
+buffers instead of 7 with 28. The estimate before the run was about
+0.17 mW less at idle.
+
+It went the other way. The tree builder balances every sink of a tap
+against the tap's latest, so the far sinks of the merged regions made the
+two taps' trees deep: 115 buffers below the north-east tap (0.79 mW at
+idle, 29 before) and 59 below the central one (0.56 mW, 6 before). The
+free-running side became later than the gated one again, and the tree
+builder put 14 buffers ahead of the core gate once more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route 23
+     - Route 24
+   * - idle, standard cells (mW)
+     - 1.627
+     - 2.724
+   * - workload, standard cells (mW)
+     - 8.822
+     - 10.103
+   * - idle power
+     - 18.44%
+     - 26.96%
+   * - sign-off setup / hold (ns)
+     - +0.505 / +0.144
+     - +0.295 / +0.122
+   * - clk mean / spread, slow (ns)
+     - 4.51 / 1.58
+     - 6.29 / 3.09
+   * - hold cells
+     - 2,541
+     - 3,439
+
+Sign-off's slack (63 of 63) and clocks (36 of 36) checks pass on it, but it
+is not adopted; the default of ``CLOCK_FREE_MIN_LOADS`` is 0. A region with
+few free-running sinks costs less with a short branch of its own than with
+a long one from a neighbour, as long as each tap's tree is balanced to its
+latest sink.
+
+.. image:: route_24.png
+   :width: 480
+
+Route 24.
