@@ -284,7 +284,7 @@ if {$::env(CLOCK_ROOT_GATE) ne ""} {
   }
   # a chain below the gate for the gated spine's share of the delay that
   # balances it against the free spine, where it stops at idle; without it the
-  # tree builder puts that delay above the gate (route 21: 9 buffers, 0.08 mW
+  # tree builder puts that delay above the gate (route 21: 10 buffers, 0.08 mW
   # at idle)
   set gate_out $gate_net
   set delay_master [[ord::get_db] findMaster $::env(CLOCK_ROOT_GATE_DELAY_BUFFER)]

@@ -112,7 +112,7 @@ export CLOCK_FREE_SPINE_BUFFER = sg13g2_buf_4
 # buffers between the core gate and its spine, to carry the delay that
 # balances the gated spine against the free one below the gate, where it stops
 # at idle. Route 23 took 8 (idle power 18.4% against 19.1%); 0 keeps sign-off
-# 8's layout, where the tree builder puts 9 buffers above the gate instead.
+# 8's layout, where the tree builder puts 10 buffers above the gate instead.
 export CLOCK_ROOT_GATE_DELAY ?= 0
 export CLOCK_ROOT_GATE_DELAY_BUFFER = sg13g2_buf_4
 # regions with fewer free-running sinks than this get no branch of the

@@ -4,8 +4,7 @@ Routes 22 to 24: the west margin at half density, the core gate's balancing dela
 The three routes are trials on the layout of sign-off 8 (route 21:
 free-running spine of ``sg13g2_buf_4``), each a flow run at 6 threads.
 Route 22 restarts from the macro placement, routes 23 and 24 from route
-21's placement. Idle power is
-from sign-off's power check (typical corner, sign-off extraction) with the
+21's placement. Idle power is from sign-off's power check (typical corner, sign-off extraction) with the
 workload and with the idle run, by ``flow/scripts/idle_power.py`` and
 ``flow/scripts/idle_breakdown.py``; timing from sign-off's
 ``--only slack,clocks``; clock figures by ``flow/scripts/clock_tree.py`` and
@@ -26,15 +25,17 @@ cells stand packed against the west core edge at the west end of the north
 channel, beside the sample input pads. After the incremental route that
 follows repair, three gcell edges of 7.2 um kept one track each over a
 capacity of two, at (2066.4, 1303.2) um below the south-east corner of
-accumulator 0's pin edge, at (2066.4, 2016.0) um beside the east edge of
-bank 2 (which is narrower than its column), and at (2563.2, 2152.8) um in
+accumulator 0's pin edge, at (2066.4, 2016.0) um 83 um east of bank 2, in
+the part of its column that bank 2 leaves free (it is narrower than the
+accumulators below it), and at (2563.2, 2152.8) um in
 the north channel above bank 3's pin edge.
 
 Route 22 holds the strip between the west core edge and the first SRAM
 column to half density over the height of the macro rows, as the east
 corridor already is (``MACRO_WEST_DENSITY`` = 50, a partial placement
-blockage in ``flow/macros.tcl``; the default leaves it out). The first global route then ended with three tracks over
-on three gcell edges, the tightest area moved to (1195.2, 2059.2) to
+blockage in ``flow/macros.tcl``; the default leaves it out). The first
+global route then ended with three tracks over on three gcell edges, the
+tightest area moved to (1195.2, 2059.2) to
 (1224.0, 2088.0) um, the mouth of the gap between the first and second
 columns in the same channel, and the incremental route left four. Wire
 rose from 4.13 to 4.37 m. After detailed routing (no violation) the flow
@@ -49,17 +50,19 @@ Route 22.
 Together with route 20 (60 um west margin) and the cuts of 0.10 and 0.12
 (routes 17 to 21), this is the third placement change that leaves one to
 four tracks over the 15% cut on single gcells beside the SRAM edges and at
-the channel ends, with free tracks on each. The router's capacity of two
-tracks on a 7.2 um gcell there is what the cut leaves beside the macros'
-obstructions.
+the channel ends, with free tracks on each. Why the router gives those
+gcells a capacity of only two tracks after the cut was not found: the
+first and the third lie beside SRAM pin edges, but the second lies 83 um
+east of bank 2, clear of any macro.
 
 Route 23: the core gate's balancing delay below the gate
 --------------------------------------------------------
 
-In route 21 the tree builder put nine buffers (``sg13g2_buf_16`` and eight
-``sg13g2_buf_4``) between the clock pad's cell and the core gate, because the
+In route 21 the tree builder put ten buffers (one ``sg13g2_buf_16`` and nine
+``sg13g2_buf_4``) between the root of the tree and the core gate, because the
 free-running spine of ``sg13g2_buf_4`` reaches its taps later than the gated
-spine does. Those nine run at idle (0.079 mW with the three root cells).
+spine does. Those ten run at idle (0.079 mW with the three cells at the
+root).
 Route 23 puts eight ``sg13g2_buf_4`` between the core gate and its spine
 instead (``CLOCK_ROOT_GATE_DELAY`` = 8, ``flow/cts.tcl``), where they stop
 with the gate. The tree builder then left three cells ahead of the gate
