@@ -719,7 +719,31 @@ then finish their work, and their clock is stopped by the core clock gate (speci
 Clock gates). A window already in the engine runs to its end and counts in DONE. Once it has ended
 and 4,096 cycles have passed since the last frame or ``rst_n``, nothing behind the gate is clocked.
 The gate changes nothing that is seen at the ports or in the registers in any cycle, so every rule
-of this document holds at idle as at any other time. The cases that meet the gate behave as
+of this document holds at idle as at any other time.
+
+Outside the core gate, four groups of registers have clock gates of their own, and each gate is
+open in every cycle in which one of its registers can take a new value, so they change nothing
+at the ports or in the registers either:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Registers
+     - Gate open on
+   * - event queue pointers and word index, and below them the event slots
+     - an event written, an EV_DATA pop, an event taken by the result port, or a disabled
+       consumer's pointer not yet at the write pointer
+   * - sample receiver's core side: read pointer, handshake state, word and frame strobes, and
+       below them the sample word and FRAME
+     - a word in the sample FIFO not yet read, the sample handshake in progress or asked for
+       (CTRL.smp_srst, or the sample side after ``rst_n``), or a strobe set
+   * - result word sequencer (``res_valid``, ``res_data`` and its state, on ``clk_res``)
+     - a word being sent, or an event available to the result port
+   * - TIME: bits 7:4, and bits 15:8 with TIME_HI's count
+     - a carry out of bits 3:0, and of bits 7:0 (with the cycle before it, for saturation)
+
+TIME counts in every cycle at idle, as at any other time. The cases that meet the gate behave as
 follows.
 
 * Register access at idle. Reads and writes are served as at any other time, because the

@@ -759,16 +759,43 @@ the twelve SRAMs. The register counts below are register bits of the RTL with fo
      - tick_q or the multiplier busy
      - 81
    * - ``clk``
+     - event queue pointers (``u_evq.u_ptr_gate``)
+     - 1
+     - an event written, a word popped by SPI, an event taken by the result port, or a disabled
+       consumer's pointer or word index differing from the write pointer
+     - 17 and the slot gates
+   * - pointer clock
      - event slot
      - 16
      - an event written to the slot
      - 64
    * - ``clk``
      - register file
-     - 5
-     - a configuration write, an event count, BUSY, TIME, a read
-     - 44, 48, 34, 34, 48
+     - 4
+     - a configuration write, an event count, BUSY, a read
+     - 44, 48, 34, 48
    * - ``clk``
+     - TIME, bits 3:0 of TIME_LO
+     - 1
+     - TIME not saturated
+     - 4
+   * - ``clk``
+     - TIME, bits 7:4
+     - 1
+     - TIME not saturated and bits 3:0 at 15
+     - 4
+   * - ``clk``
+     - TIME, bits 15:8, TIME_HI's count, carry and saturation flag
+     - 1
+     - TIME not saturated and bits 7:1 all 1, or the carry set
+     - 26
+   * - ``clk``
+     - sample receiver core side (``u_smp_rx.u_side_gate``)
+     - 1
+     - the write pointer seen differing from its synchronizer, the sample handshake in progress
+       or asked for, a word popped, or the word, frame or restart strobe set
+     - 17 and the two gates below
+   * - core side
      - sample word, frame counter
      - 2
      - a word popped, frame_tick
@@ -783,6 +810,11 @@ the twelve SRAMs. The register counts below are register bits of the RTL with fo
      - 1
      - a start, or a test running
      - 54
+   * - ``clk_res``
+     - result word sequencer (``u_res_tx.u_seq_gate``)
+     - 1
+     - a word being sent (state not IDLE), or an event available to the result port
+     - 21
    * - ``smp_clk``
      - sample clock (``u_clk_rst.u_smp_gate``)
      - 1
@@ -794,16 +826,27 @@ the twelve SRAMs. The register counts below are register bits of the RTL with fo
      - a push into the entry
      - 19
 
-That is 115 gates, 81 of them at or below the core gate. Every gate on ``clk`` and
+That is 120 gates, 81 of them at or below the core gate. Every gate on ``clk`` and
 ``core_clk``, the core gate included, is held open from ``rst_n`` to the first ``clk`` edge after
-it by a reset flag of its unit, so that the registers behind it take their reset values also
-where a simulator sees no edge on the reset.
+it by a reset flag of its unit, and the result word sequencer's gate from ``rst_res_n`` to the
+first ``clk_res`` edge after it by a reset flag on ``clk_res``, so that the registers behind them
+take their reset values also where a simulator sees no edge on the reset.
 
 The register file, the SPI slave's core side, the event queue, the result port, MBIST, the
 sample receiver's core side, the reset synchronizers, the result clock divider and the
-edge registers of ``mazzano_core`` stay on ``clk``. They serve the host at idle, deliver the
+edge registers of ``mazzano_core`` stay outside the core gate. They serve the host at idle, deliver the
 queued events, run the sample reset handshake and MBIST, and raise the conditions that open the
-core gate. The SRAM clock pins are taken from the tree below the unit gates, about 0.5 ns ahead
+core gate. Each gate of these units is open in every cycle in which a register behind it can
+take a new value, so a gate never changes a register's value in any cycle and nothing at the
+ports. Where a register takes a new value only on a condition (the event queue's pointers, the
+sample receiver's pointer, handshake and strobes, the result word sequencer and the upper bits of
+TIME), it is behind a gate opened by that condition, and the gates of the event slots and of the
+sample word and frame counter hang below the gate of their unit. The registers that must see
+every edge stay on the free clock: the synchronizers of every crossing (both stages), the reset
+flags that open the gates, the result clock divider, the edge registers of ``mazzano_core`` that
+form the core gate's wake terms, TIME's bits 3:0 (which count in every cycle), the interrupt
+register, the result port's take handshake on ``clk``, the SPI slave's request state, and
+MBIST's start edge. The SRAM clock pins are taken from the tree below the unit gates, about 0.5 ns ahead
 of the registers that capture them. The core gate lies above every one of these branch points,
 so each SRAM and its capture registers are behind the same gates and the gate's delay is common
 to both. No SRAM clock and no register of ``chan``, ``sched`` or ``eng_*`` is taken from the
@@ -921,75 +964,14 @@ test. Its standard-cell power must be at most 15% of the standard-cell power of 
 It is measured with the core gate closed, that is from at least 4,200 cycles after ``rst_n`` or
 after the last frame, with no window left in the engine.
 
-Sign-off 5, without the core gate, measured 3.43 mW at idle against 9.15 mW in the workload, or
-37.4%. Its breakdown by part of the clock structure (standard cells, typical corner, sign-off
-extraction, from the per-instance power of the sign-off power runs) is:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 10 14 14 28
-
-   * - Part
-     - Cells
-     - Workload (mW)
-     - Idle (mW)
-     - With the core gate
-   * - clock tree above the 114 gates
-     - 378
-     - 1.968
-     - 1.911
-     - stops above 80 of the 105 gates on ``clk``
-   * - clock gates
-     - 114
-     - 0.109
-     - 0.095
-     - 27 gates keep a running clock
-   * - clock tree below the gates
-     - 1,674
-     - 1.150
-     - 0.063
-     - unchanged
-   * - gated registers
-     - 6,067
-     - 2.611
-     - 0.197
-     - unchanged
-   * - clock tree to ungated registers
-     - 155
-     - 0.550
-     - 0.550
-     - 26 of 136 registers behind the core gate
-   * - ungated registers
-     - 246
-     - 0.508
-     - 0.531
-     - 26 of 136 registers behind the core gate
-   * - other logic
-     - 39,592
-     - 2.257
-     - 0.078
-     - unchanged
-
-The clock tree takes about three quarters of the idle figure, most of it above the gates, because
-it runs in every cycle up to each gate. The registers take about a fifth. Of the ungated registers
-of the RTL, 136 are on ``clk``, ``clk_res`` and the ungated ``smp_clk`` and run at idle, and 113
-are on ``spi_sclk``, ``tck`` and the SPI output clock, which do not. Scaled by the gates (25 of 105
-on ``clk``) and the ungated registers (111 of 136) that keep a running clock, the same tree with
-the core gate gives about 0.46 + 0.02 + 0.06 + 0.20 + 0.45 + 0.43 + 0.08 = 1.70 mW, or 18.6% of the
-workload (an estimate). The rest of the way to 15% must come from the clock tree, which in sign-off
-5 has 59 levels and 5.28 ns of insertion at the slow corner. The figure that counts is that of the
-idle run of the bench with the sign-off extraction.
-
-With the core gate at the root of the clock spine (section Clock distribution), route 19 measured
-1.80 mW at idle against 8.94 mW in the workload, or 20.3%. Of the idle figure, 1.30 mW is taken by
-the free-running loads: their spine of 26 buffers, the trees below its taps and the 221 ungated
-registers (run record Routes 17 to 21). With smaller buffers on the free-running spine, sign-off 8
-measured 1.69 mW against 8.85 mW, or 19.1% (run record Sign-off 8). The ungated registers, the time
-counter, the gates and the other logic take 0.77 mW of that, 8.7% of the workload's figure, so the
-limit leaves 0.56 mW for the free-running clock network, which now takes 0.85 mW (run record Routes
-22 to 24).
-
-The registers that take a clock edge at idle are, in register bits of the RTL:
+At idle the core gate stops the clock of the channels, the scheduler, the engine and the SRAMs,
+and the sample gate stops ``smp_clk``. Outside the core gate, every group of registers that
+takes a new value only on a condition is behind a gate that opens on that condition (section
+Clock gates), and none of those conditions holds at idle. TIME counts in every cycle at idle as
+at any other time, so its lowest four bits take every edge, bits 7:4 one edge in 16 cycles and
+its other 26 registers two edges in 256 cycles. The clock edges that remain at idle reach the
+registers below, the gates on ``clk`` and ``clk_res`` (closed), the free-running spine and the
+trees below its taps (section Clock distribution), and the result clock through its pad.
 
 .. list-table::
    :header-rows: 1
@@ -1006,33 +988,37 @@ The registers that take a clock edge at idle are, in register bits of the RTL:
      - 3
      - edge registers of the sample clock enable, the channel enables and the MBIST hold
    * - ``smp_rx``
-     - 30
-     - core-side pointer and handshake synchronizers, read pointer, handshake state, word and
-       frame strobes, reset flag
+     - 13
+     - synchronizers of the write pointer and of the handshake's request and acknowledge, reset
+       flag
    * - ``chan`` (4), ``sched``, ``eng_*``
      - 0
      - behind the core gate
    * - ``evq``
-     - 18
-     - write pointer, the two read pointers, word index, reset flag
+     - 1
+     - reset flag
    * - ``res_tx``
-     - 23
-     - word sequencer, ``res_valid`` and ``res_data`` registers, take handshake
+     - 3
+     - take handshake on ``clk``, reset flag of the word sequencer on ``clk_res``
    * - ``spi_slave``
      - 13
      - core-side synchronizers, request state, reset flag
    * - ``regs``
-     - 36
-     - TIME counter until it saturates, interrupt register, reset flag
+     - 6
+     - bits 3:0 of TIME, interrupt register, reset flag
    * - ``mbist``
      - 12
      - start, abort, ``trst_n`` and ready synchronizers, start edge, reset flag
    * - Total
-     - 145
+     - 61
      - on ``clk``, ``clk_res`` and the ungated ``smp_clk``
    * - ``tap``
      - 47
      - state, instruction and data registers, only while ``tck`` runs
+
+The registers on ``spi_sclk`` and the SPI output clock take no edge at idle, because those clocks
+run only inside SPI frames. The figures measured at idle are given in the run records and the
+README, with the run that made each.
 
 Floorplan
 ---------
