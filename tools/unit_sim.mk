@@ -6,7 +6,11 @@ UNIT_TIMESCALE = 1ns/1ps
 
 unit_result = status=$$?; grep -E "^PASS|rror|status|stuck" $(3) | tail -6; [ $$status -eq 0 ] && grep -q "^PASS $(2)" $(3)
 
-four_state_run = poppy sim --timescale $(UNIT_TIMESCALE) $(addprefix -D,$(4)) -f $(1) $(5) --top $(2) $(6) > $(3) 2>&1; \
+# threads of a four-state run, left to the simulator where empty
+UNIT_SIM_THREADS ?=
+
+four_state_run = poppy sim $(if $(UNIT_SIM_THREADS),--threads $(UNIT_SIM_THREADS) --build-threads $(UNIT_SIM_THREADS)) \
+	--timescale $(UNIT_TIMESCALE) $(addprefix -D,$(4)) -f $(1) $(5) --top $(2) $(6) > $(3) 2>&1; \
 	$(unit_result)
 
 two_state_build = mkdir -p $(7) && verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-NOLATCH \
