@@ -227,3 +227,107 @@ t+1. The sample soft reset, the restart of every channel and the first frames th
 without the gate, and no fault was found. The enable has no register of its own,
 because a registered enable would open the core gate only at t+2 and lose the first cycle of
 every wake. The bench's ``wake`` run covers this case.
+
+Clock gates outside the core gate
+---------------------------------
+
+The gates on the event queue's pointers, the sample receiver's core side, the result word
+sequencer and TIME's upper bits (specification, section Clock gates) changed the clock
+structure after sign-off 8. A reviewer who had no part in the change was given the requirements,
+the specification, the interface document and the change, and worked the cases below through
+the RTL, by hand and with its own side-by-side simulations of the release 1.1 and the gated
+modules. Its findings continue the numbering above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - ``clk_res`` comes from a register of ``clk``, so in a zero-delay simulation it rises after
+       the ``clk`` registers of the same edge have taken their new values. Release 1.1's
+       sequencer took an event written at a ``clk`` edge where ``clk_res`` rises at that very
+       edge, which the chip, with the hold check between the two clocks met, never does. The gate's
+       latch closes at that edge, so the gated RTL sends such an event one result cycle later
+       than release 1.1 did in simulation, and the claim that nothing changes at the ports does
+       not hold in a zero-delay simulation.
+     - medium
+     - The specification (section Clock gates) states the case and the interface document
+       (section Result port) states the latency: the first word is launched at the first rising
+       edge of ``clk_res`` after the ``clk`` edge that writes the event, never at that edge. The
+       gated RTL now simulates as the chip behaves.
+     - The result port's lockstep bench, which changes its inputs 1 ns after an edge for this
+       reason; sign-off's timing check of the hold paths from ``clk`` to ``clk_res``; the
+       testbench's ``result`` run, which passes unchanged.
+   * - 22
+     - The specification said that the sequencer's reset flag holds its gate open from
+       ``rst_res_n`` to the first edge after it, so that the registers take their reset values.
+       ``clk_res`` stands still while ``rst_n`` is asserted, so the flag can open no edge during
+       the reset, only the first edge after it.
+     - low
+     - The sentence now says what the flag does: it opens the first ``clk_res`` edge after the
+       reset, at which CTRL.res_en is 0, so the sequencer takes its idle values there also where
+       a simulator saw no edge on the reset. The flag is kept, as in every other unit.
+     - The testbench's ``result`` and ``resets`` runs; the project's four-state netlist run with
+       no unknown control output after reset.
+   * - 23
+     - The interface document's table of the new gates left out two conditions that the RTL
+       handles: the handshake request when the first channel is enabled, for the sample
+       receiver's gate, and the cycle after a carry out of bit 15, in which TIME_HI's count
+       steps, for TIME's upper gate.
+     - low
+     - Both rows are completed.
+     - The interface text; the sample receiver's and the register file's lockstep benches.
+
+The reviewer found no fault in the other cases it was given:
+
+* An EV_DATA pop in the first cycle after the event queue's pointer gate has closed opens the
+  next edge through the pop term, the same edge at which the pointers move without the gate
+  (20,063 such pops in its random runs, no mismatch).
+* An event pushed while the result sequencer's gate is closed, on the phase where ``clk_res``
+  falls, starts at the same edge as without the gate. The other phase is finding 21.
+* A channel enabled while the sample receiver's core side is gated, with a frame in flight,
+  with soft resets, ``rst_n`` pulses and the sample clock stopping at random: no mismatch in
+  500,000 cycles.
+* The sample, result and counter soft resets, ``rst_n`` and an MBIST entry while the gates are
+  closed: each opens the gates it needs through its own term, and MBIST reaches none of the
+  changed units.
+* In scan mode ``test_mode`` opens every new gate, the nested ones included, and the new reset
+  flag is an ordinary scan register. The new enable logic, like that of every other gate, is
+  not observable by scan, because the test enable holds the gates open.
+* TIME at every carry boundary, at saturation, and with a TIME_LO read or a clear in a carry
+  cycle: no mismatch.
+
+The reviewer also noted two enable terms that are implied by others (the SPI word index term of
+the pointer gate, implied by the pointer comparison, and ``frame_tick`` of the sample receiver's
+gate, implied by ``word_valid``), so that removing either changes no register.
+
+The clock-gating setup and hold checks of the new gates were read from the flow's timing on the
+extracted routes of route 25 (func mode, slow corner for setup and fast for hold), where every
+one is met:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Setup slack, slow (ns)
+     - Hold slack, fast (ns)
+   * - event queue pointers (and its copy in region 14)
+     - +4.26
+     - +0.79
+   * - sample receiver core side (and its copy in region 7)
+     - +1.17
+     - +0.63
+   * - result word sequencer, on ``clk_res``
+     - +6.82
+     - +0.32
+   * - TIME, bits 3:0 / 7:4 / upper
+     - +6.29 / +6.95 / +5.88
+     - +0.39 / +0.40 / +0.39
+   * - core gate, for comparison
+     - +0.70
+     - +1.75
