@@ -236,7 +236,8 @@ captures them on the next rising edge of ``res_clk``, 20 ns later. ``res_clk`` i
 ``rst_n`` is asserted and runs continuously otherwise.
 
 An event is sent as its four words, word 0 first, on four consecutive cycles with ``res_valid``
-high. Between two events ``res_valid`` is low for at least one cycle, so events sent back to back
+high. With the port idle, the first word is launched at the first rising edge of ``clk_res``
+after the ``clk`` edge that writes the event into the queue, and never at that edge itself. Between two events ``res_valid`` is low for at least one cycle, so events sent back to back
 start every five cycles. ``res_data`` is 0 in every cycle with ``res_valid`` low.
 
 The port sends only while CTRL.res_en is 1 and CTRL.res_srst is 0. Clearing res_en or setting
@@ -737,11 +738,13 @@ at the ports or in the registers either:
    * - sample receiver's core side: read pointer, handshake state, word and frame strobes, and
        below them the sample word and FRAME
      - a word in the sample FIFO not yet read, the sample handshake in progress or asked for
-       (CTRL.smp_srst, or the sample side after ``rst_n``), or a strobe set
+       (CTRL.smp_srst, the first channel enabled, or the sample side after ``rst_n``), or a
+       strobe set
    * - result word sequencer (``res_valid``, ``res_data`` and its state, on ``clk_res``)
      - a word being sent, or an event available to the result port
    * - TIME: bits 7:4, and bits 15:8 with TIME_HI's count
-     - a carry out of bits 3:0, and of bits 7:0 (with the cycle before it, for saturation)
+     - a carry out of bits 3:0, and of bits 7:0 (with the cycle before it, for saturation),
+       and the cycle after a carry out of bit 15, in which TIME_HI's count steps
 
 TIME counts in every cycle at idle, as at any other time. The cases that meet the gate behave as
 follows.

@@ -828,9 +828,12 @@ the twelve SRAMs. The register counts below are register bits of the RTL with fo
 
 That is 120 gates, 81 of them at or below the core gate. Every gate on ``clk`` and
 ``core_clk``, the core gate included, is held open from ``rst_n`` to the first ``clk`` edge after
-it by a reset flag of its unit, and the result word sequencer's gate from ``rst_res_n`` to the
-first ``clk_res`` edge after it by a reset flag on ``clk_res``, so that the registers behind them
-take their reset values also where a simulator sees no edge on the reset.
+it by a reset flag of its unit, so that the registers behind it take their reset values also
+where a simulator sees no edge on the reset. The result word sequencer's gate is held open by a
+reset flag on ``clk_res`` from ``rst_res_n`` to the first ``clk_res`` edge after it. Because
+``clk_res`` stands still while ``rst_n`` is asserted, that is the first edge after the reset, at
+which CTRL.res_en is 0, so the sequencer takes its idle values at that edge also where a
+simulator saw no edge on the reset.
 
 The register file, the SPI slave's core side, the event queue, the result port, MBIST, the
 sample receiver's core side, the reset synchronizers, the result clock divider and the
@@ -841,7 +844,15 @@ take a new value, so a gate never changes a register's value in any cycle and no
 ports. Where a register takes a new value only on a condition (the event queue's pointers, the
 sample receiver's pointer, handshake and strobes, the result word sequencer and the upper bits of
 TIME), it is behind a gate opened by that condition, and the gates of the event slots and of the
-sample word and frame counter hang below the gate of their unit. The registers that must see
+sample word and frame counter hang below the gate of their unit.
+
+``clk_res`` is launched by a register of ``clk``, so at a ``clk`` edge where ``clk_res`` rises,
+the result word sequencer must not take what the ``clk`` registers launch at that edge. The
+chip keeps it from that edge by the hold check between the two clocks, and the gate's latch,
+which closes at the rising edge of ``clk_res``, does so in a zero-delay simulation too. An event
+written into the queue at such an edge is therefore sent from the next ``clk_res`` edge, one
+result cycle later than in a zero-delay simulation of the result port without the gate (release
+1.1), whose sequencer took the new queue state at the same edge. The registers that must see
 every edge stay on the free clock: the synchronizers of every crossing (both stages), the reset
 flags that open the gates, the result clock divider, the edge registers of ``mazzano_core`` that
 form the core gate's wake terms, TIME's bits 3:0 (which count in every cycle), the interrupt
