@@ -57,12 +57,34 @@ module evq (
     end
   end
 
-  // event slots, one clock gate each
+  // pointers, one clock gate for the three. The gate is open in every cycle
+  // in which a pointer or the word index can take a new value: an event
+  // written, a word popped, an event taken, and, while a consumer is
+  // disabled, its pointer differing from the write pointer it follows
+  logic ptr_clk;
+  logic ptr_enable;
+
+  assign ptr_enable = write_event
+                    | spi_advance
+                    | (res_take & res_avail)
+                    | (~spi_en & ((spi_ptr != write_ptr) | (spi_word_index != 2'd0)))
+                    | (~res_en & (res_ptr != write_ptr))
+                    | reset_open;
+
+  clk_gate u_ptr_gate (
+    .clk        (clk),
+    .enable     (ptr_enable),
+    .test_enable(test_mode),
+    .gclk       (ptr_clk)
+  );
+
+  // event slots, one clock gate each, below the pointer gate, which is open
+  // whenever an event is written
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
     logic [63:0] data;
 
     clk_gate u_slot_gate (
-      .clk        (clk),
+      .clk        (ptr_clk),
       .enable     ((write_event && write_ptr[3:0] == slot) || reset_open),
       .test_enable(test_mode),
       .gclk       (slot_clk[slot])
@@ -79,7 +101,7 @@ module evq (
     assign slot_data[slot] = data;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge ptr_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_ptr <= '0;
     end else begin
@@ -92,7 +114,7 @@ module evq (
   assign spi_word    = (spi_count == 5'd0) ? 16'd0 : spi_event[spi_word_index*16 +: 16];
   assign spi_advance = spi_pop & (spi_count != 5'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge ptr_clk or negedge rst_n) begin
     if (!rst_n) begin
       spi_ptr        <= '0;
       spi_word_index <= '0;
@@ -111,7 +133,7 @@ module evq (
   assign res_avail = res_en & (res_count != 5'd0);
   assign res_event = slot_data[res_ptr[3:0]];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge ptr_clk or negedge rst_n) begin
     if (!rst_n) begin
       res_ptr <= '0;
     end else if (!res_en) begin

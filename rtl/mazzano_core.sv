@@ -387,6 +387,7 @@ module mazzano_core
     .clk_res  (clk_res),
     .rst_res_n(rst_res_n),
     .rst_n    (rst_n),
+    .test_mode(test_mode),
     .res_en   (res_en),
     .res_avail(res_avail),
     .res_event(res_event),

@@ -74,12 +74,18 @@ module regs #(
 
   logic        busy_clk;
   logic        time_clk;
+  logic        time_mid_clk;
+  logic        time_high_clk;
   logic [15:0] busy_low;
   logic [15:0] busy_top;
   logic        busy_carry;
   logic        busy_full;
   logic        busy_step;
   logic [15:0] time_low;
+  logic [15:0] time_low_next;
+  logic [3:0]  time_low_0;
+  logic [3:0]  time_low_1;
+  logic [7:0]  time_low_2;
   logic [15:0] time_top;
   logic        time_carry;
   logic        time_full;
@@ -250,27 +256,71 @@ module regs #(
   end
 
   // cycles since the last clear, stopped when saturated
+  // The count takes the same values in every cycle as one 32-bit counter, but
+  // its registers are split over three clock gates by how often they change:
+  // bits 3:0 of the low half in every counted cycle, bits 7:4 when bits 3:0
+  // are 15, and bits 15:8 with the upper half, the carry and the saturation
+  // flag when bits 7:1 are all 1 (bits 7:0 at 254 or 255), while the carry is
+  // set, and on a clear. Each gate is open in every cycle in which one of its
+  // registers can take a new value, and from rst_n to the first edge after it.
+  assign time_low      = {time_low_2, time_low_1, time_low_0};
+  assign time_low_next = time_low + 16'd1;
+
   clk_gate u_time_gate (
     .clk        (clk),
-    .enable     (~time_full | time_carry | clear_counters | reset_open),
+    .enable     (~time_full | clear_counters | reset_open),
     .test_enable(test_mode),
     .gclk       (time_clk)
   );
 
   always_ff @(posedge time_clk or negedge rst_n) begin
     if (!rst_n) begin
-      time_low <= '0;
+      time_low_0 <= '0;
+    end else if (clear_counters) begin
+      time_low_0 <= '0;
+    end else if (!time_full) begin
+      time_low_0 <= time_low_next[3:0];
+    end
+  end
+
+  clk_gate u_time_mid_gate (
+    .clk        (clk),
+    .enable     ((~time_full & (time_low[3:0] == 4'hF)) | clear_counters | reset_open),
+    .test_enable(test_mode),
+    .gclk       (time_mid_clk)
+  );
+
+  always_ff @(posedge time_mid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      time_low_1 <= '0;
+    end else if (clear_counters) begin
+      time_low_1 <= '0;
+    end else if (!time_full) begin
+      time_low_1 <= time_low_next[7:4];
+    end
+  end
+
+  clk_gate u_time_high_gate (
+    .clk        (clk),
+    .enable     ((~time_full & (time_low[7:1] == 7'h7F)) | time_carry | clear_counters | reset_open),
+    .test_enable(test_mode),
+    .gclk       (time_high_clk)
+  );
+
+  always_ff @(posedge time_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      time_low_2 <= '0;
       time_top <= '0;
       time_carry <= 1'b0;
       time_full <= 1'b0;
     end else if (clear_counters) begin
-      time_low <= '0;
+      time_low_2 <= '0;
       time_top <= '0;
       time_carry <= 1'b0;
       time_full <= 1'b0;
     end else begin
       if (!time_full) begin
-        time_low <= time_low + 16'd1;
+        time_low_2 <= time_low_next[15:8];
       end
       time_carry <= ~time_full & (time_low == 16'hFFFF);
       if (time_carry) begin

@@ -3,6 +3,7 @@ module res_tx (
   input  logic        clk_res,
   input  logic        rst_res_n,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        res_en,
   input  logic        res_avail,
   input  logic [63:0] res_event,
@@ -23,8 +24,32 @@ module res_tx (
   logic   take_toggle;
   logic   take_seen;
 
-  // word sequencer on the divided clock
+  // the sequencer's clock gate. In IDLE the sequencer holds res_valid and
+  // res_data at 0, since every way into IDLE clears them, and keeps every
+  // register until an event is available; so the gate is open only while a
+  // word is sent or an event is available, and at the first edge after
+  // rst_res_n, where res_en is still 0, so that the registers take known
+  // values also where a simulator saw no edge on the reset
+  logic seq_clk;
+  logic seq_reset_open;
+
   always_ff @(posedge clk_res or negedge rst_res_n) begin
+    if (!rst_res_n) begin
+      seq_reset_open <= 1'b1;
+    end else begin
+      seq_reset_open <= 1'b0;
+    end
+  end
+
+  clk_gate u_seq_gate (
+    .clk        (clk_res),
+    .enable     ((state != IDLE) | res_avail | seq_reset_open),
+    .test_enable(test_mode),
+    .gclk       (seq_clk)
+  );
+
+  // word sequencer on the divided clock
+  always_ff @(posedge seq_clk or negedge rst_res_n) begin
     if (!rst_res_n) begin
       state       <= IDLE;
       res_valid   <= 1'b0;

@@ -196,7 +196,37 @@ module smp_rx #(parameter int CHANNELS = 4) (
 
   // the pointer takes one stage more than wr_req, so a write side reset is
   // seen no later than the pointer it clears
-  always_ff @(posedge clk or negedge rst_n) begin
+  // core-side clock gate. Behind it are the seen write pointer, the
+  // handshake state, the read pointer, the word and frame strobes, and the
+  // word and frame gates. It is open in every cycle in which one of these
+  // registers can take a new value: the write pointer seen differing from its
+  // synchronizer, the handshake in progress or asked for (smp_srst, or
+  // req_r from the sample side), the restart strobe set, a pop, a strobe set,
+  // and from rst_n to the first edge after it. The synchronizers stay on clk.
+  logic side_clk;
+  logic side_enable;
+  logic releasing;
+  logic idle;
+  logic pop;
+
+  assign side_enable = (wr_gray_r != wr_gray_seen)
+                     | ~idle
+                     | smp_srst
+                     | req_r
+                     | restart_all
+                     | pop
+                     | word_valid
+                     | frame_tick
+                     | reset_open;
+
+  clk_gate u_side_gate (
+    .clk        (clk),
+    .enable     (side_enable),
+    .test_enable(test_mode),
+    .gclk       (side_clk)
+  );
+
+  always_ff @(posedge side_clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_gray_seen <= '0;
     end else begin
@@ -205,10 +235,7 @@ module smp_rx #(parameter int CHANNELS = 4) (
   end
 
   // reset handshake, core end
-  logic releasing;
-  logic idle;
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge side_clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_req   <= 1'b1;
       releasing   <= 1'b0;
@@ -240,14 +267,13 @@ module smp_rx #(parameter int CHANNELS = 4) (
   // read pointer
   logic [3:0]  rd_bin;
   logic [3:0]  rd_bin_next;
-  logic        pop;
   logic [18:0] rd_entry;
 
   assign pop         = idle & ~smp_srst & ~req_r & (rd_gray != wr_gray_seen);
   assign rd_bin_next = rd_bin + 4'd1;
   assign rd_entry    = mem[rd_bin[2:0]];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge side_clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_bin  <= '0;
       rd_gray <= '0;
@@ -264,7 +290,7 @@ module smp_rx #(parameter int CHANNELS = 4) (
   logic word_clk;
 
   clk_gate u_word_gate (
-    .clk        (clk),
+    .clk        (side_clk),
     .enable     (pop | reset_open),
     .test_enable(test_mode),
     .gclk       (word_clk)
@@ -280,7 +306,7 @@ module smp_rx #(parameter int CHANNELS = 4) (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge side_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
       frame_tick <= 1'b0;
@@ -294,7 +320,7 @@ module smp_rx #(parameter int CHANNELS = 4) (
   logic frame_clk;
 
   clk_gate u_frame_gate (
-    .clk        (clk),
+    .clk        (side_clk),
     .enable     (frame_tick | reset_open),
     .test_enable(test_mode),
     .gclk       (frame_clk)
