@@ -10,6 +10,7 @@ KIT_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	tests/scan/bondpad_70x70.v
 
 include tools/checks_sim.mk
+include tests/gating/gating.mk
 
 .PHONY: scan-shift scan-shift-test
 

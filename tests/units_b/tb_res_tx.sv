@@ -69,6 +69,7 @@ module tb_res_tx;
     .clk_res  (clk_res),
     .rst_res_n(rst_res_n),
     .rst_n    (rst_n),
+    .test_mode(1'b0),
     .res_en   (res_en),
     .res_avail(res_avail),
     .res_event(res_event),
