@@ -190,6 +190,16 @@ if {$core_ux - $east_end - $halo > 10} {
   create_blockage -region [list [expr {$east_end + $halo}] $corridor_bottom $core_ux $corridor_top] -max_density 50
 }
 
+# the gaps between the columns carry the north-south buses like the east
+# corridor, and route 25's placer strung MBIST and the TAP down the first gap
+# (1,357 gcell edges over the cut); they are held to MACRO_GAP_DENSITY
+if {$::env(MACRO_GAP_DENSITY) ne ""} {
+  foreach right [lrange $column_x 1 end] {
+    create_blockage -region [list [expr {$right - $::env(MACRO_GAP) + $halo}] $corridor_bottom \
+      [expr {$right - $halo}] $corridor_top] -max_density $::env(MACRO_GAP_DENSITY)
+  }
+}
+
 # a trial (route 22) held the west margin, where the sample FIFO gathers, to
 # a density too; it only moved the congestion east
 if {$::env(MACRO_WEST_DENSITY) ne ""} {

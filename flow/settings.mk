@@ -49,6 +49,8 @@ export MACRO_GAP = 80
 export MACRO_WEST_MARGIN = 40
 # empty: no density limit in the west margin (route 22 tried 50)
 export MACRO_WEST_DENSITY ?=
+# density limit in the gaps between the columns, in percent; empty: none
+export MACRO_GAP_DENSITY ?=
 export ROW_PAIR_GAP = 40
 export CHANNEL_MARGIN = 80
 export CHANNEL_DENSITY = 0.6
@@ -111,9 +113,9 @@ export CLOCK_ROOT_GATE ?= u_core.u_clk_rst.u_core_gate.u_icg
 export CLOCK_FREE_SPINE_BUFFER = sg13g2_buf_4
 # buffers between the core gate and its spine, to carry the delay that
 # balances the gated spine against the free one below the gate, where it stops
-# at idle. Route 23 took 8 (idle power 18.4% against 19.1%); 0 keeps sign-off
-# 8's layout, where the tree builder puts 10 buffers above the gate instead.
-export CLOCK_ROOT_GATE_DELAY ?= 0
+# at idle. Route 23 took 8 (idle power 18.4% against 19.1%); with 0 the tree
+# builder puts 10 buffers above the gate instead (sign-off 8).
+export CLOCK_ROOT_GATE_DELAY ?= 8
 export CLOCK_ROOT_GATE_DELAY_BUFFER = sg13g2_buf_4
 # regions with fewer free-running sinks than this get no branch of the
 # free-running spine and are served from the nearest region's tap; 0 gives
