@@ -716,9 +716,76 @@ foreach pattern $::env(EARLY_CLOCK_REGISTERS) {
 close $early_record
 
 # taps balanced
-# a tap whose registers lead the latest tap's by more than CLOCK_BALANCE_STEP
-# gets a chain of buffers, because the tree builder balances the tree below
-# each tap on its own
+# the tree builder balances the tree below each tap on its own, and pads a
+# few taps with chains of single-fanout buffers (route 25: six cells below
+# the west free-running tap, 5.2 ns against a median of 4.5). With
+# CLOCK_BALANCE_TARGET = median, such a chain is taken out of a tap whose
+# registers trail the median tap by more than CLOCK_BALANCE_STEP, and a tap
+# that leads it by more gets a chain of CLOCK_BALANCE_BUFFER, one a step;
+# with latest, every tap is padded to the latest, as route 16 tried
+proc tap_registers {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [$load getMaster]
+      if {[string match $::env(CLOCK_GATE_CELL) [$master getName]]} {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          lappend nets [[$load findITerm GCLK] getNet]
+        }
+      } elseif {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins [get_pins [$iterm getName]]
+      } elseif {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+        set output [$load findITerm [expr {[string match sg13g2_buf_* [$master getName]] ? "X" : "Y"}]]
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $pins
+}
+
+# delay chains below a tap: buffers in series that each drive one buffer and
+# stand together, which the tree builder leaves as padding, as
+# {first kept} pairs: the chain from first on, and the buffer it feeds
+proc padding_chains {net} {
+  set chains {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set chain {}
+    set origin [$inst getBBox]
+    while {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set loads {}
+      foreach load [[[$inst findITerm X] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+      set box [$inst getBBox]
+      if {[llength $loads] != 1 || abs([$box xMin] - [$origin xMin]) + abs([$box yMin] - [$origin yMin]) > 20 * $::dbu} {
+        break
+      }
+      set next [[lindex $loads 0] getInst]
+      if {![string match sg13g2_buf_* [[$next getMaster] getName]]} {
+        break
+      }
+      lappend chain $inst
+      set inst $next
+    }
+    if {[llength $chain] > 0} {
+      lappend chains [list $chain $inst]
+    }
+  }
+  return $chains
+}
+
 if {$::env(CLOCK_BALANCE_BUFFER) ne ""} {
   set balance_master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_BUFFER)]
   set balance_record [open $reports/cts_tap_balance.txt w]
@@ -728,37 +795,47 @@ if {$::env(CLOCK_BALANCE_BUFFER) ne ""} {
     if {$net eq ""} {
       continue
     }
-    set pins {}
-    set nets [list $net]
-    while {[llength $nets] > 0} {
-      set nets [lassign $nets current]
-      foreach iterm [$current getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set load [$iterm getInst]
-        set master [$load getMaster]
-        if {[string match $::env(CLOCK_GATE_CELL) [$master getName]]} {
-          if {[[$iterm getMTerm] getName] eq "CLK"} {
-            lappend nets [[$load findITerm GCLK] getNet]
-          }
-        } elseif {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
-          lappend pins [get_pins [$iterm getName]]
-        } elseif {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
-          set output [$load findITerm [expr {[string match sg13g2_buf_* [$master getName]] ? "X" : "Y"}]]
-          lappend nets [$output getNet]
-        }
-      }
-    }
+    set pins [tap_registers $net]
     if {[llength $pins] > 0} {
       lappend tap_means [list $net [mean_arrival $pins func_slow] [llength $pins]]
     }
   }
-  set latest [tcl::mathfunc::max {*}[lmap item $tap_means {lindex $item 1}]]
+  if {$::env(CLOCK_BALANCE_TARGET) eq "median"} {
+    set total [tcl::mathop::+ {*}[lmap item $tap_means {lindex $item 2}]]
+    set count 0
+    foreach item [lsort -real -index 1 $tap_means] {
+      incr count [lindex $item 2]
+      if {2 * $count >= $total} {
+        set target [lindex $item 1]
+        break
+      }
+    }
+  } else {
+    set target [tcl::mathfunc::max {*}[lmap item $tap_means {lindex $item 1}]]
+  }
+  puts $balance_record [format "target %.3f ns (%s)" $target $::env(CLOCK_BALANCE_TARGET)]
   foreach item $tap_means {
     lassign $item net mean count
-    set stages [expr {int(floor(($latest - $mean) / $::env(CLOCK_BALANCE_STEP)))}]
-    puts $balance_record [format "%s %d registers at %.3f ns, %d buffers added" [$net getName] $count $mean $stages]
+    if {$mean - $target > $::env(CLOCK_BALANCE_STEP)} {
+      set removed 0
+      foreach found [padding_chains $net] {
+        lassign $found chain kept
+        [$kept findITerm A] disconnect
+        [$kept findITerm A] connect $net
+        foreach inst $chain {
+          set out [[$inst findITerm X] getNet]
+          odb::dbInst_destroy $inst
+          if {[llength [$out getITerms]] == 0} {
+            odb::dbNet_destroy $out
+          }
+          incr removed
+        }
+      }
+      puts $balance_record [format "%s %d registers at %.3f ns, %d chain buffers removed" [$net getName] $count $mean $removed]
+      continue
+    }
+    set stages [expr {int(floor(($target - $mean) / $::env(CLOCK_BALANCE_STEP)))}]
+    puts $balance_record [format "%s %d registers at %.3f ns, %d buffers added" [$net getName] $count $mean [expr {max(0, $stages)}]]
     if {$stages < 1} {
       continue
     }

@@ -25,7 +25,10 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 -width $::env(STRAP_WIDTH) \
   -pitch $::env(STRAP_PITCH) -offset [expr {$::env(STRAP_PITCH) / 2.0}] -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $::env(STRAP_WIDTH) \
   -pitch $::env(STRAP_PITCH) -offset [expr {$::env(STRAP_PITCH) / 2.0}] -extend_to_core_ring
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+# rail vias stop at RAIL_VIA_COLUMNS cuts a layer, because full-width stacks
+# under the 8 um straps took a third of the Metal2 and Metal4 tracks and left
+# one track a layer after the capacity cut in the strap columns (route 26)
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns $::env(RAIL_VIA_COLUMNS)
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # SRAM supply

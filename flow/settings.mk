@@ -49,7 +49,10 @@ export MACRO_GAP = 80
 export MACRO_WEST_MARGIN = 40
 # empty: no density limit in the west margin (route 22 tried 50)
 export MACRO_WEST_DENSITY ?=
-# density limit in the gaps between the columns, in percent; empty: none
+# density limit in the gaps between the columns, in percent. Routes 27 and
+# 28 held them to 50: no overflow after the capacity cut with the smaller rail
+# vias, but MBIST moved to a region of its own and the clock tree became
+# 0.7 ns later with 2.1 ns of skew, so it is off (empty)
 export MACRO_GAP_DENSITY ?=
 export ROW_PAIR_GAP = 40
 export CHANNEL_MARGIN = 80
@@ -63,6 +66,7 @@ export CORE_RING_SPACING = 3
 export CORE_RING_OFFSET = 6
 export STRAP_WIDTH = 8
 export STRAP_PITCH = 50
+export RAIL_VIA_COLUMNS = 4
 export MACRO_STRIPE_WIDTH = 2
 export MACRO_STRIPE_PITCH = 80
 
@@ -122,12 +126,14 @@ export CLOCK_ROOT_GATE_DELAY_BUFFER = sg13g2_buf_4
 # every region with a load its own branch (sign-off 8). Route 24 tried 8: the
 # taps' trees grew to reach the far sinks, and idle power rose to 27%.
 export CLOCK_FREE_MIN_LOADS ?= 0
-# Taps whose registers lead the latest tap's by more than a step get a chain
-# of CLOCK_BALANCE_BUFFER, one a step. A trial (route 16) balanced the taps'
-# means at the tree stage, but after routing the spread rose from 1.49 to
-# 2.02 ns and setup fell by 0.64 ns, so it is off (empty).
-export CLOCK_BALANCE_BUFFER ?=
+# Taps are balanced to the median tap by the register mean at the tree stage:
+# an early tap gets a chain of CLOCK_BALANCE_BUFFER, one a step, and a late
+# one loses the tree builder's padding chains below it (route 29: skew 0.53
+# against 1.55 ns at the slow corner). latest pads every tap to the latest
+# (route 16); empty leaves the taps as the tree builder built them.
+export CLOCK_BALANCE_BUFFER ?= sg13g2_buf_1
 export CLOCK_BALANCE_STEP = 0.1
+export CLOCK_BALANCE_TARGET ?= median
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
 export CTS_MAX_SKEW = 0.15
