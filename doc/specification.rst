@@ -1077,8 +1077,13 @@ register, clock gate and clock cell behind the core gate hangs on the tap of its
 clock gate is copied, with the same enable and test enable, into each region that holds some of
 its loads, so that the tree below a tap or below a gate copy never spans more than one region.
 The free-running loads of ``clk`` (the registers and clock gates outside the core gate) hang on a
-second H-tree of smaller buffers from the pad, pruned to the seven regions that hold them. The
-tree builder then builds and balances the trees below the taps. The copies are the same gate in
+second H-tree of smaller buffers from the pad, pruned to the regions that hold them. Eight
+buffers between the core gate and its spine carry the delay that the slower free-running spine
+needs, so that it stops with the gate at idle. The tree builder then builds and balances the
+trees below the taps. Because it balances each tap's tree on its own, the taps are then balanced
+against each other by their register mean at the slow corner: a tap more than 0.1 ns behind the
+median tap loses the delay chains that the tree builder left below it, and a tap ahead of it
+gets one small buffer for each 0.1 ns. The copies are the same gate in
 logic, so the counts in section Clock gates hold for the RTL, while the layout holds about 160
 gate cells more.
 
@@ -1130,6 +1135,12 @@ technology LEF, so at peak current every strap and via may carry 56% of that lim
    * - TopVia2
      - 10 mA a cut
      - 5.6 mA a cut
+
+Each Metal1 rail is joined to each TopMetal1 strap of its net by a stack of four cuts on every
+via layer, centred under the strap. A stack feeds the cells along 50 um of one row, some
+microamperes at peak, where four cuts may carry 0.9 mA. A stack as wide as the 8 um strap would
+take 17 of the 52 Metal2 and Metal4 tracks in every 25 um, a third of the tracks in every cell
+row, and leave one track a layer in the strap's gcell column after the capacity cut.
 
 Via1 to Via4 also have 20 ohm a cut, and over the SRAMs the drop, not the current, sets the size
 of the Via4 arrays. A bank in a butterfly pass does one read and one write every 4 cycles, about
