@@ -127,3 +127,87 @@ and the five new gates and the new reset flag add about 10 uW, so about
 the gated sinks, half is taken as saved (0.17 mW). Route 23's 1.627 mW would
 fall to about 1.12 mW, 12.7% of a workload of 8.8 mW, and within 15% even if
 no tree cell were saved (1.29 mW, 14.6%).
+
+The RTL change
+--------------
+
+The gates chosen above were added after the freeze (specification, section
+Clock gates; doc/design_review.rst, section Clock gates outside the core
+gate). Synthesis gave 30,995 cells, 110 fewer than release 1.1, because the
+registers behind the new gates lose their hold multiplexers, and 6,315
+registers (one more: the sequencer's reset flag on ``clk_res``). The locked
+testbench passed all twelve runs on the new RTL (sign-off's ``bench``, 18 of
+18 items), and the unit benches of ``tests/units_a`` and ``tests/units_b``
+passed in four states. The lockstep benches of ``tests/gating`` compare
+each changed module with its release 1.1 copy in every cycle.
+
+Route 25
+--------
+
+Route 25 is the committed flow with ``CLOCK_ROOT_GATE_DELAY=8`` (route 23's
+setting) on the new RTL, at 6 threads. Sign-off's power check with the
+workload and with the idle run, on the same files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Route 23 (release 1.1 RTL)
+     - Route 25
+   * - idle, standard cells (mW)
+     - 1.627
+     - 1.111
+   * - workload, standard cells (mW)
+     - 8.822
+     - 8.276
+   * - idle power
+     - 18.44%
+     - 13.43%
+   * - sign-off setup / hold (ns)
+     - +0.505 / +0.144
+     - +0.463 / +0.126
+   * - slack / clocks items
+     - 63 / 36 passed
+     - 63 / 36 passed
+   * - clk mean / spread, slow (ns)
+     - 4.51 / 1.58
+     - 4.53 / 1.55
+   * - scan-mode spread of the scan clock, slow (ns)
+     - 1.121 (sign-off 8)
+     - 0.894
+   * - hold cells (before SRAM inputs)
+     - 2,541 (1,058)
+     - 2,398 (1,109)
+   * - global route, tracks over the cut (after the incremental route)
+     - 5 (7)
+     - 2,060 (2,025)
+
+Idle breakdown of route 25 (mW)::
+
+    part                   cells    workload mW  leak uW        idle mW  leak uW
+    above the gates          245         1.9991     0.12         0.5309     0.13
+    clock gates              198         0.1737     0.08         0.0282     0.08
+    below the gates         1292         0.9115     0.43         0.0053     0.43
+    gated registers         6148         2.8787     4.23         0.0385     4.07
+    ungated branches          87         0.2042     0.04         0.2041     0.04
+    ungated registers        167         0.2249     0.11         0.2325     0.11
+    other logic            35686         1.8714     4.66         0.0589     4.69
+
+Idle fell by 0.516 mW, as estimated (0.51 mW). The workload fell by 0.546
+mW as well, because the gated registers also stood still for most of the
+workload's cycles, so the ratio came out at 13.4% where 12.7% was estimated.
+The free-running spine and the cells above the gates (0.53 mW) are now the
+largest part at idle.
+
+The new gates meet their clock-gating checks with room (doc/design_review.rst,
+finding list of the clock gates outside the core gate). The 17 result port
+registers on ``clk_res`` spread by 0.003 ns at the slow corner (sign-off's
+port skew, 0.6 ns allowed), because they now hang on one short branch below
+the sequencer's gate.
+
+Global routing overflowed on 1,357 gcell edges, most of them in the 80 um gap
+between the first and second SRAM columns: the placer, from a slightly
+different netlist, strung MBIST and the TAP down that gap (1,670 cells in
+the gap's middle strip against 540 in route 23), across the north-south
+buses that the gap carries. Detailed routing still ended without a
+violation, but the layout was not taken further; routes 26 to 30 follow.
