@@ -10,9 +10,9 @@ words are read by a host over SPI (north) and leave on the 16-bit result port
 The chip is flat on IHP SG13G2, with twelve SRAMs inside a ring of 71 pads on a
 die of 3,477.6 um square. Its behaviour is specified in the Mazzano-CPD
 specification and, at the ports and registers, in the Mazzano-CPD interface
-document. The position of every pad is given in the pad map. Release 1.1 is the
-commit fcb4d22, whose whole ``make signoff`` is sign-off 8 (SIGNOFF PASS). Figures
-below are those of sign-off 8 unless a row names another run.
+document. The position of every pad is given in the pad map. Release 1.2 is the
+commit 25092e5, whose whole ``make signoff`` is sign-off 9 (SIGNOFF PASS). Figures
+below are those of sign-off 9 unless a row names another run.
 
 Supplies
 --------
@@ -206,9 +206,9 @@ interface document lists for it is not timed. In scan mode every port except
 against ``clk`` at 40 ns (constraints/test.sdc), and the JTAG pins keep the
 budgets above.
 
-Sign-off 8 met every budget in every mode at every corner, with setup slack of
-+0.61 ns in func and mbist (+0.76 ns from ``irq`` to its pad) and +1.52 ns at
-the scan outputs at the slow corner, and hold slack of +0.42, +0.25 and
+Sign-off 9 met every budget in every mode at every corner, with setup slack of
++0.66 ns in func and mbist (+0.67 ns from ``irq`` to its pad) and +1.24 ns at
+the scan outputs at the slow corner, and hold slack of +0.42, +0.24 and
 +0.14 ns at the slow, typical and fast corners.
 
 Test
@@ -270,7 +270,7 @@ valid in the last 10 ns before each rising edge. Shifting 784 cycles loads every
 chain, the shorter chains taking one leading bit more. Each chain starts on a
 register of the sample clock next to its scan-in pad.
 
-The shift simulation of sign-off 8 passes a pattern through every chain of the
+The shift simulation of sign-off 9 passes a pattern through every chain of the
 routed netlist and reads it back unchanged. The chain order lives in the routed
 netlist only. The project writes no scan definition file and no test patterns.
 
@@ -331,7 +331,7 @@ test, and busy, done and fail then read 0. The fail map names the SRAM:
      - banks 0 to 3
      - ``u_core.u_eng.g_bank[b-12].u_bank.u_mem``
 
-On sign-off 8's routed netlist, driven at its pins through the TAP at the core
+On sign-off 9's routed netlist, driven at its pins through the TAP at the core
 clock, the IDCODE reads 0x14d43001, a test with no fault passes every SRAM, and a
 stuck-at bit planted in each of the twelve SRAMs in turn is reported in its
 fail-map bit (``make mbist-netlist``). The same test runs on the RTL
@@ -352,20 +352,20 @@ come from sign-off's power check on the extracted layout at the typical corner.
      - Value
      - Run
    * - Peak power, whole chip
-     - 18.43 mW
-     - sign-off 8
+     - 17.82 mW
+     - sign-off 9
    * - of which standard cells, SRAMs, pad cells
-     - 8.85, 1.66, 7.93 mW
-     - sign-off 8
+     - 8.23, 1.66, 7.93 mW
+     - sign-off 9
    * - Idle power, standard cells
-     - 1.69 mW, 19.1% of the workload's (limit 15%)
-     - sign-off 8
+     - 1.12 mW, 13.66% of the workload's (limit 15%)
+     - sign-off 9
    * - Static IR drop at peak power, fed at the pads
-     - VDD 1.31 mV (0.110%), VSS 1.00 mV (0.083%), limit 1.6%
-     - sign-off 8
+     - VDD 1.65 mV (0.138%), VSS 2.20 mV (0.184%), limit 1.6%
+     - sign-off 9
    * - Current density at 1.25 times the current
-     - at most 23.6% of the bound of 70% of the DC limit (VSS Metal1 rail), vias at most 3.0%
-     - sign-off 8
+     - at most 30.6% of the bound of 70% of the DC limit (VSS Metal1 rail), vias at most 9.3%
+     - sign-off 9
 
 The power figures are averages over the bench's measurement windows, which are
 the workload's counter window and the idle window after the core gate has
@@ -377,22 +377,20 @@ VSS, and leaves out the current of the pad cells and the I/O supply.
 Open items
 ----------
 
-The chip passes sign-off (sign-off 8). These misses stand in the pending list
-of the sign-off configuration as the project's own items:
+The chip passes sign-off (sign-off 9). These items stand in the pending list
+of the sign-off configuration as the project's own:
 
-* Idle power: 19.1% of the workload's standard-cell power against the
-  requirement's 15%. The free-running clock network takes 0.85 of the
-  1.69 mW, the free-running registers and the rest of the logic 0.77 mW.
-* Global routing keeps 2 tracks over a 15% capacity cut on two gcell edges
-  beside the SRAMs, with free tracks on each; detailed routing is clean.
-* Clock insertion 4.77 ns and skew 1.57 ns at the slow corner, against aims of
-  about 3 and 0.3 ns. Timing is met.
+* Global routing keeps 6 tracks over a 15% capacity cut on single gcell edges
+  in the gap between the first two SRAM columns, with free tracks on each;
+  detailed routing is clean.
+* Clock insertion 4.53 ns and skew 0.62 ns at the slow corner, against aims of
+  about 3.5 and 0.5 ns. Timing is met.
 
-Sign-off 8's DRC counted no marker (the 884 Pad.fR markers where bond pads meet
+Sign-off 9's DRC counted no marker (the 884 Pad.fR markers where bond pads meet
 their I/O cells are not counted by sign-off). The SRAM clock pins lead the
-register mean by -0.02 to +0.68 ns at the slow corner, against the
+register mean by 0.04 to 0.45 ns at the slow corner, against the
 specification's lead of about 0.5 ns for every SRAM. In scan mode the
-registers on the scan clock spread by 1.12 ns at the slow corner, against
+registers on the scan clock spread by 0.70 ns at the slow corner, against
 sign-off's port skew limit of 1.2 ns.
 
 Hand-off files
@@ -401,10 +399,10 @@ Hand-off files
 ``make handoff`` builds the routed chip, writes these files to build/handoff
 and checks them. The views other than the GDS come from the routed database
 (build/flow/8_route.odb) and its extraction. Sizes and figures in this section
-are from ``make handoff`` on the routed database of sign-off 8 (fcb4d22), where
+are from ``make handoff`` on the routed database of sign-off 9 (25092e5), where
 it built and checked every view, with the model arcs at 10 pF of ``clk`` to
-``irq`` at 8.28, 5.05 and 3.39 ns and of ``clk`` to ``res_data[0]`` at 12.50,
-7.64 and 5.06 ns (slow, typical, fast).
+``irq`` at 8.32, 5.04 and 3.36 ns and of ``clk`` to ``res_data[0]`` at 12.15,
+7.39 and 4.88 ns (slow, typical, fast).
 
 .. list-table::
    :header-rows: 1
@@ -416,8 +414,8 @@ it built and checked every view, with the model arcs at 10 pF of ``clk`` to
      - Use
    * - mazzano.gds
      - routed layout with the kit's cells and SRAMs, seal ring and fill (DRC
-       clean in sign-off 8)
-     - 127 MB
+       clean in sign-off 9)
+     - 124 MB
      - mask data, chip-level DRC and LVS
    * - mazzano.lef
      - abstract of the die (3,477.6 um square) with every layer from Metal1 to
@@ -519,10 +517,10 @@ the func constraints and 5% OCV.
 ``make flow-views-check-test`` shows that the checks refuse the router's SPEF
 with its bond pads, a LEF pin moved by 1 um, models with the fast and slow
 corners swapped, and an SDC that names an unknown port. After
-``make flow-final``, ``make handoff`` took 35 s in sign-off 7's clone.
+``make flow-final``, ``make handoff`` took 29 s in sign-off 9's clone.
 
 The IR, current density and idle power reports come from ``make signoff`` and
-are summarized in the run record Sign-off 8 (``make reports``
+are summarized in the run record Sign-off 9 (``make reports``
 writes the IR and current density reports with a map picture of each rail).
 ``make handoff`` does not collect them. The pad map is handed over as a
 separate document.

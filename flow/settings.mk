@@ -128,8 +128,8 @@ export CLOCK_ROOT_GATE_DELAY_BUFFER = sg13g2_buf_4
 export CLOCK_FREE_MIN_LOADS ?= 0
 # Taps are balanced to the median tap by the register mean at the tree stage:
 # an early tap gets a chain of CLOCK_BALANCE_BUFFER, one a step, and a late
-# one loses the tree builder's padding chains below it (route 29: skew 0.53
-# against 1.55 ns at the slow corner). latest pads every tap to the latest
+# one loses the tree builder's padding chains below it (route 29: skew 0.62
+# against 1.56 ns at the slow corner after routing). latest pads every tap to the latest
 # (route 16); empty leaves the taps as the tree builder built them.
 export CLOCK_BALANCE_BUFFER ?= sg13g2_buf_1
 export CLOCK_BALANCE_STEP = 0.1

@@ -6,7 +6,8 @@ whole flow run at 6 threads from the floorplan. Global route figures are
 tracks over the capacity with 15% of Metal2 to Metal5 held back, after the
 first global route and (in brackets) after the incremental route that
 follows repair. Clock figures are the flow's routed arrivals at the slow
-corner (``make flow-clocks``, the irq register left out).
+corner (the second table of ``make flow-clocks``, the irq register left
+out).
 
 The two-track gcells
 --------------------
@@ -51,8 +52,8 @@ on route 25's grid, left 34 (125) tracks over the cut; route 28, with the
 smaller rail vias, none (0). But MBIST and the TAP then moved to the mouth of
 the north channel, and their free-running registers opened an eighth region
 of the free-running spine, whose tree the tree builder built 14 buffers deep.
-It delayed the rest of the tree to match: the register mean rose from 4.76
-to 5.49 ns and the spread from 1.51 to 2.12 ns. The limit is left off
+It delayed the rest of the tree to match: after routing, the register mean
+rose from 4.49 to 5.26 ns and the spread from 1.56 to 2.14 ns. The limit is left off
 (empty).
 
 The tap balance
@@ -71,9 +72,11 @@ Route 29 is route 26 with the taps balanced to the median tap
 ``sg13g2_buf_1``, ``flow/cts.tcl``). At the tree stage the median tap's
 registers stood at 4.78 ns. The west free-running tap lost its six padding
 buffers, and six early taps got 1 to 10 small buffers each (the MBIST tap
-10). Route 30 adds the gap limit of route 28 to it: the tree was 5.5 ns
-late again, with 2.06 ns of spread, so the balance alone cannot repair an
-eighth free-running region.
+10). After routing the spread was 0.62 ns against route 26's 1.56 ns
+(0.53 against 1.51 ns at the tree stage), at the same mean of 4.5 ns. Route
+30 adds the gap limit of route 28 to it: the tree was 5.3 ns late again,
+with 2.08 ns of spread, so the balance alone cannot repair an eighth
+free-running region.
 
 .. list-table::
    :header-rows: 1
@@ -94,33 +97,33 @@ eighth free-running region.
      - rail vias of 4 cuts
      - 2 (1)
      - 4.27
-     - 4.76 / 1.51
+     - 4.49 / 1.56
      - +0.268 / +0.132
    * - 27
      - column gaps at half density
      - 34 (125)
      - 4.60
-     - not read
+     - 5.25 / 2.18
      - +0.194 / +0.134
    * - 28
      - 26 and 27
      - 0 (0)
      - 4.44
-     - 5.49 / 2.12
+     - 5.26 / 2.14
      - +0.205 / +0.132
    * - 29
      - 26 and the tap balance
      - 6 (4)
      - 4.26
-     - 4.79 / 0.53
+     - 4.53 / 0.62
      - +0.271 / +0.127
    * - 30
      - 28 and the tap balance
      - 1 (7)
      - 4.43
-     - 5.53 / 2.06
+     - 5.30 / 2.08
      - +0.312 / +0.121
 
-Route 29 is taken for release 1.2: it keeps the spread near the aim of about
-0.5 ns and leaves single tracks over the cut on a few gcell edges, each with
+Route 29 is taken for release 1.2: it brings the spread close to the aim of
+about 0.5 ns and leaves single tracks over the cut on a few gcell edges, each with
 free tracks, in the gap that MBIST and the TAP cross. No run met both aims.

@@ -367,12 +367,92 @@ the pad ring's fillers, corners and bond pads.
      - 7.24
      - 31,105
      - `routes 22 to 24 <route_22_24.rst>`_
+   * - route 25, clock gates on the always-on registers (RTL after the freeze)
+     - GDS, partial sign-off
+     - +0.46 (sign-off)
+     - 0.0
+     - +0.13 (sign-off)
+     - 2,060 (over the cut capacity)
+     - 0
+     - 7.24
+     - 30,995
+     - `route 25 <route_25.rst>`_
+   * - route 26, route 25 with rail vias of 4 cuts
+     - GDS
+     - +0.27
+     - 0.0
+     - +0.13
+     - 2 (over the cut capacity)
+     - 0
+     - 7.24
+     - 30,995
+     - `routes 26 to 30 <route_26_30.rst>`_
+   * - route 27, route 25 with the column gaps at half density (trial)
+     - GDS
+     - +0.19
+     - 0.0
+     - +0.13
+     - 34 (over the cut capacity)
+     - 0
+     - 7.24
+     - 30,995
+     - `routes 26 to 30 <route_26_30.rst>`_
+   * - route 28, routes 26 and 27 together (trial)
+     - GDS
+     - +0.21
+     - 0.0
+     - +0.13
+     - 0
+     - 0
+     - 7.24
+     - 30,995
+     - `routes 26 to 30 <route_26_30.rst>`_
+   * - route 29, route 26 with the taps balanced to the median tap
+     - GDS, partial sign-off
+     - +0.66 (sign-off)
+     - 0.0
+     - +0.14 (sign-off)
+     - 6 (over the cut capacity)
+     - 0
+     - 7.24
+     - 30,995
+     - `routes 26 to 30 <route_26_30.rst>`_
+   * - route 30, route 28 with the taps balanced (trial)
+     - GDS
+     - +0.31
+     - 0.0
+     - +0.12
+     - 1 (over the cut capacity)
+     - 0
+     - 7.24
+     - 30,995
+     - `routes 26 to 30 <route_26_30.rst>`_
+   * - sign-off 9, route 29's layout: release 1.2
+     - GDS, sign-off (PASS)
+     - +0.66 (sign-off)
+     - 0.0
+     - +0.14 (sign-off, fast)
+     - 6 (over the cut capacity)
+     - 0 (sign-off DRC)
+     - 7.24
+     - 30,995
+     - `sign-off 9 <signoff_9.rst>`_
 
-RTL freeze. The RTL of 862c719 is frozen, tagged ``rtl-freeze`` at the commit that
-records sign-off 5, with the outline of sign-off 5: core 2,691.36 um square, die
-3,477.6 um square (12,093,701.76 um²).
+RTL freeze. The RTL of commit 862c719 is frozen, the commit that records sign-off 5, with
+the outline of sign-off 5: core 2,691.36 um square, die 3,477.6 um square (12,093,701.76
+um²). A clone holds no tags, so releases and the freeze are named here by commit: the freeze
+is 862c719, release 1.0 is 8a900c9 and release 1.1 is fcb4d22 (tags ``rtl-freeze``, ``v1.0``
+and ``v1.1`` where tags are kept).
 
-The core clock gate (4d571e4) is the only RTL change since the freeze. It was called for
-by the idle breakdown of sign-off 5 (1.91 of 3.43 mW of idle power in the clock tree
-above the unit gates, runs/route_9_16.rst) and specified and reviewed before its RTL
-(doc/design_review.rst, section Core clock gate).
+Two RTL changes have been made since the freeze, each called for by a report and reviewed
+before it landed:
+
+* The core clock gate (4d571e4), called for by the idle breakdown of sign-off 5 (1.91 of
+  3.43 mW of idle power in the clock tree above the unit gates, runs/route_9_16.rst), and
+  specified and reviewed before its RTL (doc/design_review.rst, section Core clock gate).
+* The clock gates on the always-on registers outside the core gate (5474b1e): the event
+  queue's pointers, the sample receiver's core side, the result word sequencer and TIME's
+  upper bits. It was called for by the idle power of route 23 (18.4% against 15%) and its
+  breakdown by register group, with the estimate made before the RTL
+  (runs/route_25.rst), and reviewed on the specification and the change
+  (doc/design_review.rst, section Clock gates outside the core gate).

@@ -5,16 +5,16 @@ mazzano,bench_idle_start_ns,42195
 mazzano,bench_sf12_window_cycles,28713
 mazzano,bench_workload_end_ns,4.84429e+06
 mazzano,bench_workload_start_ns,738241
-mazzano,cell_area_um2,758532
+mazzano,cell_area_um2,754348
 mazzano,core_area_um2,7.24342e+06
 mazzano,die_area_um2,1.20937e+07
-mazzano,excepted_endpoints,2814
+mazzano,excepted_endpoints,2830
 mazzano,exceptions,23
-mazzano,hold_slack_ns,0.14458
+mazzano,hold_slack_ns,0.139802
 mazzano,max_delays_ns,10
 mazzano,period_ns,10
-mazzano,power_mw,18.4317
-mazzano,setup_slack_ns,0.60917
-mazzano,synth_cells,31073
-mazzano,timed_endpoints,68511
-mazzano,wire_length_um,3.17365e+06
+mazzano,power_mw,17.8172
+mazzano,setup_slack_ns,0.662717
+mazzano,synth_cells,30963
+mazzano,timed_endpoints,68539
+mazzano,wire_length_um,3.3159e+06
