@@ -204,6 +204,19 @@ Clock-to-output at 10 pF, fast, typical and slow: clk to irq 3.36, 5.04 and
 8.32 ns, clk to res_data[0] 4.88, 7.39 and 12.15 ns (sign-off 8: 8.28 and
 12.50 ns slow).
 
+After the run
+-------------
+
+Sign-off's clocks check was run again on this layout with each
+``[[timing.offset]]`` entry taken out of signoff/mazzano.toml. Without any
+entry it failed on the irq register alone, 1.02 ns ahead of the register
+mean at the slow corner (port skew limit 0.5 ns in func and mbist), and the
+result clock's divider register passed. The divider's entry was then taken
+out and the irq entry's reason given this run's figures; with that
+configuration the clocks check passes 36 of 36 items on sign-off 9's
+layout. It is a change of the sign-off configuration after 25092e5, checked
+by that clocks run alone.
+
 Not run
 -------
 

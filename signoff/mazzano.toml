@@ -155,9 +155,5 @@ stage = "layout"
 reason = "eight scan chains are stitched after the floorplan, with scan inputs on the sample pads and scan outputs muxed onto the result pads"
 
 [[timing.offset]]
-name = ["u_core.u_clk_rst.res_div_q*"]
-reason = "the result clock's divider register is clocked about 1.7 ns ahead of the leaves, so that the divided clock reaches the result port registers with the core clock's leaves; it is a port register only through scan_en and rst_n in scan mode"
-
-[[timing.offset]]
 name = ["u_core.u_regs.irq*"]
-reason = "the irq register is clocked about 2.5 ns ahead of the leaves, because its pad takes 4.5 ns into the board's 10 pF and the output must settle within one clk period"
+reason = "the irq register is clocked ahead of the leaves from a point up its branch, because its pad takes 4.5 ns into the board's 10 pF and the output must settle within one clk period; in sign-off 9 it arrives 1.02 ns ahead of the register mean at the slow corner (3.57 against 4.59 ns), which the clocks check fails without this entry, while the result clock's divider register, listed here before, passed without one"
