@@ -331,3 +331,135 @@ one is met:
    * - core gate, for comparison
      - +0.70
      - +1.75
+
+Revision 2
+----------
+
+Revision 2 (the error interrupt and IDCODE version 2, specification section Revisions) is made
+as an ECO on release 1.2's frozen layout. A reviewer who had no part in it was given the
+requirements, the changed interface document and specification and the revision 2 ECO plan, and
+worked the cases below through the documents, without the RTL. Its findings continue the
+numbering above. Each was fixed in the documents or the plan before the RTL patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 24
+     - The plan removes the old gates that lose every load, but its frozen table kept the whole
+       placement with only the new register and fillers excepted, so each removed gate fails
+       sign-off's frozen placement check.
+     - high
+     - The removed gates are listed by name in the frozen table's exceptions, with the reason.
+     - Sign-off's frozen check on the ECO'd layout.
+   * - 25
+     - A new four-input gate of 6 sites placed on an 8-site filler leaves a gap of 2 sites, in
+       which the N-wells of the neighbours stand 0.48 um apart against the 0.62 um of rule NW.b.
+       Removed gates leave gaps too.
+     - high
+     - Every empty site is filled again with filler cells after placement, and the place step
+       fails on a row with an empty site.
+     - The place step's own check; sign-off's DRC.
+   * - 26
+     - The specification's table of clock gates gave the register file's and TIME's enables
+       without the writes that clear them. Built from the table, a CTRL write with TIME at 0x25
+       would leave bits 7:4 at 2, and a write clearing DROPPED at idle would leave DROPPED as it
+       was. The RTL opens each gate on those writes.
+     - medium
+     - The table names the four register file gates and gives every enable with its clearing
+       writes. The interface's Idle section no longer says that only four groups are gated.
+     - The ``regs`` run of the testbench copy: a CTRL write with TIME at 0x25, and a write
+       clearing DROPPED with every channel disabled.
+   * - 27
+     - The latency table had no row for CTRL.spi_ev_en, whose clearing sets EV_COUNT to 0, and
+       the interface gave no bound in ``clk`` cycles for an SPI read, so the fall of ``irq``
+       after the pop of the last word could not be checked from the ports.
+     - medium
+     - The CTRL row names spi_ev_en, and a read and its side effects take place within 5
+       ``clk`` cycles of rising edge 8.
+     - The ``regs`` run of the testbench copy.
+   * - 28
+     - Several windows can be found missed in one cycle, and the documents did not say how MISSED
+       counts them, nor what a clearing write or a soft reset does to those not yet counted.
+       Two implementations differ at ``irq`` after such a write.
+     - medium
+     - The interface states that MISSED counts one window an edge, at consecutive edges, and
+       that neither a clearing write nor a soft reset discards windows still to be counted.
+       This is release 1.2's behaviour, now written down.
+     - The ``regs`` run of the testbench copy where it can make windows miss together; the
+       rule otherwise rests on release 1.2's scheduler, unchanged by the ECO.
+   * - 29
+     - The interface told software to tell the revisions apart by writing CTRL bit 15, but a
+       plain write of 0x8000 disables every channel and consumer and clears BUSY and TIME, and
+       IDCODE is not readable over SPI.
+     - medium
+     - The interface describes the probe as a read-modify-write after ``rst_n``, before channels
+       and consumers are enabled, notes that it clears BUSY and TIME and can raise ``irq``, and
+       names IDCODE as the means of a host with JTAG.
+     - The ``regs`` run of the testbench copy.
+   * - 30
+     - The plan matched nets by random simulation, which cannot tell a 32-input OR from a
+       constant 1, and the routed netlist's scan muxes differ from the new netlist unless
+       ``scan_en`` and ``test_mode`` are held at 0.
+     - medium
+     - The patterns hold ``scan_en`` and ``test_mode`` at 0 and weight register bits towards 0,
+       and the netlist of the ECO's first step is proved equal to the new synthesized netlist
+       before placement.
+     - The ECO stage's equivalence step; sign-off's equiv check on the ECO'd layout.
+   * - 31
+     - Repair on the touched nets could resize the old cells that drive them, or buffer the
+       clock leaf net that the new register joins, against the plan's bounds of no resized cell
+       and no new clock cell. Rerouting that leaf changes the arrival at its old sinks.
+     - medium
+     - Every old cell is untouchable in repair, and the clock, reset and scan enable nets are
+       left out of it. The route step reports the arrival change at the leaf's old sinks.
+     - Sign-off's frozen check and the goal of no resized cell; the ECO run record.
+   * - 32
+     - The specification's budget of the new ``irq`` path quoted an offset of about 1 ns beside
+       a measured 1.6 ns, did not say that its arrivals already carry OCV, and called the
+       32-input OR two gate levels, where four-input gates need three.
+     - low
+     - The budget gives the measured arrivals with OCV as applied, and three gate levels.
+     - Sign-off's slack check on the ECO'd layout.
+   * - 33
+     - "``irq`` rises two edges after the cycle of the drop" could be read as edge 2 of the
+       latency table, which gives edge 1.
+     - low
+     - The sentence counts from the edge at which DROPPED counts the drop.
+     - The ``regs`` run of the testbench copy.
+   * - 34
+     - The plan's cell estimate added up to 23, not 25, and left out hold buffers on the scan
+       nets and antenna diodes.
+     - low
+     - The estimate is corrected to 23 to 50 cells.
+     - The ECO run record.
+   * - 35
+     - Revision 2 made two figures of the specification out of date: the configuration gate's 44
+       registers and the scan chains of equal length.
+     - low
+     - The table gives 45 registers in revision 2, and the chains are equal within one flop.
+     - The specification text.
+   * - 36
+     - The plan did not say that the scan shift simulation needs the new chain length, nor list
+       the directed cases.
+     - low
+     - The plan says that the ECO writes the chain report again, and lists the cases.
+     - The project's scan shift simulation on the ECO'd netlist.
+   * - 37
+     - The interface did not say whether a clear of BUSY and TIME also clears BUSY_HI and
+       TIME_HI.
+     - low
+     - A clear leaves them as last captured, as the RTL of every release does.
+     - The ``regs`` run of the testbench copy.
+
+The reviewer found no fault in these cases: a write clearing DROPPED in the cycle of a drop;
+``err_irq_en`` set while MISSED is saturated; ``rst_n`` and each soft reset alone with the error
+interrupt high; every channel disabled and then a clearing write (once finding 26 was fixed); a
+MBIST test and scan shift with the new register; a CTRL write that sets ``err_irq_en`` and clears
+``irq_en``; reads of STATUS, CTRL and the IDCODE; the hold of the new path, which gains the whole
+clock offset; and idle power, since the new register sits behind the closed configuration gate.

@@ -7,6 +7,14 @@ through an SPI slave, north, and the same events leave on the 16-bit result port
 the test pins are north, the core clock and reset south. CHANNELS is 4 in this design. Where a
 rule depends on it, it is written for any value from 3 to 5.
 
+This document describes revision 2, which releases 1.3 and later implement. Revision 1 (releases
+1.0 to 1.2) differs only where a rule says so: it has no error interrupt, so CTRL bit 15 and STATUS
+bit 7 read 0 and ``irq`` has only its event term, and its IDCODE holds version 1. A host with
+JTAG access tells the two apart by the IDCODE version. A host with SPI alone sets CTRL bit 15 by a
+read-modify-write after ``rst_n``, before it enables channels and consumers, and reads it back.
+Note that this write, like any write to CTRL, clears BUSY and TIME, and that in revision 2 it
+raises ``irq`` if DROPPED or MISSED is not 0.
+
 Ports
 -----
 
@@ -329,7 +337,7 @@ A read is carried out in the core clock domain as soon as the address is complet
 8. The chip drives bit 15 of the data on ``spi_miso`` after the falling edge that follows rising
 edge 16 and changes it on each later falling edge, so bits 15 to 0 are valid at rising edges 17
 to 32. The read and its side effects (a pop of EV_DATA, the capture of BUSY_HI or TIME_HI) take
-place even if the frame is later cut short. ``spi_miso`` is 0 at every other time.
+place within 5 ``clk`` cycles of rising edge 8, even if the frame is later cut short. ``spi_miso`` is 0 at every other time.
 
 ``spi_cs_n`` must stay high for at least 100 ns between frames. A read in a frame that follows a
 write returns the written value, because the write is applied before the next address is
@@ -500,7 +508,10 @@ return 0, and writes to them are ignored.
      - SPI consumer enabled
    * - [14]
      - irq_en
-     - ``irq`` enabled
+     - ``irq`` enabled for waiting events
+   * - [15]
+     - err_irq_en
+     - ``irq`` enabled for dropped events and missed windows (revision 2)
 
 .. list-table:: STATUS fields
    :header-rows: 1
@@ -517,6 +528,8 @@ return 0, and writes to them are ignored.
      - EV_COUNT is not 0
    * - [6]
      - the event queue is full
+   * - [7]
+     - DROPPED or MISSED is not 0 (revision 2)
 
 The counters behave as follows:
 
@@ -531,15 +544,50 @@ The counters behave as follows:
   reset, count in neither.
 * BUSY counts the cycles in which the engine has a window in progress, and TIME every cycle. Both
   are 32 bits, saturate at 2^32 - 1, and are cleared by ``rst_n``, by a write to CNT_CLR and by
-  any write to CTRL. The engine load is BUSY / TIME.
+  any write to CTRL. A clear leaves BUSY_HI and TIME_HI as the last read of BUSY_LO or TIME_LO
+  captured them. The engine load is BUSY / TIME.
 * SF12_CYC holds, for the last SF12 window, the cycle count from its start to its last accumulator
   write, or to its last output for a down window.
 
 Interrupt
 ---------
 
-``irq`` is a registered level, high while CTRL.irq_en is 1 and EV_COUNT is not 0, and low while
-``rst_n`` is asserted. It follows a change of either within one ``clk`` cycle.
+``irq`` is a registered level with two terms. It is high while CTRL.irq_en is 1 and EV_COUNT is
+not 0, or while CTRL.err_irq_en is 1 and STATUS[7] is 1, that is while DROPPED or MISSED is not 0.
+It is low while ``rst_n`` is asserted. Only ``rst_n`` and the registers named here change it, so
+the soft resets, a MBIST test and disabled channels leave it as it is.
+
+Each cause reaches ``irq`` one ``clk`` cycle after the register that it changes. The table counts
+from the rising edge of ``clk`` at which that register takes its new value (edge 0), and ``irq``
+takes its new value at edge 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Cause
+     - Register that changes at edge 0
+   * - SPI write of CTRL.irq_en, CTRL.err_irq_en or CTRL.spi_ev_en (EV_COUNT reads 0 from the
+       edge at which spi_ev_en is 0)
+     - CTRL
+   * - An event is queued, or the SPI consumer reads word 3 of the last waiting event
+     - EV_COUNT
+   * - A dropped event or a missed window is counted
+     - DROPPED or MISSED
+   * - SPI write that clears DROPPED or MISSED
+     - DROPPED or MISSED
+   * - ``rst_n`` asserted
+     - none: ``irq`` is low at once, without a clock
+
+An event is dropped in the cycle in which it finds the queue full, and DROPPED counts it at the
+edge that ends that cycle (edge 0), so ``irq`` rises at the next edge (edge 1). MISSED counts at
+most one window at an edge. Windows found missed together are counted at consecutive edges, two
+edges or more after the scheduler finds them, and neither a write that clears MISSED nor a soft
+reset discards the windows still to be counted, so ``irq`` can rise again after such a write.
+The host clears the error interrupt by writing DROPPED and MISSED, each of which reads 0 after its
+write. A write that clears a counter in the cycle of an
+increment leaves 0, so that drop or miss is not counted and raises no interrupt (see Requests on
+one resource).
 
 TAP and MBIST
 -------------
@@ -562,7 +610,7 @@ register captures 0b0001 and is set to IDCODE in Test-Logic-Reset.
    * - 0b0001
      - IDCODE (after reset)
      - 32 bits
-     - 0x14D43001
+     - 0x24D43001
      - none
    * - 0b1000
      - MBIST
@@ -575,8 +623,9 @@ register captures 0b0001 and is set to IDCODE in Test-Logic-Reset.
      - 0
      - none
 
-IDCODE 0x14D43001 holds version 1 in bits [31:28], part number 0x4D43 in bits [27:12],
-manufacturer field 0 in bits [11:1] and 1 in bit 0.
+IDCODE 0x24D43001 holds version 2 in bits [31:28], part number 0x4D43 in bits [27:12],
+manufacturer field 0 in bits [11:1] and 1 in bit 0. The version is the revision of this
+document, so revision 1 returns 0x14D43001.
 
 .. list-table:: MBIST data register
    :header-rows: 1
@@ -722,9 +771,10 @@ and 4,096 cycles have passed since the last frame or ``rst_n``, nothing behind t
 The gate changes nothing that is seen at the ports or in the registers in any cycle, so every rule
 of this document holds at idle as at any other time.
 
-Outside the core gate, four groups of registers have clock gates of their own, and each gate is
-open in every cycle in which one of its registers can take a new value, so they change nothing
-at the ports or in the registers either:
+Outside the core gate, the registers are clock gated in groups as well, the register file's
+included, and each gate is open in every cycle in which one of its registers can take a new
+value, so they change nothing at the ports or in the registers either. These groups are gated
+mostly for idle power:
 
 .. list-table::
    :header-rows: 1
@@ -820,6 +870,15 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
      - SPI write and hardware update in one cycle
      - The SPI write wins. A write that clears DROPPED, MISSED, DONE, BUSY or TIME in the cycle of
        an increment leaves 0.
+   * - ``irq``
+     - SPI write clearing DROPPED, and a drop counted in the same cycle, with CTRL.err_irq_en 1
+     - DROPPED is 0 after the write, and the drop is not counted. ``irq`` falls one cycle later
+       unless MISSED is not 0 or the event term holds. MISSED behaves the same.
+   * - ``irq``
+     - SPI write of CTRL.err_irq_en 1 while DROPPED or MISSED is already not 0, saturated
+       included
+     - ``irq`` rises one cycle after the write. A counter held at 0xFFFF keeps STATUS[7] and the
+       error term high until it is cleared.
    * - Register
      - SPI read and hardware update in one cycle
      - The read returns the value from before the update.

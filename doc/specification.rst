@@ -688,8 +688,8 @@ does is specified in the interface document, section Resets.
 
 In test mode ``smp_clk``, ``spi_sclk`` and ``clk_res`` are replaced by ``clk`` through
 ``clk_mux``, the reset synchronizers are bypassed and every clock gate is opened by its test
-enable. Eight scan chains of equal length take their inputs from ``smp_i[7:0]`` and drive
-``res_data[7:0]``. The TAP is not scanned.
+enable. Eight scan chains, equal in length within one flop, take their inputs from
+``smp_i[7:0]`` and drive ``res_data[7:0]``. The TAP is not scanned.
 
 Clock gates
 ~~~~~~~~~~~
@@ -772,22 +772,24 @@ the twelve SRAMs. The register counts below are register bits of the RTL with fo
    * - ``clk``
      - register file
      - 4
-     - a configuration write, an event count, BUSY, a read
-     - 44, 48, 34, 48
+     - a configuration write (``u_config_gate``); an event count or a write that clears
+       DROPPED, MISSED or DONE (``u_event_gate``); BUSY counting, its carry, or a CTRL or CNT_CLR
+       write (``u_busy_gate``); a read (``u_read_gate``)
+     - 44 (45 in revision 2), 48, 34, 48
    * - ``clk``
      - TIME, bits 3:0 of TIME_LO
      - 1
-     - TIME not saturated
+     - TIME not saturated, or a CTRL or CNT_CLR write
      - 4
    * - ``clk``
      - TIME, bits 7:4
      - 1
-     - TIME not saturated and bits 3:0 at 15
+     - TIME not saturated and bits 3:0 at 15, or a CTRL or CNT_CLR write
      - 4
    * - ``clk``
      - TIME, bits 15:8, TIME_HI's count, carry and saturation flag
      - 1
-     - TIME not saturated and bits 7:1 all 1, or the carry set
+     - TIME not saturated and bits 7:1 all 1, the carry set, or a CTRL or CNT_CLR write
      - 26
    * - ``clk``
      - sample receiver core side (``u_smp_rx.u_side_gate``)
@@ -1148,6 +1150,53 @@ of the Via4 arrays. A bank in a butterfly pass does one read and one write every
 density needs 10 cuts for that, but holding the drop in the array to 1 mV needs 2.2 mA x 20 ohm /
 1 mV = 44 cuts, so each supply net of a macro is joined with at least 48 cuts. Rings and
 accumulators draw a similar current while they are read.
+
+Revisions
+---------
+
+Revision 1 is the design of releases 1.0 to 1.2. Revision 2 adds an error interrupt and is made
+as an ECO on release 1.2's routed layout, which is frozen. Everything else in this document holds
+for both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Revision
+     - Releases
+     - Change
+   * - 1
+     - 1.0 to 1.2
+     - the design as specified here, IDCODE version 1
+   * - 2
+     - 1.3
+     - CTRL.err_irq_en, STATUS[7], the error term of ``irq``, IDCODE version 2
+
+Revision 2 changes ``regs`` and the IDCODE constant of ``tap``, and nothing else:
+
+* ``err_irq_en`` is one register bit beside ``irq_en``. It is written with CTRL, reset by
+  ``rst_n``, and clocked by ``u_regs.u_config_gate`` like the other CTRL bits, so the gate's
+  enable does not change.
+* ``error_pending`` is the OR of the 32 bits of DROPPED and MISSED. It is read as STATUS[7] and
+  feeds ``irq``. The counters are clocked by ``u_regs.u_event_gate``, whose enable does not
+  change either.
+* The ``irq`` register takes ``(irq_en & EV_COUNT != 0) | (err_irq_en & error_pending)``.
+* The TAP captures 0x24D43001 for IDCODE.
+
+The ``irq`` register is clocked ahead of the other registers (section Clocks, resets and modes),
+while DROPPED and MISSED are clocked behind the event gate near the register mean, so the new
+path loses that much of the period. In sign-off 9's layout at the slow corner, with 5% OCV
+applied as sign-off applies it, the ``irq`` register's clock arrives at 3.36 ns and that of
+DROPPED's registers at 4.96 ns, 1.6 ns later. The timer then requires the data at the ``irq``
+register by 13.12 ns (period, uncertainty, reconvergence credit on the shared clock path and
+setup), and a counter's output is valid at 5.43 ns, which leaves 7.7 ns for the logic. The 32-input
+OR takes three gate levels of the kit's four-input gates and the AND-OR one more, about 1.5 ns
+there, so the OR is built as plain logic and not registered, and the latencies of the Interrupt
+section in the interface document hold. The ECO's timing run gives the figure for the latest of
+the 32 counter registers.
+
+The ECO itself, with its patch, cells, scan and clock-tree treatment and targets, is described in
+the Mazzano-CPD revision 2 ECO plan.
 
 Verification
 ------------
