@@ -388,11 +388,11 @@ numbering above. Each was fixed in the documents or the plan before the RTL patc
        counts them, nor what a clearing write or a soft reset does to those not yet counted.
        Two implementations differ at ``irq`` after such a write.
      - medium
-     - The interface states that MISSED counts one window an edge, at consecutive edges, and
-       that neither a clearing write nor a soft reset discards windows still to be counted.
-       This is release 1.2's behaviour, now written down.
-     - The ``regs`` run of the testbench copy where it can make windows miss together; the
-       rule otherwise rests on release 1.2's scheduler, unchanged by the ECO.
+     - The interface states that MISSED counts at most one window an edge, at separate edges in
+       the order the scheduler finds them, and that neither a clearing write nor a soft reset
+       discards windows still to be counted. This is release 1.2's behaviour, now written down.
+     - The ``regs`` run of the testbench copy: an SF7 and an SF8 window missed at one frame,
+       and a write clearing MISSED at the first count.
    * - 29
      - The interface told software to tell the revisions apart by writing CTRL bit 15, but a
        plain write of 0x8000 disables every channel and consumer and clears BUSY and TIME, and

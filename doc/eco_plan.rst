@@ -43,8 +43,9 @@ The stage starts from release 1.2's routed database and saves a database after e
    gates that compute something new are copied, with new names. The old gates that lose every
    load are removed. Because a random match is no proof, the netlist of this step is proved equal
    to the new synthesized netlist before anything is placed.
-2. Scan. The new register is the routed chip's scan flop and joins the nearest chain of 783
-   flops, between two neighbours of that chain, so that every chain holds 783 or 784 flops.
+2. Scan. Each new register is the routed chip's scan flop and joins the nearest chain of 783
+   flops that no other new register has joined, between two neighbours of that chain, so that
+   every chain holds 783 or 784 flops.
 3. Place. Every cell of release 1.2 is locked. The new cells go to free sites beside their loads,
    found by the detailed placer, and only the filler cells on those sites give way. Every site
    left empty, by a filler or by a removed gate, is filled again with filler cells, because a gap
@@ -57,7 +58,7 @@ The stage starts from release 1.2's routed database and saves a database after e
    global route.
 5. Route. The touched nets lose their wires and are routed again by the incremental global and
    detailed router. Parasitics are extracted as in release 1.2's flow, and the change of clock
-   arrival at the old sinks of the clock leaf net that the new register joins is reported.
+   arrival at the old sinks of the clock leaf nets that the new registers join is reported.
 6. GDS. The stream, seal ring and fill follow release 1.2's recipe.
 
 Estimate
@@ -73,7 +74,7 @@ run. Synthesis may spread the same logic over other gates, so they are bounds, n
    * - Logic
      - Cells added
      - Nets touched
-   * - OR of DROPPED and MISSED (32 inputs, two or three gate levels)
+   * - OR of DROPPED and MISSED (32 inputs, three gate levels)
      - 11 to 14
      - 32 counter outputs and the new nets
    * - ``irq`` term, one AND-OR gate behind the existing event term
@@ -82,37 +83,57 @@ run. Synthesis may spread the same logic over other gates, so they are bounds, n
    * - ``err_irq_en`` with its load mux, on the CTRL write enable
      - 2
      - write enable, write data bit 15, clock leaf, reset, scan in, scan out, scan enable
+   * - ``hold_data[15]`` and ``shift_in[14]`` of the SPI slave, with their load logic
+     - 2 to 4
+     - ``shift_in[13]``, the hold registers' load enable, two clock leaves, resets, scan nets
    * - STATUS[7] and CTRL bit 15 in the read mux
      - 3 to 10 each
      - the address decode and the two ``reg_rdata`` inputs
    * - IDCODE bits 28 and 29 in the capture mux
      - 1 to 4
      - two ``dr_shift`` inputs
-   * - hold buffers on the new register's input, as on ``irq_en``'s
+   * - hold buffers on ``err_irq_en``'s input, as on ``irq_en``'s
      - 2 to 3
      - its input net
-   * - hold buffers on the two scan nets that the new register joins
-     - 0 to 2
-     - its scan input and the next flop's
+   * - hold buffers on the scan nets that the new registers join
+     - 0 to 6
+     - their scan inputs and the next flops'
    * - antenna diodes on rerouted long nets
      - 0 to 3
      - none
 
-That gives 23 to 50 cells added and 5 to 20 cells removed, the old gates of the changed cones that
+That gives 25 to 58 cells added and 5 to 20 cells removed, the old gates of the changed cones that
 nothing else reads, and about 90 nets rerouted, new ones included. The ECO's sign-off
-configuration bounds them at 60 cells added, 30 removed, no cell resized or moved and 150 nets
+configuration bounds them at 70 cells added, 30 removed, no cell resized or moved and 150 nets
 rerouted. A run above a bound is a finding to explain, not a bound to raise.
 
-New register
-------------
+New registers
+-------------
 
-``err_irq_en`` takes its clock from the leaf net that clocks ``irq_en``, below
-``u_regs.u_config_gate``, so the tree gains one sink and no cell. Its arrival equals that of
-``irq_en`` within the leaf wire's delay. It is the only addition that sign-off's frozen clock
-tree may see, and it is listed there with this reason. The register's reset is ``irq_en``'s
-reset net, and in scan shift it passes its neighbour's bit on like every other flop. The ECO
-stage writes the chain report again for the new database, and the scan shift simulation takes
-the chain lengths from it, so the chain that gains the register is shifted with 784 flops.
+Release 1.2's synthesis left out bit 15 of the SPI write data register (``hold_data[15]``) and
+the shift register stage that feeds it (``shift_in[14]``), because nothing read CTRL bit 15.
+Revision 2 reads the bit, so the ECO adds these two flops of ``spi_slave`` beside
+``err_irq_en``. The RTL of ``spi_slave`` does not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Register
+     - Clock and reset taken from
+   * - ``u_regs.err_irq_en``
+     - ``u_regs.irq_en``, on the leaf net below ``u_regs.u_config_gate``
+   * - ``u_spi.hold_data[15]``
+     - its neighbours of the SPI hold registers, on the ``spi_sclk`` tree
+   * - ``u_spi.shift_in[14]``
+     - ``u_spi.shift_in[12]``, on the ``spi_sclk`` tree
+
+Each new register takes its clock from the leaf net of the register named, so the tree gains a
+sink there and no cell, and its arrival equals that register's within the leaf wire's delay.
+They are the only additions that sign-off's frozen clock tree may see, and they are listed there
+with this reason. In scan shift each passes its neighbour's bit on like every other flop. The
+ECO stage writes the chain report again for the new database, and the scan shift simulation
+takes the chain lengths from it, so each chain that gains a register is shifted with 784 flops.
 
 Timing
 ------
@@ -147,16 +168,19 @@ alone:
      - with the error interrupt raised in mid-traffic, ``rst_n``, the core, sample and result
        soft resets each alone, and an access in the first cycle after each ends
 
-A counter saturated at 0xFFFF needs 65,535 drops or misses, which the bench cannot reach in its
-time, so saturation with the error interrupt is argued from the rule (a saturated counter is not
-0) and listed as a case no bench run covers.
+A third run of the copy, ``err_saturate``, drives MISSED to 0xFFFF with real misses and sets
+``err_irq_en`` there. It takes about 70 ms of simulated time, too long for sign-off's twelve
+runs, so it runs alone in CI. DROPPED cannot be saturated in a bench run, because the engine
+allows at most one drop per SF7 window, so 65,535 drops take at least 0.44 s of simulated time.
+DROPPED's saturation rests on the rule that a saturated counter is not 0, which MISSED's run
+shows for the shared logic.
 
 Frozen layout and targets
 -------------------------
 
 The ECO's sign-off configuration includes the locked limits and adds a frozen table whose start
 is release 1.2's routed layout. It keeps the ports, the pins and their order, the outline, the
-placement and the clock tree. Its exceptions are ``err_irq_en`` and the gates that the ECO
+placement and the clock tree. Its exceptions are the three new registers and the gates that the ECO
 removes, listed by name with the reason, and the filler cells that give way to the new cells if
 the check counts them. Every requirement holds on the ECO'd chip at its own figures:
 timing in every mode and corner, port budgets, IR drop, current density, idle power within 15%,

@@ -581,8 +581,8 @@ takes its new value at edge 1.
 
 An event is dropped in the cycle in which it finds the queue full, and DROPPED counts it at the
 edge that ends that cycle (edge 0), so ``irq`` rises at the next edge (edge 1). MISSED counts at
-most one window at an edge. Windows found missed together are counted at consecutive edges, two
-edges or more after the scheduler finds them, and neither a write that clears MISSED nor a soft
+most one window at an edge. Windows that miss at the same frame are counted at separate edges, in
+the order in which the scheduler finds them, and neither a write that clears MISSED nor a soft
 reset discards the windows still to be counted, so ``irq`` can rise again after such a write.
 The host clears the error interrupt by writing DROPPED and MISSED, each of which reads 0 after its
 write. A write that clears a counter in the cycle of an
@@ -759,7 +759,9 @@ only after its ``clk`` domain has seen ``spi_cs_n`` high out of reset. A frame w
 falls earlier is either received whole or ignored whole, and an ignored frame neither writes nor
 reads. The TAP runs from its first ``tck`` edge after ``trst_n`` rises. A ``smp_first`` that
 arrives after the sample handshake has ended starts frame numbering. An event that arrives in the
-first cycle after the result soft reset ends is sent.
+first cycle after the result soft reset ends, that is, one queued at the first ``clk`` edge after
+the edge at which CTRL.res_srst or CTRL.res_en changes back, is sent. One queued at that edge
+itself is not.
 
 Idle
 ----
@@ -794,7 +796,8 @@ mostly for idle power:
      - a word being sent, or an event available to the result port
    * - TIME: bits 7:4, and bits 15:8 with TIME_HI's count
      - a carry out of bits 3:0, and of bits 7:0 (with the cycle before it, for saturation),
-       and the cycle after a carry out of bit 15, in which TIME_HI's count steps
+       the cycle after a carry out of bit 15, in which TIME_HI's count steps, and a write to CTRL
+       or CNT_CLR, which clears TIME
 
 TIME counts in every cycle at idle, as at any other time. The cases that meet the gate behave as
 follows.

@@ -1183,6 +1183,10 @@ Revision 2 changes ``regs`` and the IDCODE constant of ``tap``, and nothing else
 * The ``irq`` register takes ``(irq_en & EV_COUNT != 0) | (err_irq_en & error_pending)``.
 * The TAP captures 0x24D43001 for IDCODE.
 
+The RTL of ``spi_slave`` is the same in both revisions, but release 1.2's synthesis left out bit 15
+of the SPI write data register and the shift register stage that feeds it, because no register
+read CTRL bit 15. In revision 2 these two flops are kept, so the chip gains three registers.
+
 The ``irq`` register is clocked ahead of the other registers (section Clocks, resets and modes),
 while DROPPED and MISSED are clocked behind the event gate near the register mean, so the new
 path loses that much of the period. In sign-off 9's layout at the slow corner, with 5% OCV
