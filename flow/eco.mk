@@ -1,0 +1,101 @@
+ECO_DIR ?= build/eco
+ECO_PATCH = eco/rtl.patch
+# the routed database that the ECO starts from, release 1.2's by default
+ECO_START ?= $(RESULTS_DIR)
+ECO_RTL_FILES = $(addprefix $(ECO_DIR)/,$(RTL_FILES))
+ECO_RTL_STAMP = $(ECO_DIR)/rtl/.patched
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_NETLIST = $(ECO_SYNTH_DIR)/mazzano.v
+ECO_CONES = $(ECO_DIR)/cones.tcl
+# --whole-cones copies the cones down to registers, ports and macros, and
+# shares no logic of the routed netlist
+ECO_CONES_FLAGS ?=
+export ECO_RESULTS = $(ECO_DIR)/flow
+ECO_LOGS = $(ECO_RESULTS)/logs
+
+# The GDS is made by a second make whose RESULTS_DIR is the ECO's folder, with
+# the release's own recipe from flow.mk, so the ECO's rules stand aside there.
+ifneq ($(RESULTS_DIR),$(ECO_RESULTS))
+
+# patched copy of the RTL
+$(ECO_RTL_STAMP): $(wildcard rtl/*) $(ECO_PATCH)
+	@rm -rf $(ECO_DIR)/rtl
+	@mkdir -p $(ECO_DIR)
+	cp -r rtl $(ECO_DIR)/rtl
+	patch -p1 -s --no-backup-if-mismatch -d $(ECO_DIR) < $(ECO_PATCH)
+	@touch $@
+
+$(ECO_RTL_FILES): | $(ECO_RTL_STAMP) ;
+
+# the start's netlist and chain report are written with its routed database
+$(ECO_START)/8_route.v $(ECO_START)/reports/scan_chains.txt: | $(ECO_START)/8_route.odb ;
+
+# changed registers and the cones that feed them
+$(ECO_CONES): $(ECO_NETLIST) $(ECO_START)/8_route.v flow/scripts/eco_cones.py
+	set -o pipefail; $(PYTHON) flow/scripts/eco_cones.py --routed $(ECO_START)/8_route.v --new $(ECO_NETLIST) \
+	  --liberty $(SLOW_LIB_FILES) --held-low scan_en $(SCAN_OUT_SELECT)/p2c $(ECO_CONES_FLAGS) --out $@ | tee $(ECO_DIR)/cones.log
+
+# layout steps, each on the database of the one before
+define eco_step
+	@mkdir -p $(ECO_LOGS) $(ECO_RESULTS)/reports
+	@echo "eco: $(1)"
+	@start=$$(date +%s); \
+	  ECO_STEP=$(1) ECO_START=$(ECO_START) ECO_CONES=$(ECO_CONES) $(PNR) flow/eco.tcl > $(ECO_LOGS)/$(1).log 2>&1 \
+	  || { tail -40 $(ECO_LOGS)/$(1).log; echo "eco: $(1) failed, see $(ECO_LOGS)/$(1).log"; exit 1; }; \
+	  grep "^eco:" $(ECO_LOGS)/$(1).log; echo "eco: $(1) took $$(( $$(date +%s) - start )) s"
+endef
+
+ECO_STEP_SCRIPTS = flow/eco.tcl flow/scenes.tcl flow/settings.mk
+
+$(ECO_RESULTS)/8_1_netlist.odb: $(ECO_START)/8_route.odb $(ECO_CONES) $(ECO_STEP_SCRIPTS)
+	$(call eco_step,netlist)
+
+$(ECO_RESULTS)/8_2_scan.odb: $(ECO_RESULTS)/8_1_netlist.odb $(ECO_START)/reports/scan_chains.txt $(ECO_STEP_SCRIPTS)
+	$(call eco_step,scan)
+
+$(ECO_RESULTS)/8_3_place.odb: $(ECO_RESULTS)/8_2_scan.odb $(ECO_STEP_SCRIPTS)
+	$(call eco_step,place)
+
+$(ECO_RESULTS)/8_4_repair.odb: $(ECO_RESULTS)/8_3_place.odb $(ECO_STEP_SCRIPTS)
+	$(call eco_step,repair)
+
+$(ECO_RESULTS)/8_route.odb: $(ECO_RESULTS)/8_4_repair.odb flow/clock_arrivals.tcl $(ECO_STEP_SCRIPTS)
+	$(call eco_step,route)
+
+$(ECO_RESULTS)/8_route.def $(ECO_RESULTS)/8_route.v: $(ECO_RESULTS)/8_route.odb ;
+
+# the release's GDS recipe on the ECO's routed DEF; the second make takes the
+# routed database as given (-o), so the old GDS goes first
+$(ECO_RESULTS)/9_final.gds $(ECO_RESULTS)/9_final.def &: $(ECO_RESULTS)/8_route.odb flow/scripts/stream.py flow/scripts/fill.py
+	rm -f $(ECO_RESULTS)/9_final.gds $(ECO_RESULTS)/9_final.def
+	$(MAKE) --no-print-directory RESULTS_DIR=$(ECO_RESULTS) -o $(ECO_RESULTS)/8_route.odb \
+	  $(ECO_RESULTS)/9_final.gds $(ECO_RESULTS)/9_final.def
+
+.PHONY: eco-rtl eco-synth eco-cones eco-netlist eco-scan eco-place eco-repair eco-route eco-final eco-equiv eco-scan-shift
+eco-rtl: $(ECO_RTL_STAMP)
+eco-synth: $(ECO_NETLIST)
+eco-cones: $(ECO_CONES)
+eco-netlist: $(ECO_RESULTS)/8_1_netlist.odb
+eco-scan: $(ECO_RESULTS)/8_2_scan.odb
+eco-place: $(ECO_RESULTS)/8_3_place.odb
+eco-repair: $(ECO_RESULTS)/8_4_repair.odb
+eco-route: $(ECO_RESULTS)/8_route.odb
+eco-final: $(ECO_RESULTS)/9_final.gds $(ECO_RESULTS)/9_final.def
+
+# the chains of the ECO's routed netlist shifted
+eco-scan-shift: $(ECO_RESULTS)/8_route.v
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_RESULTS)/8_route.v CHECKS_DIR=$(ECO_DIR)/checks
+
+endif
+
+# the routed ECO'd chip with the added cells marked, and the area around them
+$(ECO_RESULTS)/8_route.png $(ECO_RESULTS)/8_route_zoom.png &: $(ECO_RESULTS)/8_route.odb flow/eco_picture.tcl
+	@echo "eco: picture"
+	@PICTURE_DEF=$(ECO_RESULTS)/8_route.def PICTURE_PNG=$(ECO_RESULTS)/8_route.png PICTURE_ZOOM_PNG=$(ECO_RESULTS)/8_route_zoom.png \
+	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PICTURE_ZOOM_RESOLUTION=0.5 ECO_CHANGES=$(ECO_RESULTS)/reports/eco_changes.txt \
+	  QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) flow/eco_picture.tcl > $(ECO_LOGS)/picture.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/picture.log; exit 1; }
+	@grep "^eco picture:" $(ECO_LOGS)/picture.log
+
+.PHONY: eco-picture
+eco-picture: $(ECO_RESULTS)/8_route.png $(ECO_RESULTS)/8_route_zoom.png
