@@ -408,9 +408,13 @@ numbering above. Each was fixed in the documents or the plan before the RTL patc
        ``scan_en`` and ``test_mode`` are held at 0.
      - medium
      - The patterns hold ``scan_en`` and ``test_mode`` at 0 and weight register bits towards 0,
-       and the netlist of the ECO's first step is proved equal to the new synthesized netlist
-       before placement.
-     - The ECO stage's equivalence step; sign-off's equiv check on the ECO'd layout.
+       and the netlist of the ECO's first step is compared with the new synthesized netlist at
+       every register, port and macro pin on fresh patterns before placement. A proof at that
+       point was tried and gives no answer, because the equivalence proof does not conclude on a
+       routed netlist against RTL, release 1.2's included.
+     - The cone script's comparison before placement; sign-off's equiv check, which proves the
+       ECO'd layout equal to the new synthesized netlist; ``make eco-equiv``, which proves that
+       netlist equal to the patched RTL.
    * - 31
      - Repair on the touched nets could resize the old cells that drive them, or buffer the
        clock leaf net that the new register joins, against the plan's bounds of no resized cell

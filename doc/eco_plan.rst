@@ -41,8 +41,9 @@ The stage starts from release 1.2's routed database and saves a database after e
    bits weighted towards 0 so that wide ORs and compares take both values. Each net of the new
    netlist whose function already exists in the routed netlist is taken from there, and only the
    gates that compute something new are copied, with new names. The old gates that lose every
-   load are removed. Because a random match is no proof, the netlist of this step is proved equal
-   to the new synthesized netlist before anything is placed.
+   load are removed. Because a random match is no proof, the netlist of this step is compared
+   with the new synthesized netlist at every pin on fresh patterns before anything is placed,
+   and the proof of the ECO'd layout against that netlist is sign-off's equiv check.
 2. Scan. Each new register is the routed chip's scan flop and joins the nearest chain of 783
    flops that no other new register has joined, between two neighbours of that chain, so that
    every chain holds 783 or 784 flops.

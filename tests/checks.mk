@@ -174,14 +174,16 @@ idle-power-test:
 .PHONY: mbist-netlist mbist-netlist-test
 MBIST_NETLIST ?= $(FLOW_NETLIST)
 
+MBIST_TB ?= tests/mbist_fault/tb_mbist_netlist.sv
+
 # $(1) netlist, $(2) work folder, $(3) plusargs
 mbist_netlist_run = mkdir -p $(2) && rm -f $(2)/sim.log && \
-	printf '%s\n' $(SCAN_MODELS) $(1) +incdir+tests/units_b tests/mbist_fault/tb_mbist_netlist.sv > $(2)/files.f && \
+	printf '%s\n' $(SCAN_MODELS) $(1) +incdir+tests/units_b $(MBIST_TB) > $(2)/files.f && \
 	{ $(call gate_sim,$(2)/files.f,tb_mbist_netlist,$(2)/sim.log,$(3)); simulated=$$?; \
 	  grep -iE "^MBIST|error|timeout" $(2)/sim.log | tail -20; \
 	  [ $$simulated -eq 0 ] && grep -q "^MBIST PASS" $(2)/sim.log && ! grep -q "^MBIST ERROR" $(2)/sim.log; }
 
-mbist-netlist: $(MBIST_NETLIST) $(SCAN_CELL_MODELS)
+mbist-netlist: $(MBIST_NETLIST) $(SCAN_CELL_MODELS) $(MBIST_TB)
 	@$(call mbist_netlist_run,$(MBIST_NETLIST),$(CHECKS_DIR)/mbist)
 
 # the fail-map bit of accumulator 1 loses its input, so its planted fault goes unreported
@@ -205,3 +207,29 @@ hold-cells-test:
 	@if $(PYTHON) flow/scripts/hold_cells.py tests/cases/hold_cells/no_hold.v > /dev/null; then \
 	  echo "hold-cells-test: FAIL, a netlist without hold cells passed"; exit 1; fi
 	@echo "hold-cells-test: PASS"
+
+# revision 2's directed cases, each run alone on the patched RTL with the
+# patched testbench; sign-off runs the first two inside its regs and resets runs
+.PHONY: eco-bench
+ECO_BENCH_TESTS = err_irq err_resets err_saturate
+ECO_BENCH_DIR = $(ECO_DIR)/checks/bench
+
+eco-bench: $(ECO_RTL_FILES) $(ECO_TB_FILES)
+	@mkdir -p $(ECO_BENCH_DIR)
+	@printf '%s\n' $(ECO_RTL_FILES) $(ECO_TB_FILES) > $(ECO_BENCH_DIR)/files.f
+	@set -e; for test in $(ECO_BENCH_TESTS); do \
+	  echo "eco-bench: $$test"; \
+	  ( $(call bench_sim,$(ECO_BENCH_DIR)/files.f,mazzano_tb,$(ECO_BENCH_DIR)/$$test.log,+test=$$test +period_ns=10) ) \
+	    || { echo "eco-bench: $$test FAILED, see $(ECO_BENCH_DIR)/$$test.log"; exit 1; }; \
+	done
+
+# the same runs on release 1.2's RTL must fail
+.PHONY: eco-bench-test
+eco-bench-test: $(ECO_TB_FILES)
+	@mkdir -p $(ECO_BENCH_DIR)/release
+	@printf '%s\n' $(RTL_FILES) $(ECO_TB_FILES) > $(ECO_BENCH_DIR)/release/files.f
+	@set -e; for test in err_irq err_resets; do \
+	  if ( $(call bench_sim,$(ECO_BENCH_DIR)/release/files.f,mazzano_tb,$(ECO_BENCH_DIR)/release/$$test.log,+test=$$test +period_ns=10) ); then \
+	    echo "eco-bench-test: FAIL, $$test passed on release 1.2's RTL"; exit 1; fi; \
+	  echo "eco-bench-test: $$test failed on release 1.2's RTL as expected"; \
+	done
