@@ -88,14 +88,15 @@ eco-scan-shift: $(ECO_RESULTS)/8_route.v
 
 endif
 
-# the routed ECO'd chip with the added cells marked, and the area around them
-$(ECO_RESULTS)/8_route.png $(ECO_RESULTS)/8_route_zoom.png &: $(ECO_RESULTS)/8_route.odb flow/eco_picture.tcl
+# the routed ECO'd chip with rings around the added cells, which the
+# picture alone shows a pixel or two wide
+$(ECO_RESULTS)/8_route.png: $(ECO_RESULTS)/8_route.odb flow/eco_picture.tcl flow/scripts/mark_cells.py
 	@echo "eco: picture"
-	@PICTURE_DEF=$(ECO_RESULTS)/8_route.def PICTURE_PNG=$(ECO_RESULTS)/8_route.png PICTURE_ZOOM_PNG=$(ECO_RESULTS)/8_route_zoom.png \
-	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) PICTURE_ZOOM_RESOLUTION=0.5 ECO_CHANGES=$(ECO_RESULTS)/reports/eco_changes.txt \
+	@PICTURE_DEF=$(ECO_RESULTS)/8_route.def PICTURE_PNG=$(ECO_RESULTS)/8_route_plain.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	  QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) flow/eco_picture.tcl > $(ECO_LOGS)/picture.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/picture.log; exit 1; }
-	@grep "^eco picture:" $(ECO_LOGS)/picture.log
+	@$(PYTHON) flow/scripts/mark_cells.py --png $(ECO_RESULTS)/8_route_plain.png --def $(ECO_RESULTS)/8_route.def \
+	  --changes $(ECO_RESULTS)/reports/eco_changes.txt --out $@
 
 .PHONY: eco-picture
-eco-picture: $(ECO_RESULTS)/8_route.png $(ECO_RESULTS)/8_route_zoom.png
+eco-picture: $(ECO_RESULTS)/8_route.png
