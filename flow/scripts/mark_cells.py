@@ -29,7 +29,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--changes", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--radius", type=int, default=14)
+    parser.add_argument("--radius", type=int, default=24)
     args = parser.parse_args()
 
     added = set()
@@ -63,7 +63,7 @@ def main():
         px = left + (x - die[0]) * scale_x
         py = bottom - (y - die[1]) * scale_y
         draw.append(f"circle {px:.0f},{py:.0f} {px + args.radius:.0f},{py:.0f}")
-    subprocess.run(["convert", args.png, "-fill", "none", "-stroke", "#00ffff", "-strokewidth", "3",
+    subprocess.run(["convert", args.png, "-fill", "none", "-stroke", "#00ffff", "-strokewidth", "6",
                     "-draw", " ".join(draw), args.out], check=True)
     print(f"mark_cells: {len(places)} cells marked")
 
