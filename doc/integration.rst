@@ -11,8 +11,11 @@ The chip is flat on IHP SG13G2, with twelve SRAMs inside a ring of 71 pads on a
 die of 3,477.6 um square. Its behaviour is specified in the Mazzano-CPD
 specification and, at the ports and registers, in the Mazzano-CPD interface
 document. The position of every pad is given in the pad map. Release 1.2 is the
-commit 25092e5, whose whole ``make signoff`` is sign-off 9 (SIGNOFF PASS). Figures
-below are those of sign-off 9 unless a row names another run.
+commit 25092e5, whose whole ``make signoff`` is sign-off 9 (SIGNOFF PASS). Release 1.3
+is revision 2 of the interface, made as an ECO on release 1.2's layout (run record ECO 1):
+it adds the error interrupt (CTRL.err_irq_en, STATUS[7]) and returns IDCODE version 2,
+and its pins, outline, placement and clock tree are release 1.2's. Figures below are those
+of sign-off 9 unless a row names another run.
 
 Supplies
 --------
@@ -293,7 +296,7 @@ MBIST.
      - Result
    * - 1
      - Pulse ``trst_n`` low, or clock five ``tck`` edges with ``tms`` high.
-     - IDCODE 0x14D43001 is selected.
+     - IDCODE 0x24D43001 is selected (0x14D43001 in release 1.2 and earlier).
    * - 2
      - Shift-IR 0b1000.
      - MBIST is selected.
@@ -334,7 +337,8 @@ test, and busy, done and fail then read 0. The fail map names the SRAM:
 On sign-off 9's routed netlist, driven at its pins through the TAP at the core
 clock, the IDCODE reads 0x14d43001, a test with no fault passes every SRAM, and a
 stuck-at bit planted in each of the twelve SRAMs in turn is reported in its
-fail-map bit (``make mbist-netlist``). The same test runs on the RTL
+fail-map bit (``make mbist-netlist``). The test's copy for release 1.3 expects
+0x24d43001. The same test runs on the RTL
 (tests/mbist_fault).
 
 Power
