@@ -90,7 +90,7 @@ endif
 
 # the routed ECO'd chip with rings around the added cells, which the
 # picture alone shows a pixel or two wide
-$(ECO_RESULTS)/8_route.png: $(ECO_RESULTS)/8_route.odb flow/eco_picture.tcl flow/scripts/mark_cells.py
+$(ECO_RESULTS)/8_route_eco.png: $(ECO_RESULTS)/8_route.odb flow/eco_picture.tcl flow/scripts/mark_cells.py
 	@echo "eco: picture"
 	@PICTURE_DEF=$(ECO_RESULTS)/8_route.def PICTURE_PNG=$(ECO_RESULTS)/8_route_plain.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	  QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) flow/eco_picture.tcl > $(ECO_LOGS)/picture.log 2>&1 \
@@ -99,4 +99,4 @@ $(ECO_RESULTS)/8_route.png: $(ECO_RESULTS)/8_route.odb flow/eco_picture.tcl flow
 	  --changes $(ECO_RESULTS)/reports/eco_changes.txt --out $@
 
 .PHONY: eco-picture
-eco-picture: $(ECO_RESULTS)/8_route.png
+eco-picture: $(ECO_RESULTS)/8_route_eco.png
