@@ -63,29 +63,13 @@ signoff: eco-final $(ECO_RTL_FILES) $(ECO_TB_FILES)
 # release 1.2's own sign-off, on the layout that make rebuilds without the ECO
 # equiv proves the synthesized netlist against the RTL, which with sign-off's equiv
 # stands in for sign-off's RTL comparison while that one fails only in the whole run
+.PHONY: signoff-release-1.2
 signoff-release-1.2: flow-final
 	status=0; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k equiv scan-shift xcheck current-density reports idle-power idle-breakdown mbist-netlist hold-cells FLOW_NETLIST=$(RESULTS_DIR)/8_route.v || status=1; \
 	exit $$status
 
-# patched copies of the testbench and of the netlist MBIST test
-ECO_TESTS_PATCH = eco/tests.patch
-ECO_TB_FILES = $(addprefix $(ECO_DIR)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')) \
-	$(ECO_DIR)/tests/mbist_fault/tb_mbist_netlist.sv
-
-$(ECO_DIR)/tb/.patched: $(wildcard tb/*.sv) tests/mbist_fault/tb_mbist_netlist.sv $(ECO_TESTS_PATCH)
-	@rm -rf $(ECO_DIR)/tb $(ECO_DIR)/tests
-	@mkdir -p $(ECO_DIR)/tests/mbist_fault
-	cp -r tb $(ECO_DIR)/tb
-	cp tests/mbist_fault/tb_mbist_netlist.sv $(ECO_DIR)/tests/mbist_fault/
-	patch -p1 -s --no-backup-if-mismatch -d $(ECO_DIR) < $(ECO_TESTS_PATCH)
-	@touch $@
-
-$(ECO_TB_FILES): $(ECO_DIR)/tb/.patched ;
-
-.PHONY: eco-tests signoff-release-1.2
-eco-tests: $(ECO_DIR)/tb/.patched
 
 # hand-off views of the ECO'd chip (revision 2), built and read back by a
 # second make whose results folder is the ECO's, where the views' rules of

@@ -30,6 +30,24 @@ $(ECO_RTL_FILES): | $(ECO_RTL_STAMP) ;
 # the start's netlist and chain report are written with its routed database
 $(ECO_START)/8_route.v $(ECO_START)/reports/scan_chains.txt: | $(ECO_START)/8_route.odb ;
 
+# patched copies of the testbench and of the netlist MBIST test
+ECO_TESTS_PATCH = eco/tests.patch
+ECO_TB_FILES = $(addprefix $(ECO_DIR)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')) \
+	$(ECO_DIR)/tests/mbist_fault/tb_mbist_netlist.sv
+
+$(ECO_DIR)/tb/.patched: $(wildcard tb/*.sv) tests/mbist_fault/tb_mbist_netlist.sv $(ECO_TESTS_PATCH)
+	@rm -rf $(ECO_DIR)/tb $(ECO_DIR)/tests
+	@mkdir -p $(ECO_DIR)/tests/mbist_fault
+	cp -r tb $(ECO_DIR)/tb
+	cp tests/mbist_fault/tb_mbist_netlist.sv $(ECO_DIR)/tests/mbist_fault/
+	patch -p1 -s --no-backup-if-mismatch -d $(ECO_DIR) < $(ECO_TESTS_PATCH)
+	@touch $@
+
+$(ECO_TB_FILES): $(ECO_DIR)/tb/.patched ;
+
+.PHONY: eco-tests
+eco-tests: $(ECO_DIR)/tb/.patched
+
 # changed registers and the cones that feed them
 $(ECO_CONES): $(ECO_NETLIST) $(ECO_START)/8_route.v flow/scripts/eco_cones.py
 	set -o pipefail; $(PYTHON) flow/scripts/eco_cones.py --routed $(ECO_START)/8_route.v --new $(ECO_NETLIST) \

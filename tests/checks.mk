@@ -213,23 +213,31 @@ hold-cells-test:
 .PHONY: eco-bench
 ECO_BENCH_TESTS = err_irq err_resets err_saturate
 ECO_BENCH_DIR = $(ECO_DIR)/checks/bench
+# the bench's cell models and the kit's SRAM models come first, as in sign-off
+ECO_BENCH_MODELS = $(filter %/RM_IHPSG13_1P_core_behavioral_bm_bist.v %/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	%/$(RING_MASTER).v %/$(BANK_MASTER).v,$(KIT_MODELS)) $(addprefix $(ECO_DIR)/,$(wildcard tb/models/*.v))
+ECO_BENCH_FILES = $(ECO_BENCH_MODELS) $(filter-out %/tb_mbist_netlist.sv,$(ECO_TB_FILES))
 
 eco-bench: $(ECO_RTL_FILES) $(ECO_TB_FILES)
 	@mkdir -p $(ECO_BENCH_DIR)
-	@printf '%s\n' $(ECO_RTL_FILES) $(ECO_TB_FILES) > $(ECO_BENCH_DIR)/files.f
+	@printf '%s\n' $(ECO_RTL_FILES) $(ECO_BENCH_FILES) > $(ECO_BENCH_DIR)/files.f
 	@set -e; for test in $(ECO_BENCH_TESTS); do \
 	  echo "eco-bench: $$test"; \
 	  ( $(call bench_sim,$(ECO_BENCH_DIR)/files.f,mazzano_tb,$(ECO_BENCH_DIR)/$$test.log,+test=$$test +period_ns=10) ) \
 	    || { echo "eco-bench: $$test FAILED, see $(ECO_BENCH_DIR)/$$test.log"; exit 1; }; \
 	done
 
-# the same runs on release 1.2's RTL must fail
+# the same runs on release 1.2's RTL must fail by their checks, not by a
+# missing file or a build error
 .PHONY: eco-bench-test
 eco-bench-test: $(ECO_TB_FILES)
 	@mkdir -p $(ECO_BENCH_DIR)/release
-	@printf '%s\n' $(RTL_FILES) $(ECO_TB_FILES) > $(ECO_BENCH_DIR)/release/files.f
+	@printf '%s\n' $(RTL_FILES) $(ECO_BENCH_FILES) > $(ECO_BENCH_DIR)/release/files.f
 	@set -e; for test in err_irq err_resets; do \
-	  if ( $(call bench_sim,$(ECO_BENCH_DIR)/release/files.f,mazzano_tb,$(ECO_BENCH_DIR)/release/$$test.log,+test=$$test +period_ns=10) ); then \
+	  log=$(ECO_BENCH_DIR)/release/$$test.log; \
+	  if ( $(call bench_sim,$(ECO_BENCH_DIR)/release/files.f,mazzano_tb,$$log,+test=$$test +period_ns=10) ); then \
 	    echo "eco-bench-test: FAIL, $$test passed on release 1.2's RTL"; exit 1; fi; \
-	  echo "eco-bench-test: $$test failed on release 1.2's RTL as expected"; \
+	  grep -q "^BENCH FAIL" $$log && grep -qE "[0-9]+ of [0-9]+ checks failed" $$log \
+	    || { echo "eco-bench-test: FAIL, $$test did not reach its checks, see $$log"; exit 1; }; \
+	  echo "eco-bench-test: $$test failed its checks on release 1.2's RTL as expected"; \
 	done
