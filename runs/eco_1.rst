@@ -155,7 +155,12 @@ The flow's own extracted timing equals release 1.2's: worst setup +0.271 ns and 
      - at least +6.48
      - at least +0.17
 
-The route left no DRC violation and no antenna fault. The workload's power in sign-off's power
+The route left no DRC violation and no antenna fault. The clock tree's figures after routing
+are release 1.2's: clk insertion 4.53 ns and skew 0.62 ns at the slow corner, 1.84 and 0.24 ns
+at the fast corner (``flow/scripts/clock_tree.py`` on the route's clock arrivals), and the
+``irq`` register is 0.97 ns ahead of the register mean, as before. The global routes that the
+route step loads and extends overflow their gcell edges by 5 tracks (4 after release 1.2's
+incremental route). The workload's power in sign-off's power
 check is 17.82 mW, as in sign-off 9 (17.82 mW). The patched testbench passes its 12 sign-off
 runs on the patched RTL (49 s in all), with coverage passing and the mutants of the patched RTL
 at 27 of 30 and 17 of 20, the six survivors being those listed in tb/README.rst, none in the new
