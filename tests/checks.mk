@@ -141,7 +141,8 @@ $(IDLE_RUN)/report.json: $(SIGNOFF_RUN)/report.json
 	$(SIGNOFF) --only power -D workload=$(IDLE_WORKLOAD) -D power_from=idle_start_ns -D power_to=idle_end_ns --out $(IDLE_RUN)
 
 idle-power: $(IDLE_RUN)/report.json
-	$(PYTHON) flow/scripts/idle_power.py --workload $(SIGNOFF_RUN)/report.json --idle $(IDLE_RUN)/report.json
+	$(PYTHON) flow/scripts/idle_power.py --workload $(SIGNOFF_RUN)/report.json --idle $(IDLE_RUN)/report.json \
+	  --layout $(DENSITY_DEF)
 
 # idle power by clock structure
 .PHONY: idle-breakdown idle-breakdown-test
@@ -169,6 +170,13 @@ idle-power-test:
 	  if [ $$result != $$expected ]; then echo "idle-power-test: FAIL, case $$case gave $$result"; exit 1; fi; \
 	  echo "idle-power-test: case $$case gave $$result as expected"; \
 	done
+	@$(PYTHON) flow/scripts/idle_power.py --workload $(IDLE_CASES)/workload_frozen.json --idle $(IDLE_CASES)/idle_pass.json \
+	  --layout build/flow/9_final.def > $(CHECKS_DIR)/idle_power_frozen.log 2>&1 \
+	  || { cat $(CHECKS_DIR)/idle_power_frozen.log; echo "idle-power-test: FAIL, a frozen start beside the named layout failed"; exit 1; }
+	@if $(PYTHON) flow/scripts/idle_power.py --workload $(IDLE_CASES)/workload_frozen.json --idle $(IDLE_CASES)/idle_pass.json \
+	    > $(CHECKS_DIR)/idle_power_frozen_unnamed.log 2>&1; then \
+	  echo "idle-power-test: FAIL, a layout that the idle run lacks passed"; exit 1; fi
+	@echo "idle-power-test: the named layout passes beside a frozen start, and an unnamed one fails"
 
 # mbist through the tap, gate level
 .PHONY: mbist-netlist mbist-netlist-test

@@ -40,6 +40,8 @@ def main():
     parser.add_argument("--workload", required=True, help="report.json of the run on the workload")
     parser.add_argument("--idle", required=True, help="report.json of the run on the idle case")
     parser.add_argument("--limit-pct", type=float, default=15.0)
+    parser.add_argument("--layout", action="append", default=[],
+                        help="the layout that the power check reads; by default every layout the workload run read")
     args = parser.parse_args()
 
     try:
@@ -49,9 +51,14 @@ def main():
         # both runs must rest on the same layout and extraction
         workload_inputs = workload_report.get("inputs", {})
         idle_inputs = idle_report.get("inputs", {})
-        layouts = [name for name in workload_inputs if name.endswith(LAYOUT_SUFFIXES)]
+        # a whole run also reads layouts that the power check does not, such
+        # as the start of a frozen comparison, so the power check's own can be named
+        layouts = args.layout or [name for name in workload_inputs if name.endswith(LAYOUT_SUFFIXES)]
         if not layouts:
             raise CheckError("the workload report names no layout among its inputs")
+        absent = [name for name in layouts if name not in workload_inputs]
+        if absent:
+            raise CheckError("the workload run did not read " + ", ".join(absent))
         differing = [name for name in workload_inputs.keys() & idle_inputs.keys()
                      if workload_inputs[name] != idle_inputs[name]]
         missing = [name for name in layouts if name not in idle_inputs]
