@@ -25,7 +25,7 @@ synth: $(SYNTH_NETLIST)
 equiv: equiv-synth
 
 # written beside the placed database
-$(FLOW_NETLIST) $(PLACED_DEF): $(RESULTS_DIR)/5_place.odb ;
+$(RESULTS_DIR)/5_place.v $(PLACED_DEF): $(RESULTS_DIR)/5_place.odb ;
 
 # checks that CI runs
 test: signoff-function flow-place equiv-flow signoff-early flow-check flow-check-test \
