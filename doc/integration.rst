@@ -15,7 +15,10 @@ commit 25092e5, whose whole ``make signoff`` is sign-off 9 (SIGNOFF PASS). Relea
 is revision 2 of the interface, made as an ECO on release 1.2's layout (run record ECO 1):
 it adds the error interrupt (CTRL.err_irq_en, STATUS[7]) and returns IDCODE version 2,
 and its pins, outline, placement and clock tree are release 1.2's. Figures below are those
-of sign-off 9 unless a row names another run.
+of sign-off 9 unless a row names another run. Sign-off 10, the whole sign-off of the ECO'd
+chip, gave the same timing, port, IR and power figures within 0.01 ns and 0.01 mV, and
+``make handoff`` builds the views of the ECO'd chip, whose clock-to-output arcs equal
+release 1.2's.
 
 Supplies
 --------

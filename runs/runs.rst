@@ -437,6 +437,26 @@ the pad ring's fillers, corners and bond pads.
      - 7.24
      - 30,995
      - `sign-off 9 <signoff_9.rst>`_
+   * - ECO 1, revision 2 on release 1.2's routed layout (58 cells added, 22 removed)
+     - GDS, partial sign-off
+     - +0.27 (flow), +0.66 (sign-off)
+     - 0.0
+     - +0.13 (flow), +0.14 (sign-off)
+     - 5 (over the cut capacity, the ECO's global routes)
+     - 0
+     - 7.24
+     - 31,105 (patched RTL)
+     - `ECO 1 <eco_1.rst>`_
+   * - sign-off 10, ECO 1's layout: revision 2, release 1.3 candidate
+     - GDS, sign-off (OPEN: nets_rerouted)
+     - +0.66 (sign-off)
+     - 0.0
+     - +0.14 (sign-off, fast)
+     - 5 (over the cut capacity, the ECO's global routes)
+     - 0 (sign-off DRC)
+     - 7.24
+     - 31,105 (patched RTL)
+     - `sign-off 10 <signoff_10.rst>`_
 
 RTL freeze. The RTL of commit 862c719 is frozen, the commit that records sign-off 5, with
 the outline of sign-off 5: core 2,691.36 um square, die 3,477.6 um square (12,093,701.76

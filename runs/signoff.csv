@@ -18,3 +18,22 @@ mazzano,setup_slack_ns,0.662717
 mazzano,synth_cells,30963
 mazzano,timed_endpoints,68539
 mazzano,wire_length_um,3.3159e+06
+mazzano-eco,bench_engine_load_pct,36.43
+mazzano-eco,bench_idle_end_ns,242195
+mazzano-eco,bench_idle_start_ns,42195
+mazzano-eco,bench_sf12_window_cycles,28713
+mazzano-eco,bench_workload_end_ns,4.84429e+06
+mazzano-eco,bench_workload_start_ns,738241
+mazzano-eco,cell_area_um2,754876
+mazzano-eco,core_area_um2,7.24342e+06
+mazzano-eco,die_area_um2,1.20937e+07
+mazzano-eco,excepted_endpoints,2850
+mazzano-eco,exceptions,23
+mazzano-eco,hold_slack_ns,0.139808
+mazzano-eco,max_delays_ns,10
+mazzano-eco,period_ns,10
+mazzano-eco,power_mw,17.819
+mazzano-eco,setup_slack_ns,0.661209
+mazzano-eco,synth_cells,31073
+mazzano-eco,timed_endpoints,68569
+mazzano-eco,wire_length_um,3.32375e+06
