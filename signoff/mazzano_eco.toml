@@ -9,13 +9,8 @@ patience = 8
 [frozen]
 start = "build/flow/8_route.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-  "u_core.u_regs.err_irq_en*", "u_core.u_spi.hold_data[15]*", "u_core.u_spi.shift_in[14]*",
-  "_39456_", "_39847_", "_48817_", "_48819_", "_49877_", "_39455_", "load_slew10046", "_39845_",
-  "load_slew10837", "_48815_", "_48816_", "_48818_", "_39454_", "_39446_", "load_slew10020",
-  "_39844_", "_39846_", "_39450_", "rebuffer11665", "_39843_", "_39839_", "rebuffer11664"
-]
-reason = "revision 2 adds err_irq_en and the two SPI flops of write data bit 15, which release 1.2's synthesis left out because nothing read that bit; each joins the clock leaf net of a register beside it, so the tree gains sinks and no cell. The other names are the gates of release 1.2 that lost every load to the new cones and were removed (the ECO's eco_swept.txt report)"
+except = ["u_core.u_regs.err_irq_en*", "u_core.u_spi.hold_data[15]*", "u_core.u_spi.shift_in[14]*"]
+reason = "revision 2 adds err_irq_en and the two SPI flops of write data bit 15, which release 1.2's synthesis left out because nothing read that bit; each joins the clock leaf net of a register beside it, so the tree gains sinks and no cell. No cell of release 1.2 is removed: the changed registers keep their old cones, joined to the new logic by one gate each (the ECO's eco_swept.txt report is empty)"
 
 # the ECO's own bounds, from the estimate of the revision 2 ECO plan
 [[goal]]

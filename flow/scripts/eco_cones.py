@@ -487,7 +487,83 @@ def routed_functions(netlist, library, simulator):
     return {value: net for value, (_, net) in found.items()}
 
 
-def patched(routed, new, library, registers, cells, leaves, names, reconnect):
+# gates that join a changed register's old next state (old) with one or two
+# nets (a, b) of the new cone or the routed netlist: the cell, its pins for
+# old, a and b, and the value it gives
+JOINS = (
+    ("sg13g2_or2_1", ("A", "B"), lambda old, a, b, mask: old | a),
+    ("sg13g2_and2_1", ("A", "B"), lambda old, a, b, mask: old & a),
+    ("sg13g2_nand2b_1", ("A_N", "B"), lambda old, a, b, mask: old | (mask ^ a)),
+    ("sg13g2_nor2b_1", ("B_N", "A"), lambda old, a, b, mask: old & (mask ^ a)),
+    ("sg13g2_xor2_1", ("A", "B"), lambda old, a, b, mask: old ^ a),
+    ("sg13g2_xnor2_1", ("A", "B"), lambda old, a, b, mask: mask ^ old ^ a),
+)
+PAIR_JOINS = (
+    ("sg13g2_a21o_1", ("B1", "A1", "A2"), lambda old, a, b, mask: old | (a & b)),
+)
+
+
+def copy_cost(new, library, net, shared):
+    cells = set()
+    cone(new, library, net, cells, {}, shared)
+    return cells
+
+
+def join_old_state(new, library, new_sim, old, net, shared, mask, routed_values, copied):
+    """The cheapest gate that joins the routed netlist's old next state of a
+    changed register with one net, or with two, of the new netlist's cone so
+    that it gives the new next state; None if no such gate is found. The old
+    cone then stays as it is, and only the joined nets' cones are copied."""
+    target = new_sim.value(net)
+    whole = set()
+    leaves = {}
+    cone(new, library, net, whole, leaves)
+    candidates = sorted(set(leaves) | {each for instance in whole for pin, each in new.pins[instance].items()
+                                        if pin in library[new.masters[instance]].outputs})
+    values = {each: new_sim.value(each) for each in candidates}
+    # nets of the routed netlist serve as they are, at no cost
+    for value, routed_net in routed_values.items():
+        values[f"routed:{routed_net}"] = value
+    candidates = sorted(values)
+    costs = {}
+
+    def cost(nets):
+        cells = set()
+        for each in nets:
+            if each.startswith("routed:"):
+                continue
+            if each not in costs:
+                costs[each] = copy_cost(new, library, each, shared)
+            cells |= costs[each]
+        return cells - copied
+
+    best = None
+    for master, pins, function in JOINS:
+        for each in candidates:
+            if function(old, values[each], 0, mask) == target:
+                cells = cost([each])
+                rank = (len(cells), master, each)
+                if best is None or rank < best[0]:
+                    best = (rank, master, dict(zip(pins[1:], [each])), pins[0], cells)
+    if best is None or best[0][0] > 0:
+        # both nets must be 1 wherever the new state rises above the old one
+        rise = target & (mask ^ old)
+        covering = [each for each in candidates if values[each] & rise == rise]
+        for master, pins, function in PAIR_JOINS:
+            for index, first in enumerate(covering):
+                for second in covering[index + 1:]:
+                    if function(old, values[first], values[second], mask) == target:
+                        cells = cost([first, second])
+                        rank = (len(cells), master, first, second)
+                        if best is None or rank < best[0]:
+                            best = (rank, master, dict(zip(pins[1:], [first, second])), pins[0], cells)
+    if best is None:
+        return None
+    _, master, inputs, old_pin, cells = best
+    return master, inputs, old_pin, cells
+
+
+def patched(routed, new, library, registers, cells, leaves, names, reconnect, joins=None, targets=None):
     """The routed netlist with the ECO applied, as the layout step will make it."""
     result = Netlist.__new__(Netlist)
     result.path = "the patched netlist"
@@ -522,8 +598,11 @@ def patched(routed, new, library, registers, cells, leaves, names, reconnect):
     for instance in cells:
         result.masters[eco_name(instance)] = new.masters[instance]
         result.pins[eco_name(instance)] = {pin: routed_net(net) for pin, net in new.pins[instance].items()}
+    for name, (master, pins) in (joins or {}).items():
+        result.masters[name] = master
+        result.pins[name] = {pin: routed_net(net) for pin, net in pins.items()}
     for instance, pin in reconnect:
-        result.pins[instance][pin] = routed_net(new.pins[instance][pin])
+        result.pins[instance][pin] = routed_net((targets or {}).get((instance, pin), new.pins[instance][pin]))
     result.driver = {}
     for instance, pins in result.pins.items():
         cell = library.get(result.masters[instance])
@@ -564,6 +643,9 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--whole-cones", action="store_true",
                         help="copy the cones down to registers, ports and macros, sharing no logic of the routed netlist")
+    parser.add_argument("--replace-cones", action="store_true",
+                        help="replace a changed register's cone by the new one, where a gate joining its old next state "
+                             "with one or two nets would serve")
     args = parser.parse_args()
 
     try:
@@ -623,15 +705,43 @@ def main():
                     return f"net:{functions[value]}"
                 return None
 
+        # a changed register keeps its old cone where one gate can join the
+        # old next state with the nets of the new cone that make the change:
+        # the old gates stay, and only the joined nets' cones are copied
         cells = set()
         leaves = {}
         reconnect = list(changed)
         for register in added:
             reconnect.append((register, "D"))
+        joins = {}
+        targets = {}
+        for instance, pin in changed:
+            found = None
+            if not args.whole_cones and not args.replace_cones:
+                old_net = routed.pins[instance][pin]
+                found = join_old_state(new, library, new_sim, routed_sim.value(old_net), new.pins[instance][pin],
+                                       shared, patterns.mask, functions, cells)
+            if found is None:
+                continue
+            master, inputs, old_pin, _ = found
+            name = eco_name(f"join_{instance}_{pin}")
+            old_key = f"{name}_old"
+            leaves[old_key] = f"net:{routed.pins[instance][pin]}"
+            pins = {old_pin: old_key, **inputs, next(iter(library[master].outputs)): name}
+            joins[name] = (master, pins)
+            targets[(instance, pin)] = name
+            for net in inputs.values():
+                if net.startswith("routed:"):
+                    leaves[net] = "net:" + net.split(":", 1)[1]
+                else:
+                    cone(new, library, net, cells, leaves, shared)
+            print(f"eco: {instance}/{pin} keeps its cone, joined by {master} with {', '.join(inputs.values())}")
         for instance, pin in reconnect:
-            cone(new, library, new.pins[instance][pin], cells, leaves, shared)
+            if (instance, pin) not in targets:
+                cone(new, library, new.pins[instance][pin], cells, leaves, shared)
         reused = sum(1 for key in leaves.values() if key.startswith("net:"))
-        print(f"eco: the cones hold {len(cells)} cells and {len(leaves)} leaves, {reused} of them nets of the routed netlist")
+        print(f"eco: the cones hold {len(cells)} cells and {len(leaves)} leaves, {reused} of them nets of the routed "
+              f"netlist, and {len(joins)} joining gates")
 
         names = {}
         for net, key in leaves.items():
@@ -640,9 +750,11 @@ def main():
             for pin, net in new.pins[instance].items():
                 if net not in leaves:
                     names[net] = eco_name(net)
+        for name in joins:
+            names[name] = name
 
         # the patch, checked against the new netlist on fresh patterns
-        result = patched(routed, new, library, templates, cells, leaves, names, reconnect)
+        result = patched(routed, new, library, templates, cells, leaves, names, reconnect, joins, targets)
         check = Patterns(args.seed + 1, held_low)
         result_sim = Simulator(result, library, check)
         new_check = Simulator(new, library, check)
@@ -675,10 +787,14 @@ def main():
             for instance in sorted(cells):
                 connections = " ".join(f"{pin} {word(names[net])}" for pin, net in sorted(new.pins[instance].items()))
                 out.write(f"  {{{word(eco_name(instance))} {new.masters[instance]} {{{connections}}}}}\n")
+            for name, (master, pins) in sorted(joins.items()):
+                connections = " ".join(f"{pin} {word(names[net])}" for pin, net in sorted(pins.items()))
+                out.write(f"  {{{word(name)} {master} {{{connections}}}}}\n")
             out.write("}\n")
             out.write("set eco_endpoints {\n")
             for instance, pin in reconnect:
-                out.write(f"  {{{word(instance)} {pin} {word(names[new.pins[instance][pin]])}}}\n")
+                net = targets.get((instance, pin), new.pins[instance][pin])
+                out.write(f"  {{{word(instance)} {pin} {word(names[net])}}}\n")
             out.write("}\n")
     except EcoError as error:
         print(f"eco: {error}", file=sys.stderr)
