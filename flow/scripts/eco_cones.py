@@ -727,9 +727,12 @@ def main():
             name = eco_name(f"join_{instance}_{pin}")
             old_key = f"{name}_old"
             leaves[old_key] = f"net:{routed.pins[instance][pin]}"
-            pins = {old_pin: old_key, **inputs, next(iter(library[master].outputs)): name}
+            # the gate and its output net take different names, as a netlist
+            # reader wants
+            output = f"{name}_out"
+            pins = {old_pin: old_key, **inputs, next(iter(library[master].outputs)): output}
             joins[name] = (master, pins)
-            targets[(instance, pin)] = name
+            targets[(instance, pin)] = output
             for net in inputs.values():
                 if net.startswith("routed:"):
                     leaves[net] = "net:" + net.split(":", 1)[1]
@@ -751,7 +754,7 @@ def main():
                 if net not in leaves:
                     names[net] = eco_name(net)
         for name in joins:
-            names[name] = name
+            names[f"{name}_out"] = f"{name}_out"
 
         # the patch, checked against the new netlist on fresh patterns
         result = patched(routed, new, library, templates, cells, leaves, names, reconnect, joins, targets)
