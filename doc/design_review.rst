@@ -356,6 +356,7 @@ numbering above. Each was fixed in the documents or the plan before the RTL patc
        sign-off's frozen placement check.
      - high
      - The removed gates are listed by name in the frozen table's exceptions, with the reason.
+       ECO 2 keeps the old cones and removes none, so only the new registers stand there.
      - Sign-off's frozen check on the ECO'd layout.
    * - 25
      - A new four-input gate of 6 sites placed on an 8-site filler leaves a gap of 2 sites, in

@@ -40,8 +40,12 @@ The stage starts from release 1.2's routed database and saves a database after e
    named by register, port and macro pin, ``test_mode`` and ``scan_en`` held at 0, and register
    bits weighted towards 0 so that wide ORs and compares take both values. Each net of the new
    netlist whose function already exists in the routed netlist is taken from there, and only the
-   gates that compute something new are copied, with new names. The old gates that lose every
-   load are removed. Because a random match is no proof, the netlist of this step is compared
+   gates that compute something new are copied, with new names. Where one gate can join a
+   changed register's old next state with one or two nets of the new cone or of the routed
+   netlist and give the new next state (an OR, AND or XOR, their forms with one inverted input,
+   or an AND-OR), the register keeps its old cone behind that gate, and only the joined nets'
+   cones are copied (from ECO 2 on; ECO 1 replaced the whole changed cone). The old gates that
+   lose every load are removed. Because a random match is no proof, the netlist of this step is compared
    with the new synthesized netlist at every pin on fresh patterns before anything is placed,
    and the proof of the ECO'd layout against that netlist is sign-off's equiv check.
 2. Scan. Each new register is the routed chip's scan flop and joins the nearest chain of 783
@@ -183,6 +187,7 @@ The ECO's sign-off configuration includes the locked limits and adds a frozen ta
 is release 1.2's routed layout. It keeps the ports, the pins and their order, the outline, the
 placement and the clock tree. Its exceptions are the three new registers and the gates that the ECO
 removes, listed by name with the reason, and the filler cells that give way to the new cells if
-the check counts them. Every requirement holds on the ECO'd chip at its own figures:
+the check counts them. Since ECO 2 keeps every old cone, no gate is removed and only the three
+registers are listed. Every requirement holds on the ECO'd chip at its own figures:
 timing in every mode and corner, port budgets, IR drop, current density, idle power within 15%,
 DRC and LVS.

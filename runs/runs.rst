@@ -457,6 +457,16 @@ the pad ring's fillers, corners and bond pads.
      - 7.24
      - 31,105 (patched RTL)
      - `sign-off 10 <signoff_10.rst>`_
+   * - ECO 2, the changed registers keep their cones, joined by one gate each (35 cells added, none removed)
+     - GDS, partial sign-off
+     - +0.27 (flow), +0.66 (sign-off)
+     - 0.0
+     - +0.13 (flow), +0.14 (sign-off)
+     - 4 (over the cut capacity, the ECO's global routes)
+     - 0
+     - 7.24
+     - 31,105 (patched RTL)
+     - `ECO 2 <eco_2.rst>`_
 
 RTL freeze. The RTL of commit 862c719 is frozen, the commit that records sign-off 5, with
 the outline of sign-off 5: core 2,691.36 um square, die 3,477.6 um square (12,093,701.76
