@@ -12,11 +12,13 @@ die of 3,477.6 um square. Its behaviour is specified in the Mazzano-CPD
 specification and, at the ports and registers, in the Mazzano-CPD interface
 document. The position of every pad is given in the pad map. Release 1.2 is the
 commit 25092e5, whose whole ``make signoff`` is sign-off 9 (SIGNOFF PASS). Release 1.3
-is revision 2 of the interface, made as an ECO on release 1.2's layout (run record ECO 1):
+is the commit 70c72d5, revision 2 of the interface, made as an ECO on release 1.2's layout
+(run record ECO 2):
 it adds the error interrupt (CTRL.err_irq_en, STATUS[7]) and returns IDCODE version 2,
 and its pins, outline, placement and clock tree are release 1.2's. Figures below are those
-of sign-off 9 unless a row names another run. Sign-off 10, the whole sign-off of the ECO'd
-chip, gave the same timing, port, IR and power figures within 0.01 ns and 0.01 mV, and
+of sign-off 9 unless a row names another run. Sign-off 11, the whole sign-off of the ECO'd
+chip (SIGNOFF PASS), gave the same timing, port, IR and power figures within 0.01 ns and
+0.01 mV, and
 ``make handoff`` builds the views of the ECO'd chip, whose clock-to-output arcs equal
 release 1.2's.
 

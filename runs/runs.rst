@@ -467,6 +467,16 @@ the pad ring's fillers, corners and bond pads.
      - 7.24
      - 31,105 (patched RTL)
      - `ECO 2 <eco_2.rst>`_
+   * - sign-off 11, ECO 2's layout: revision 2, release 1.3
+     - GDS, sign-off (PASS)
+     - +0.66 (sign-off)
+     - 0.0
+     - +0.14 (sign-off, fast)
+     - 4 (over the cut capacity, the ECO's global routes)
+     - 0 (sign-off DRC)
+     - 7.24
+     - 31,105 (patched RTL)
+     - `sign-off 11 <signoff_11.rst>`_
 
 RTL freeze. The RTL of commit 862c719 is frozen, the commit that records sign-off 5, with
 the outline of sign-off 5: core 2,691.36 um square, die 3,477.6 um square (12,093,701.76

@@ -24,16 +24,16 @@ mazzano-eco,bench_idle_start_ns,42195
 mazzano-eco,bench_sf12_window_cycles,28713
 mazzano-eco,bench_workload_end_ns,4.84429e+06
 mazzano-eco,bench_workload_start_ns,738241
-mazzano-eco,cell_area_um2,754876
+mazzano-eco,cell_area_um2,754903
 mazzano-eco,core_area_um2,7.24342e+06
 mazzano-eco,die_area_um2,1.20937e+07
 mazzano-eco,excepted_endpoints,2850
 mazzano-eco,exceptions,23
-mazzano-eco,hold_slack_ns,0.139808
+mazzano-eco,hold_slack_ns,0.139802
 mazzano-eco,max_delays_ns,10
 mazzano-eco,period_ns,10
-mazzano-eco,power_mw,17.819
-mazzano-eco,setup_slack_ns,0.661209
+mazzano-eco,power_mw,17.8186
+mazzano-eco,setup_slack_ns,0.661935
 mazzano-eco,synth_cells,31073
 mazzano-eco,timed_endpoints,68569
-mazzano-eco,wire_length_um,3.32375e+06
+mazzano-eco,wire_length_um,3.31985e+06
