@@ -320,8 +320,8 @@ MBIST.
        Shift-DR 0x0000.
      - The start bit is 0 again, so a later 0x0001 starts a new test.
 
-An update with abort (0x0003), ``trst_n`` low or Test-Logic-Reset ends a running
-test, and busy, done and fail then read 0. The fail map names the SRAM:
+An update with abort (0x0003), ``trst_n`` low or Test-Logic-Reset ends a test during
+March C-, and busy, done and fail then read 0. The fail map names the SRAM:
 
 .. list-table::
    :header-rows: 1

@@ -541,13 +541,14 @@ The counters behave as follows:
   restarted channel ignores. MISSED counts the windows that reached their deadline without
   starting or were replaced by a newer window of the same channel and SF. Pending windows
   discarded by a reset, a channel disable or a restart, and a window cut short by the core soft
-  reset, count in neither.
+  reset, count in neither. A window queued before its SF is disabled in SF_EN still runs and
+  counts in DONE, and raises no event while the SF is disabled.
 * BUSY counts the cycles in which the engine has a window in progress, and TIME every cycle. Both
   are 32 bits, saturate at 2^32 - 1, and are cleared by ``rst_n``, by a write to CNT_CLR and by
   any write to CTRL. A clear leaves BUSY_HI and TIME_HI as the last read of BUSY_LO or TIME_LO
   captured them. The engine load is BUSY / TIME.
 * SF12_CYC holds, for the last SF12 window, the cycle count from its start to its last accumulator
-  write, or to its last output for a down window.
+  write, a down window to the cycle of that write although it writes nothing.
 
 Interrupt
 ---------
@@ -666,7 +667,8 @@ An update with abort 1, ``trst_n`` low, or the TAP entering Test-Logic-Reset thr
 a running test through the same exit sequence. Status is cleared at each start and by ``rst_n``.
 Busy is 1 from the start to the end of the exit sequence. Done is set only when March C-
 completes, and the fail bits do not change after it, so a capture that shows done also shows the
-final fail bits. An aborted test leaves busy, done and fail at 0.
+final fail bits. An aborted test leaves busy, done and fail at 0. An abort in the exit sequence,
+after March C- has completed, changes nothing, so done is set and the fail bits stand.
 
 The test destroys the contents of every ring and accumulator. When it ends, every channel restarts
 as after a reset (see Resets). Registers, the event queue, the SPI and result ports and the frame
@@ -681,8 +683,9 @@ each channel it reaches:
 
 * The write buffer is emptied, and every detector returns to search with its accumulator valid
   bit clear, so the first window of each SF after the restart treats the old bins as 0.
-* The channel writes again from the first frame whose count is a multiple of 4 (F0), and opens no
-  window that ends before frame F0 + 4,096.
+* The channel writes again from the first frame whose count is a multiple of 4 and whose word for
+  the channel arrives after the restart (F0), and opens no window that ends before frame
+  F0 + 4,096.
 * An engine result for a window that started before the restart is ignored, and no event is
   raised.
 
@@ -711,7 +714,9 @@ each channel it reaches:
      - CTRL.smp_srst 1, or for one cycle when a channel is enabled while every channel was
        disabled
      - Both sides of the sample FIFO reset through a handshake, every word dropped. Frame counter
-       kept, and no frame is counted.
+       kept, and no frame is counted. A frame whose last word reaches the port less than 2
+       ``smp_clk`` and 4 ``clk`` cycles before the write is applied may be dropped without a
+       count.
      - Every channel restarts. Words are taken again from the first ``smp_first`` after the
        handshake, which ends within 12 ``smp_clk`` cycles and 12 ``clk`` cycles of the release.
    * - One FIFO side

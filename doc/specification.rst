@@ -409,8 +409,8 @@ counters could not keep that. Channel 1 re-enabled after 1,792 frames would end 
 256 + 1,792 = 2,048 frames, or 0 modulo 2,048, from channel 0's, so both would be ready at once.
 
 A window's odd bit is ((F - 256c) >> (SF-1)) and 1, computed modulo 2^16. A channel that
-restarts writes again from the first frame whose count is a multiple of 4 (F0) and opens no
-window that ends before F0 + 4,096, so that every window it opens holds only new samples.
+restarts writes again from frame F0 (Mazzano-CPD interface, section Resets) and opens no window
+that ends before F0 + 4,096, so that every window it opens holds only new samples.
 
 Deadlines
 ~~~~~~~~~
@@ -481,14 +481,14 @@ window becomes ready, and no SF12 window is waiting. Only channels that are enab
 none while SF12 is disabled in SF_EN. The estimate is the remaining frames times the last
 measured frame period. It is taken again after every frame, within eight cycles of the frame
 count's step, and the SF12 window of the present frame is counted as waiting rather than ahead.
-An SF12 window therefore finds the engine idle and is never read twice. A channel that is still
-within its first 4,096 frames after a restart opens no window, but its SF12 frames still hold the
-engine for at most one window cost each.
+At a steady frame rate an SF12 window therefore finds the engine idle and is never read twice. A
+channel that is still within its first 4,096 frames after a restart opens no window, but its SF12
+frames still hold the engine for at most one window cost each.
 
 The heaviest case arises at a frame count that ends channel 0's windows of every SF. Because
 256c modulo N/2 is 0 for N/2 of 256 or less, the SF7, SF8 and SF9 windows of every other channel
-end there too. With four channels and the window costs above, earliest deadline first runs them
-as follows:
+end there too, and so does channel 2's SF10 window. With four channels and the window costs
+above, earliest deadline first runs them as follows:
 
 .. list-table::
    :header-rows: 1
@@ -517,9 +517,13 @@ as follows:
      - 52,800
      - 59,264
      - 409,600
-   * - SF11 channel 0
+   * - SF10 channel 2
      - 59,264
-     - 73,920
+     - 65,728
+     - 409,600
+   * - SF11 channel 0
+     - 65,728
+     - 80,384
      - 819,200
 
 Every window starts well inside its deadline. The next SF7 windows become ready at 51,200 cycles
@@ -549,7 +553,9 @@ repeat count, the last peak bin, the held up bin u with its window start w_u and
 the last down bin and whether that window was a hit, the down-window count, and the accumulator
 valid bit. The scheduler builds each window's descriptor from the detector's state at the time
 the window starts. A result whose conj bit does not match the detector's present state belongs to
-a window started before a state change and is ignored.
+a window started before a state change and is ignored. A window takes DET_L when it starts, and
+DET_R, DET_T, DET_TD and DET_TIMEOUT apply when its report reaches the detector, so a write while
+windows run takes effect at the next report.
 
 Search
 ~~~~~~
@@ -559,7 +565,8 @@ level P and mean M is a hit when P >= M + T (computed in 9 bits). If it is a hit
 as the previous window, the repeat count grows by one (saturating at 15), otherwise the count
 becomes 1 for a hit and 0 for a miss. When a hit brings the count to R or more (R = 0 counts as
 1), the detector raises a CANDIDATE with u = b, w_u and odd_u of this window, clears the
-down-window count and enters the down state.
+down-window count and the last down hit and enters the down state. A return to search or a
+restart clears the repeat count and the last peak bin.
 
 Because windows start every half symbol, a repeating upchirp would peak N/2 bins apart in
 consecutive windows. A window that starts an odd number of half symbols into the grid is
@@ -575,8 +582,8 @@ In the down state every window of that channel and SF is dechirped with the upch
 accumulated, so its spectrum values are the log magnitudes themselves. A window is a hit when
 P >= M + TD. A hit in the same bin as the previous down window, which was a hit too, raises a
 RESULT with d, odd_d and w_d of this second window, and the detector returns to search. Any other
-window increments the down-window count (saturating at 255), and when the count reaches TIMEOUT
-(0 counts as 1) the detector raises a LOST event with reason 0 and returns to search.
+window increments the down-window count (saturating at 255), and when the count reaches or passes
+TIMEOUT (0 counts as 1) the detector raises a LOST event with reason 0 and returns to search.
 
 Offset and timing
 ~~~~~~~~~~~~~~~~~
@@ -607,6 +614,9 @@ and on each return to search. It is set by the first accumulated window. A windo
 with the bit clear treats all old bins as 0. Without the bit, power-up contents or an old
 packet's peak would raise false candidates. With L = 3 a single bin left at 255 stays above the
 falling mean for four windows, which with R = 4 is a candidate.
+
+While its SF is disabled in SF_EN, a detector is held in search with its state cleared, as at a
+restart.
 
 Clocks, resets and modes
 ------------------------
@@ -848,22 +858,24 @@ sample receiver's pointer, handshake and strobes, the result word sequencer and 
 TIME), it is behind a gate opened by that condition, and the gates of the event slots and of the
 sample word and frame counter hang below the gate of their unit.
 
-``clk_res`` is launched by a register of ``clk``, so at a ``clk`` edge where ``clk_res`` rises,
-the result word sequencer must not take what the ``clk`` registers launch at that edge. The
-chip keeps it from that edge by the hold check between the two clocks, and the gate's latch,
-which closes at the rising edge of ``clk_res``, does so in a zero-delay simulation too. An event
-written into the queue at such an edge is therefore sent from the next ``clk_res`` edge, one
-result cycle later than in a zero-delay simulation of the result port without the gate (release
-1.1), whose sequencer took the new queue state at the same edge. The registers that must see
-every edge stay on the free clock: the synchronizers of every crossing (both stages), the reset
-flags that open the gates, the result clock divider, the edge registers of ``mazzano_core`` that
-form the core gate's wake terms, TIME's bits 3:0 (which count in every cycle), the interrupt
-register, the result port's take handshake on ``clk``, the SPI slave's request state, and
-MBIST's start edge. The SRAM clock pins are taken from the tree below the unit gates, about 0.5 ns ahead
-of the registers that capture them. The core gate lies above every one of these branch points,
-so each SRAM and its capture registers are behind the same gates and the gate's delay is common
-to both. No SRAM clock and no register of ``chan``, ``sched`` or ``eng_*`` is taken from the
-tree between ``clk`` and the core gate.
+``clk_res`` is launched by a register of ``clk``, so at a ``clk`` edge where ``clk_res`` rises, the
+result word sequencer must not take what the ``clk`` registers launch at that edge. The chip keeps
+it from that edge by the hold check between the two clocks, and for the queue's new events the
+gate's latch, which closes at the rising edge of ``clk_res``, does so in a zero-delay simulation
+too. An event written into the queue at such an edge is therefore sent from the next ``clk_res``
+edge, one result cycle later than in a zero-delay simulation of the result port without the gate
+(release 1.1), whose sequencer took the new queue state at the same edge. CTRL.res_en and res_srst,
+and the queue's res_avail that follows res_en, reach the sequencer without the latch. In a
+zero-delay simulation a write of them at such an edge is therefore taken at it, so a cut there sends
+one word fewer than the chip. The registers that must see every edge stay on the free clock: the
+synchronizers of every crossing (both stages), the reset flags that open the gates, the result clock
+divider, the edge registers of ``mazzano_core`` that form the core gate's wake terms, TIME's bits
+3:0 (which count in every cycle), the interrupt register, the result port's take handshake on
+``clk``, the SPI slave's request state, and MBIST's start edge. The SRAM clock pins are taken from
+the tree below the unit gates, about 0.5 ns ahead of the registers that capture them. The core gate
+lies above every one of these branch points, so each SRAM and its capture registers are behind the
+same gates and the gate's delay is common to both. No SRAM clock and no register of ``chan``,
+``sched`` or ``eng_*`` is taken from the tree between ``clk`` and the core gate.
 
 Core gate
 ~~~~~~~~~
