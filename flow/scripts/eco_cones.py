@@ -509,11 +509,13 @@ def copy_cost(new, library, net, shared):
     return cells
 
 
-def join_old_state(new, library, new_sim, old, net, shared, mask, routed_values, copied):
+def join_old_state(new, library, new_sim, old, net, shared, mask, routed_values, copied, holds):
     """The cheapest gate that joins the routed netlist's old next state of a
     changed register with one net, or with two, of the new netlist's cone so
     that it gives the new next state; None if no such gate is found. The old
-    cone then stays as it is, and only the joined nets' cones are copied."""
+    cone then stays as it is, and only the joined nets' cones are copied.
+    A gate that matches only by chance under the search's patterns is
+    refused where holds(), on patterns of its own, finds it wrong."""
     target = new_sim.value(net)
     whole = set()
     leaves = {}
@@ -537,14 +539,19 @@ def join_old_state(new, library, new_sim, old, net, shared, mask, routed_values,
             cells |= costs[each]
         return cells - copied
 
-    best = None
+    def cheapest(found):
+        for rank, master, pins, nets, function, cells in sorted(found, key=lambda each: each[0]):
+            if holds(function, nets):
+                return rank, master, dict(zip(pins[1:], nets)), pins[0], cells
+        return None
+
+    found = []
     for master, pins, function in JOINS:
         for each in candidates:
             if function(old, values[each], 0, mask) == target:
                 cells = cost([each])
-                rank = (len(cells), master, each)
-                if best is None or rank < best[0]:
-                    best = (rank, master, dict(zip(pins[1:], [each])), pins[0], cells)
+                found.append(((len(cells), master, each), master, pins, [each], function, cells))
+    best = cheapest(found)
     if best is None or best[0][0] > 0:
         # both nets must be 1 wherever the new state rises above the old one
         rise = target & (mask ^ old)
@@ -554,9 +561,9 @@ def join_old_state(new, library, new_sim, old, net, shared, mask, routed_values,
                 for second in covering[index + 1:]:
                     if function(old, values[first], values[second], mask) == target:
                         cells = cost([first, second])
-                        rank = (len(cells), master, first, second)
-                        if best is None or rank < best[0]:
-                            best = (rank, master, dict(zip(pins[1:], [first, second])), pins[0], cells)
+                        found.append(((len(cells), master, first, second), master, pins, [first, second], function,
+                                      cells))
+        best = cheapest(found)
     if best is None:
         return None
     _, master, inputs, old_pin, cells = best
@@ -715,12 +722,23 @@ def main():
             reconnect.append((register, "D"))
         joins = {}
         targets = {}
+        trial = Patterns(args.seed + 2, held_low)
+        routed_trial = Simulator(routed, library, trial)
+        new_trial = Simulator(new, library, trial)
         for instance, pin in changed:
             found = None
             if not args.whole_cones and not args.replace_cones:
                 old_net = routed.pins[instance][pin]
+
+                def holds(function, nets):
+                    values = [routed_trial.value(each.split(":", 1)[1]) if each.startswith("routed:")
+                              else new_trial.value(each) for each in nets]
+                    values += [0] * (2 - len(values))
+                    return function(routed_trial.value(old_net), *values, trial.mask) \
+                        == new_trial.value(new.pins[instance][pin])
+
                 found = join_old_state(new, library, new_sim, routed_sim.value(old_net), new.pins[instance][pin],
-                                       shared, patterns.mask, functions, cells)
+                                       shared, patterns.mask, functions, cells, holds)
             if found is None:
                 continue
             master, inputs, old_pin, _ = found
