@@ -35,21 +35,21 @@ test: signoff-function flow-place equiv-flow signoff-early flow-check flow-check
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-# revision 2's configuration and its patched testbench, on RTL
+# the ECO revision's configuration and its patched testbench, on RTL
 eco-design: $(ECO_RTL_FILES) $(ECO_TB_FILES)
 	signoff run $(ECO_SIGNOFF_CONFIG) -j 6 --only lock,design --out build/signoff/eco_design
 
 signoff-early: $(PLACED_DEF)
 	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff/early
 
-# full sign-off, outside CI, of revision 2: release 1.2's layout is rebuilt,
-# the ECO applied to it, and the ECO's configuration run with the project's
-# own checks on the ECO'd routed netlist
+# full sign-off, outside CI, of revision 3 (ECO_REVISION=2 for release 1.3):
+# release 1.2's layout is rebuilt, the ECOs applied to it in turn, and the
+# last one's configuration run with the project's own checks on its routed
+# netlist
 # the project's own checks run even where sign-off fails, and
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
-ECO_SIGNOFF_CONFIG = signoff/mazzano_eco.toml
-ECO_CHECKS = SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) SIGNOFF_RUN=build/signoff/mazzano-eco CHECKS_DIR=$(ECO_DIR)/checks \
+ECO_CHECKS = SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) SIGNOFF_RUN=$(ECO_SIGNOFF_RUN) CHECKS_DIR=$(ECO_DIR)/checks \
 	FLOW_NETLIST=$(ECO_RESULTS)/8_route.v XCHECK_NETLIST=$(ECO_RESULTS)/8_route.v \
 	SCAN_REPORT=$(ECO_RESULTS)/reports/scan_chains.txt MBIST_TB=$(ECO_DIR)/tests/mbist_fault/tb_mbist_netlist.sv
 
@@ -70,8 +70,12 @@ signoff-release-1.2: flow-final
 	$(MAKE) -k equiv scan-shift xcheck current-density reports idle-power idle-breakdown mbist-netlist hold-cells FLOW_NETLIST=$(RESULTS_DIR)/8_route.v || status=1; \
 	exit $$status
 
+# release 1.3's sign-off and hand-off, of revision 2's ECO
+.PHONY: signoff-release-1.3 handoff-release-1.3
+signoff-release-1.3 handoff-release-1.3: %-release-1.3:
+	$(MAKE) --no-print-directory ECO_REVISION=2 $*
 
-# hand-off views of the ECO'd chip (revision 2), built and read back by a
+# hand-off views of the ECO'd chip, built and read back by a
 # second make whose results folder is the ECO's, where the views' rules of
 # flow.mk stand alone
 HANDOFF_DIR ?= build/handoff

@@ -7,13 +7,15 @@ through an SPI slave, north, and the same events leave on the 16-bit result port
 the test pins are north, the core clock and reset south. CHANNELS is 4 in this design. Where a
 rule depends on it, it is written for any value from 3 to 5.
 
-This document describes revision 2, which releases 1.3 and later implement. Revision 1 (releases
-1.0 to 1.2) differs only where a rule says so: it has no error interrupt, so CTRL bit 15 and STATUS
-bit 7 read 0 and ``irq`` has only its event term, and its IDCODE holds version 1. A host with
-JTAG access tells the two apart by the IDCODE version. A host with SPI alone sets CTRL bit 15 by a
-read-modify-write after ``rst_n``, before it enables channels and consumers, and reads it back.
-Note that this write, like any write to CTRL, clears BUSY and TIME, and that in revision 2 it
-raises ``irq`` if DROPPED or MISSED is not 0.
+This document describes revision 3, which release 1.4 implements. Revision 2 (release 1.3) differs
+only at a steady frame period of 4,096 ``clk`` cycles or more, where it can hold back windows other
+than SF12 until they count in MISSED while SF12 is enabled. Its IDCODE is the same. Revision 1
+(releases 1.0 to 1.2) differs from revision 2 only where a rule says so: it has no error interrupt,
+so CTRL bit 15 and STATUS bit 7 read 0 and ``irq`` has only its event term, and its IDCODE holds
+version 1. A host with JTAG access tells revision 1 from the later ones by the IDCODE version. A
+host with SPI alone sets CTRL bit 15 by a read-modify-write after ``rst_n``, before it enables
+channels and consumers, and reads it back. Note that this write, like any write to CTRL, clears BUSY
+and TIME, and that from revision 2 on it raises ``irq`` if DROPPED or MISSED is not 0.
 
 Ports
 -----
@@ -511,7 +513,7 @@ return 0, and writes to them are ignored.
      - ``irq`` enabled for waiting events
    * - [15]
      - err_irq_en
-     - ``irq`` enabled for dropped events and missed windows (revision 2)
+     - ``irq`` enabled for dropped events and missed windows (from revision 2)
 
 .. list-table:: STATUS fields
    :header-rows: 1
@@ -529,7 +531,7 @@ return 0, and writes to them are ignored.
    * - [6]
      - the event queue is full
    * - [7]
-     - DROPPED or MISSED is not 0 (revision 2)
+     - DROPPED or MISSED is not 0 (from revision 2)
 
 The counters behave as follows:
 

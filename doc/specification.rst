@@ -479,11 +479,18 @@ SF7, SF8, SF9, SF10, SF11, then the lower channel. A window other than SF12 star
 cost (the right-hand column of the pass table) is below the estimated cycles until the next SF12
 window becomes ready, and no SF12 window is waiting. Only channels that are enabled count, and
 none while SF12 is disabled in SF_EN. The estimate is the remaining frames times the last
-measured frame period. It is taken again after every frame, within eight cycles of the frame
+measured frame period, which is counted up to 4,095 ``clk`` cycles, so a longer gap between frames
+counts as 4,095. It is taken again after every frame, within eight cycles of the frame
 count's step, and the SF12 window of the present frame is counted as waiting rather than ahead.
 At a steady frame rate an SF12 window therefore finds the engine idle and is never read twice. A
 channel that is still within its first 4,096 frames after a restart opens no window, but its SF12
 frames still hold the engine for at most one window cost each.
+
+At frame periods above 4,095 cycles the estimate falls short of the real time, so it can hold a
+window back but never lets one overrun an SF12 window. Because the largest other cost (SF11,
+14,656 cycles) is below 4 x 4,095, a window waits only while an SF12 window is at most three
+frames ahead, and it starts when that window ends, within eleven frames and far inside its
+deadline.
 
 The heaviest case arises at a frame count that ends channel 0's windows of every SF. Because
 256c modulo N/2 is 0 for N/2 of 256 or less, the SF7, SF8 and SF9 windows of every other channel
@@ -1167,8 +1174,9 @@ Revisions
 ---------
 
 Revision 1 is the design of releases 1.0 to 1.2. Revision 2 adds an error interrupt and is made
-as an ECO on release 1.2's routed layout, which is frozen. Everything else in this document holds
-for both.
+as an ECO on release 1.2's routed layout, which is frozen. Revision 3 mends the frame period of the
+SF12 estimate and is made as an ECO on release 1.3's routed layout. Everything else in this
+document holds for all three.
 
 .. list-table::
    :header-rows: 1
@@ -1183,6 +1191,9 @@ for both.
    * - 2
      - 1.3
      - CTRL.err_irq_en, STATUS[7], the error term of ``irq``, IDCODE version 2
+   * - 3
+     - 1.4
+     - a gap of 4,096 cycles or more between frames counts as a frame period of 4,095 cycles
 
 Revision 2 changes ``regs`` and the IDCODE constant of ``tap``, and nothing else:
 
@@ -1213,6 +1224,13 @@ the 32 counter registers.
 
 The ECO itself, with its patch, cells, scan and clock-tree treatment and targets, is described in
 the Mazzano-CPD revision 2 ECO plan.
+
+Revision 3 changes only the frame period register of ``sched``. In revisions 1 and 2 a frame tick
+with the period counter full left the last period in place, so at a steady period of 4,096 cycles
+or more the estimate kept the period of earlier, faster frames, or 0 after ``rst_n``, and windows
+that fit before the next SF12 window were held back until they counted in MISSED. The register
+keeps its 12 bits and the multiplier its width. The IDCODE stays at version 2. The ECO is
+described in the Mazzano-CPD revision 3 ECO plan.
 
 Verification
 ------------

@@ -1,7 +1,23 @@
-ECO_DIR ?= build/eco
+# revision 3 is an ECO on revision 2's routed layout (release 1.3), which is
+# itself an ECO on release 1.2's; a make with ECO_REVISION=2 builds release 1.3
+ECO_REVISION ?= 3
+ifeq ($(ECO_REVISION),2)
+ECO_DIR = build/eco
+ECO_START = $(RESULTS_DIR)
 ECO_PATCH = eco/rtl.patch
-# the routed database that the ECO starts from, release 1.2's by default
-ECO_START ?= $(RESULTS_DIR)
+ECO_TESTS_PATCH = eco/tests.patch
+ECO_SIGNOFF_CONFIG = signoff/mazzano_eco.toml
+ECO_SIGNOFF_RUN = build/signoff/mazzano-eco
+else ifeq ($(ECO_REVISION),3)
+ECO_DIR = build/eco3
+ECO_START = build/eco/flow
+ECO_PATCH = eco/rtl.patch eco/rtl_r3.patch
+ECO_TESTS_PATCH = eco/tests.patch eco/tests_r3.patch
+ECO_SIGNOFF_CONFIG = signoff/mazzano_eco3.toml
+ECO_SIGNOFF_RUN = build/signoff/mazzano-eco3
+else
+$(error ECO_REVISION must be 2 or 3)
+endif
 ECO_RTL_FILES = $(addprefix $(ECO_DIR)/,$(RTL_FILES))
 ECO_RTL_STAMP = $(ECO_DIR)/rtl/.patched
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
@@ -22,7 +38,7 @@ $(ECO_RTL_STAMP): $(wildcard rtl/*) $(ECO_PATCH)
 	@rm -rf $(ECO_DIR)/rtl
 	@mkdir -p $(ECO_DIR)
 	cp -r rtl $(ECO_DIR)/rtl
-	patch -p1 -s --no-backup-if-mismatch -d $(ECO_DIR) < $(ECO_PATCH)
+	for file in $(ECO_PATCH); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_DIR) < $$file || exit 1; done
 	@touch $@
 
 $(ECO_RTL_FILES): | $(ECO_RTL_STAMP) ;
@@ -30,8 +46,19 @@ $(ECO_RTL_FILES): | $(ECO_RTL_STAMP) ;
 # the start's netlist and chain report are written with its routed database
 $(ECO_START)/8_route.v $(ECO_START)/reports/scan_chains.txt: | $(ECO_START)/8_route.odb ;
 
+# revision 2's layout and RTL come from a make of their own, which leaves
+# them untouched when they are up to date
+ifeq ($(ECO_REVISION),3)
+$(ECO_START)/8_route.odb: eco-force
+	$(MAKE) --no-print-directory ECO_REVISION=2 eco-route
+
+.PHONY: eco-force eco-rtl-r2
+eco-force:
+eco-rtl-r2:
+	$(MAKE) --no-print-directory ECO_REVISION=2 eco-rtl
+endif
+
 # patched copies of the testbench and of the netlist MBIST test
-ECO_TESTS_PATCH = eco/tests.patch
 ECO_TB_FILES = $(addprefix $(ECO_DIR)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')) \
 	$(ECO_DIR)/tests/mbist_fault/tb_mbist_netlist.sv
 
@@ -40,7 +67,7 @@ $(ECO_DIR)/tb/.patched: $(wildcard tb/*.sv) tests/mbist_fault/tb_mbist_netlist.s
 	@mkdir -p $(ECO_DIR)/tests/mbist_fault
 	cp -r tb $(ECO_DIR)/tb
 	cp tests/mbist_fault/tb_mbist_netlist.sv $(ECO_DIR)/tests/mbist_fault/
-	patch -p1 -s --no-backup-if-mismatch -d $(ECO_DIR) < $(ECO_TESTS_PATCH)
+	for file in $(ECO_TESTS_PATCH); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_DIR) < $$file || exit 1; done
 	@touch $@
 
 $(ECO_TB_FILES): $(ECO_DIR)/tb/.patched ;

@@ -216,10 +216,11 @@ hold-cells-test:
 	  echo "hold-cells-test: FAIL, a netlist without hold cells passed"; exit 1; fi
 	@echo "hold-cells-test: PASS"
 
-# revision 2's directed cases, each run alone on the patched RTL with the
-# patched testbench; sign-off runs the first two inside its regs and resets runs
+# the revisions' directed cases, each run alone on the patched RTL with the
+# patched testbench; sign-off runs revision 2's first two inside its regs and
+# resets runs, and revision 3's inside its deferred run
 .PHONY: eco-bench
-ECO_BENCH_TESTS = err_irq err_resets err_saturate
+ECO_BENCH_TESTS = err_irq err_resets err_saturate $(if $(filter 3,$(ECO_REVISION)),slow_period)
 ECO_BENCH_DIR = $(ECO_DIR)/checks/bench
 # the bench's cell models and the kit's SRAM models come first, as in sign-off
 ECO_BENCH_MODELS = $(filter %/RM_IHPSG13_1P_core_behavioral_bm_bist.v %/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
@@ -235,8 +236,8 @@ eco-bench: $(ECO_RTL_FILES) $(ECO_TB_FILES)
 	    || { echo "eco-bench: $$test FAILED, see $(ECO_BENCH_DIR)/$$test.log"; exit 1; }; \
 	done
 
-# the same runs on release 1.2's RTL must fail by their checks, not by a
-# missing file or a build error
+# revision 2's cases on release 1.2's RTL, and revision 3's on revision 2's,
+# must fail by their checks, not by a missing file or a build error
 .PHONY: eco-bench-test
 eco-bench-test: $(ECO_TB_FILES)
 	@mkdir -p $(ECO_BENCH_DIR)/release
@@ -249,3 +250,14 @@ eco-bench-test: $(ECO_TB_FILES)
 	    || { echo "eco-bench-test: FAIL, $$test did not reach its checks, see $$log"; exit 1; }; \
 	  echo "eco-bench-test: $$test failed its checks on release 1.2's RTL as expected"; \
 	done
+ifeq ($(ECO_REVISION),3)
+	@$(MAKE) --no-print-directory eco-rtl-r2
+	@mkdir -p $(ECO_BENCH_DIR)/revision2
+	@printf '%s\n' $(addprefix build/eco/,$(RTL_FILES)) $(ECO_BENCH_FILES) > $(ECO_BENCH_DIR)/revision2/files.f
+	@log=$(ECO_BENCH_DIR)/revision2/slow_period.log; \
+	  if ( $(call bench_sim,$(ECO_BENCH_DIR)/revision2/files.f,mazzano_tb,$$log,+test=slow_period +period_ns=10) ); then \
+	    echo "eco-bench-test: FAIL, slow_period passed on revision 2's RTL"; exit 1; fi; \
+	  grep -q "^BENCH FAIL" $$log && grep -qE "[0-9]+ of [0-9]+ checks failed" $$log \
+	    || { echo "eco-bench-test: FAIL, slow_period did not reach its checks, see $$log"; exit 1; }; \
+	  echo "eco-bench-test: slow_period failed its checks on revision 2's RTL as expected"
+endif
