@@ -18,9 +18,14 @@ it adds the error interrupt (CTRL.err_irq_en, STATUS[7]) and returns IDCODE vers
 and its pins, outline, placement and clock tree are release 1.2's. Figures below are those
 of sign-off 9 unless a row names another run. Sign-off 11, the whole sign-off of the ECO'd
 chip (SIGNOFF PASS), gave the same timing, port, IR and power figures within 0.01 ns and
-0.01 mV, and
-``make handoff`` builds the views of the ECO'd chip, whose clock-to-output arcs equal
-release 1.2's.
+0.01 mV. Release 1.4 is the commit 05eccc6, revision 3, made as a second ECO on release
+1.3's layout (run record ECO 3): the scheduler counts a gap of 4,096 ``clk`` cycles or more
+between frames as a frame period of 4,095, so that windows are no longer held back at slow
+frame rates. Its IDCODE stays at version 2, and its pins, outline, placement, scan chains and
+clock tree are release 1.3's. Sign-off 12, the whole sign-off of release 1.4 (SIGNOFF PASS),
+gave the same port, IR and power figures, with the worst setup slack 0.16 ns lower (+0.50 ns,
+into the core clock gate's enable), and ``make handoff`` builds the views of release 1.4, whose
+clock-to-output arcs equal release 1.2's.
 
 Supplies
 --------
@@ -342,8 +347,8 @@ March C-, and busy, done and fail then read 0. The fail map names the SRAM:
 On sign-off 9's routed netlist, driven at its pins through the TAP at the core
 clock, the IDCODE reads 0x14d43001, a test with no fault passes every SRAM, and a
 stuck-at bit planted in each of the twelve SRAMs in turn is reported in its
-fail-map bit (``make mbist-netlist``). The test's copy for release 1.3 expects
-0x24d43001. The same test runs on the RTL
+fail-map bit (``make mbist-netlist``). The test's copy for releases 1.3 and 1.4
+expects 0x24d43001. The same test runs on the RTL
 (tests/mbist_fault).
 
 Power

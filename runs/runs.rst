@@ -477,6 +477,26 @@ the pad ring's fillers, corners and bond pads.
      - 7.24
      - 31,105 (patched RTL)
      - `sign-off 11 <signoff_11.rst>`_
+   * - ECO 3, revision 3 on release 1.3: the frame period's twelve bits joined by one gate each (19 cells added, none removed)
+     - GDS, partial sign-off
+     - +0.27 (flow), +0.50 (sign-off)
+     - 0.0
+     - +0.13 (flow), +0.14 (sign-off)
+     - 4 (over the cut capacity, the ECO's global routes)
+     - 0
+     - 7.24
+     - 30,909 (patched RTL)
+     - `ECO 3 <eco_3.rst>`_
+   * - sign-off 12, ECO 3's layout: revision 3, release 1.4
+     - GDS, sign-off (PASS)
+     - +0.50 (sign-off)
+     - 0.0
+     - +0.14 (sign-off, fast)
+     - 4 (over the cut capacity, the ECO's global routes)
+     - 0 (sign-off DRC)
+     - 7.24
+     - 30,909 (patched RTL)
+     - `sign-off 12 <signoff_12.rst>`_
 
 RTL freeze. The RTL of commit 862c719 is frozen, the commit that records sign-off 5, with
 the outline of sign-off 5: core 2,691.36 um square, die 3,477.6 um square (12,093,701.76
