@@ -75,7 +75,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/bench"
+      "tests/cases/bench",
+      "tests/cases/table"
     ],
     "seconds": 40,
     "plusargs": [

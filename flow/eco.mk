@@ -12,7 +12,7 @@ else ifeq ($(ECO_REVISION),3)
 ECO_DIR = build/eco3
 ECO_START = build/eco/flow
 ECO_PATCH = eco/rtl.patch eco/rtl_r3.patch
-ECO_TESTS_PATCH = eco/tests.patch eco/tests_r3.patch
+ECO_TESTS_PATCH = eco/tests.patch eco/tests_r3.patch eco/tests_table.patch
 ECO_SIGNOFF_CONFIG = signoff/mazzano_eco3.toml
 ECO_SIGNOFF_RUN = build/signoff/mazzano-eco3
 else

@@ -218,9 +218,10 @@ hold-cells-test:
 
 # the revisions' directed cases, each run alone on the patched RTL with the
 # patched testbench; sign-off runs revision 2's first two inside its regs and
-# resets runs, and revision 3's inside its deferred run
+# resets runs, revision 3's slow_period inside its deferred run, and the table
+# case at the end of its mbist run
 .PHONY: eco-bench
-ECO_BENCH_TESTS = err_irq err_resets err_saturate $(if $(filter 3,$(ECO_REVISION)),slow_period)
+ECO_BENCH_TESTS = err_irq err_resets err_saturate $(if $(filter 3,$(ECO_REVISION)),slow_period table)
 ECO_BENCH_DIR = $(ECO_DIR)/checks/bench
 # the bench's cell models and the kit's SRAM models come first, as in sign-off
 ECO_BENCH_MODELS = $(filter %/RM_IHPSG13_1P_core_behavioral_bm_bist.v %/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
