@@ -30,7 +30,7 @@ $(RESULTS_DIR)/5_place.v $(PLACED_DEF): $(RESULTS_DIR)/5_place.odb ;
 # checks that CI runs
 test: signoff-function flow-place equiv-flow signoff-early flow-check flow-check-test \
 	scan-shift scan-shift-test xcheck xcheck-test mbist-netlist mbist-netlist-test current-density-test idle-power-test idle-breakdown-test hold-cells-test ir-map-test \
-	gating-units gating-units-test eco-design eco-bench eco-bench-test
+	gating-units gating-units-test eco-design eco-bench eco-bench-test fault-bench-test
 
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/function

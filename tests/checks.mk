@@ -262,3 +262,28 @@ ifeq ($(ECO_REVISION),3)
 	    || { echo "eco-bench-test: FAIL, slow_period did not reach its checks, see $$log"; exit 1; }; \
 	  echo "eco-bench-test: slow_period failed its checks on revision 2's RTL as expected"
 endif
+
+# one-line faults of the RTL that a bench run must catch at the chip's ports:
+# each patch in tests/cases/faults applies to a copy of the RTL of the ECO
+# revision, and the run named in its first line must fail by its checks
+.PHONY: fault-bench-test
+FAULT_PATCHES = $(wildcard tests/cases/faults/*.patch)
+FAULT_DIR = $(ECO_DIR)/checks/faults
+
+fault-bench-test: $(ECO_RTL_FILES) $(ECO_TB_FILES)
+	@test -n "$(FAULT_PATCHES)" || { echo "fault-bench-test: FAIL, no patch in tests/cases/faults"; exit 1; }
+	@set -e; for patch in $(FAULT_PATCHES); do \
+	  name=$$(basename $$patch .patch); dir=$(FAULT_DIR)/$$name; \
+	  test=$$(sed -n '1s/^# run: //p' $$patch); \
+	  test -n "$$test" || { echo "fault-bench-test: FAIL, $$patch names no run"; exit 1; }; \
+	  rm -rf $$dir; mkdir -p $$dir; cp -r $(ECO_DIR)/rtl $$dir/rtl; \
+	  patch -s -p1 -d $$dir < $$patch || { echo "fault-bench-test: FAIL, $$patch does not apply"; exit 1; }; \
+	  if diff -rq $$dir/rtl $(ECO_DIR)/rtl > /dev/null; then echo "fault-bench-test: FAIL, $$patch changed nothing"; exit 1; fi; \
+	  printf '%s\n' $(addprefix $$dir/,$(RTL_FILES)) $(ECO_BENCH_FILES) > $$dir/files.f; \
+	  log=$$dir/$$test.log; \
+	  if ( $(call bench_sim,$$dir/files.f,mazzano_tb,$$log,+test=$$test +period_ns=10) ); then \
+	    echo "fault-bench-test: FAIL, $$test passed with $$name"; exit 1; fi; \
+	  grep -q "^BENCH FAIL" $$log && grep -qE "[0-9]+ of [0-9]+ checks failed" $$log \
+	    || { echo "fault-bench-test: FAIL, $$test did not reach its checks with $$name, see $$log"; exit 1; }; \
+	  echo "fault-bench-test: $$test failed its checks with $$name as expected"; \
+	done
