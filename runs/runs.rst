@@ -497,6 +497,16 @@ the pad ring's fillers, corners and bond pads.
      - 7.24
      - 30,909 (patched RTL)
      - `sign-off 12 <signoff_12.rst>`_
+   * - sign-off 13, sign-off 12's layout with the table case in the testbench copy
+     - GDS, sign-off (PASS)
+     - +0.50 (sign-off)
+     - 0.0
+     - +0.14 (sign-off, fast)
+     - 4 (over the cut capacity, the ECO's global routes)
+     - 0 (sign-off DRC)
+     - 7.24
+     - 30,909 (patched RTL)
+     - `sign-off 13 <signoff_13.rst>`_
 
 RTL freeze. The RTL of commit 862c719 is frozen, the commit that records sign-off 5, with
 the outline of sign-off 5: core 2,691.36 um square, die 3,477.6 um square (12,093,701.76
